@@ -1,0 +1,301 @@
+Billow-RFC specification
+========================
+
+Billow-RFC keeps the reference frame of a camera SoC's temporal denoiser in compressed
+form in external memory. The blender sends each denoised frame in as four 14-bit Bayer
+pixel streams and, during the same frame, reads the previous frame back as four streams.
+Each stream carries one stripe of 2,048 columns of an 8,192-wide sensor, up to 6,144
+rows. Four identical slices compress and decompress one stripe each at one pixel per
+cycle in each direction. A spine between them holds the tile index, the AXI4 masters
+with their staging buffers, the stripe distribution and the configuration parser.
+
+The block is built in ASAP7 at 1.1 GHz (909 ps) as two levels: ``billow_slice``,
+hardened once and placed four times as ``u_slice0`` to ``u_slice3``, and
+``billow_top``. The ports, the packet and the reset behaviour are in the Billow-RFC
+interface document. The Python reference model in ``model/`` is bit-exact to this
+document and generates the testbench's expected data.
+
+Throughput
+----------
+
+One pixel per cycle on each of the eight streams at 1.1 GHz is 4.4 Gpixel/s in each
+direction. A 50-megapixel sensor at 80 frames/s needs 4.0 Gpixel/s, so the remaining
+10% is the blanking that covers the gap between frames.
+
+Encoding
+--------
+
+Pixel (x, y) of a stripe is at column x (0 to 2047) and row y (0 to H-1). Its Bayer
+plane is ``p = 2 (y mod 2) + (x mod 2)``. Each plane is predicted only from its own
+reconstructed pixels R, at distance 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - neighbour
+     - position
+   * - a (left)
+     - R(x-2, y)
+   * - b (above)
+     - R(x, y-2)
+   * - c (above-left)
+     - R(x-2, y-2)
+
+The prediction P is the median edge detector (MED) where all three exist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - P
+   * - x ≥ 2, y ≥ 2, c ≥ max(a, b)
+     - min(a, b)
+   * - x ≥ 2, y ≥ 2, c ≤ min(a, b)
+     - max(a, b)
+   * - x ≥ 2, y ≥ 2, otherwise
+     - a + b - c
+   * - x ≥ 2, y < 2
+     - a
+   * - x < 2, y ≥ 2
+     - b
+   * - x < 2, y < 2
+     - 8192
+
+The quantizer step is 2\ :sup:`L`. The segment level Q (0 to 14) comes from the rate
+controller and is sent in the segment header. The noise table T of the frame gives
+each plane an offset that follows the sensor's shot and read noise, indexed by the
+above pixel, which is known a row ahead:
+
+- k = ⌊b · N / 16384⌋ for y ≥ 2, and k = 0 for y < 2, where N = ``NOISE_SEGMENTS``;
+- L = min(14, T[p][k] + Q).
+
+The host computes T from its noise model, so that the step stays below the noise
+standard deviation at every signal level. With N from 16 to 64 the table's resolution
+changes, and throughput does not.
+
+The residual and its reconstruction, with ``h = 0`` for L = 0 and ``h = 2^(L-1)``
+otherwise, and ``>>>`` the arithmetic shift (rounding down):
+
+- r = X - P, with X the input pixel;
+- e = (r + h) >>> L;
+- R(x, y) = min(16383, max(0, P + e · 2\ :sup:`L`)).
+
+The encoder works on its own reconstruction R, as the decoder does, so the loop is
+closed and errors do not accumulate. With |r| ≤ 16383, e lies in -1 to 1 at L = 14.
+
+Bit stream
+----------
+
+The residuals are sent as block floating point, after the dynamic block scaling of
+*An 8K-point FFT processor* (section 3, The Dynamic Scaling Approach): a group of four
+residuals shares one width, as a block of FFT values shares one exponent.
+
+A segment is the 128 pixels of one row within one tile column (x from 128c to
+128c+127, c = 0 to 15). Its bits, in order:
+
+1. a 4-bit header holding Q;
+2. 32 groups, each of four consecutive pixels of the segment: a 4-bit width W, then the
+   four values e, each as the low W bits of its two's complement;
+3. zero bits up to the next multiple of 64.
+
+W is the largest width(e) of the group, where width(0) = 0 and otherwise width(v) is the
+least n with -2\ :sup:`n-1` ≤ v ≤ 2\ :sup:`n-1` - 1. W is at most 15 (e = 16383 at
+L = 0). Every field is written least significant bit first, at rising bit positions of
+the stream. Stream bit *s* is bit s mod 64 of word ⌊s / 64⌋. Segments follow in pixel
+order (row 0 columns 0 to 15, then row 1), so the stream of a frame is the
+concatenation of its segments.
+
+A segment takes ``S(W) = ⌈(4 + Σ (4 + 4W)) / 64⌉`` words. The largest widths at level
+L are 15 for L = 0 and 16 - L above, so the largest segment at level L is
+
+.. list-table::
+   :header-rows: 1
+
+   * - L
+     - 0
+     - 1
+     - 2
+     - 4
+     - 8
+     - 12
+     - 13
+     - 14
+   * - largest segment (words)
+     - 33
+     - 33
+     - 31
+     - 27
+     - 19
+     - 11
+     - 9
+     - 7
+
+The full table, D(L), is in the model and the RTL; it is D(L) = ⌈(132 + 128 · wmax(L)) /
+64⌉ with wmax(0) = 15 and wmax(L) = 16 - L.
+
+Rate control
+------------
+
+A tile is 128 × 32 pixels: tile column c and tile row t = ⌊y / 32⌋. A stripe has 16
+tile columns and up to 192 tile rows. The tile budget B (224 to 448 words) bounds the
+words of each tile, so a tile is never more than half its raw size of 896 words.
+
+Each tile column has a state: the tile's start level S and the words U that its
+segments have used so far. At the first segment of a tile (y mod 32 = 0), U = 0 and:
+
+- when the frame has no reference, S is the packet's start level;
+- otherwise, with (size, q) the tile's entry from the previous frame and q' = min(q, 14):
+  S = min(q' + 1, 14) when 8 · size > 7 · B, S = max(q' - 1, 0) when 2 · size < B, and
+  S = q' otherwise.
+
+Segment j of the tile (j = y mod 32) gets Q = max(S, Qmin), where Qmin is the least
+level with ``U + D(Qmin) + 7 (31 - j) ≤ B``. The segment then adds its actual size to U.
+At j = 0, U + 7 · 32 ≤ B because B ≥ 224, and each step keeps ``U + 7 (32 - j) ≤ B``,
+so Qmin never exceeds 14 and the tile always fits. After the tile's last segment the
+slice writes (size = U, q = S) to the tile index.
+
+A stored q of 15 is read as 14, so an entry that was never written cannot raise the
+level past 14. When a frame has no reference, the index is not read.
+
+Decoding
+--------
+
+The decoder reads the segment header for Q, then each group's width and values, and
+rebuilds R with the prediction and noise table above, using the table set with which
+the frame was encoded. It sends R(x, y) of every pixel in raster order.
+
+Line stores
+-----------
+
+Each of the encoder and the decoder keeps the reconstructed rows y-1 and y-2 in two
+256 × 128 SRAMs: even rows in one and odd rows in the other. A word holds eight pixels
+(x = 8w to 8w+7, 112 bits; bits 127:112 are 0), and a row is 256 words. Row y reads word
+w of row y-2 ahead of use and writes its own eight pixels back to the same word after
+that read, so a single port serves one read and one write in every eight cycles.
+
+Tile index
+----------
+
+The index holds (size, q) of 12,288 tiles (4 slices × 16 columns × 192 tile rows) as
+13-bit entries: size in bits 8:0, q in bits 12:9. Two 2,048 × 39 SRAMs hold three
+entries a word, in fields 12:0, 25:13 and 38:26. The west SRAM serves slices 0 and 1,
+the east SRAM slices 2 and 3, with m = (slice mod 2) × 16 + c:
+
+- word = ⌊t / 3⌋ × 32 + m;
+- field = t mod 3.
+
+A write reads the word, merges its field and writes the word back. When a second update
+to the same word is still in the pipeline, it takes the merged value from the pipeline.
+The read for tile row t + 1 is sent during tile row t, at the start of that tile
+column's first segment; it reads another field or word than the write of row t. The
+reads for tile row 0 are sent at frame start, and the slice takes its first pixel once
+they have returned. Index contents are not reset.
+
+Frame protocol
+--------------
+
+A configuration packet on stream 0 starts each frame (interface document, sections
+Configuration packet and Frame sequence). The parser checks every field and the check
+word. Table entries are written to the slices' encoder table sets as they arrive,
+because a rejected packet is always followed by a full packet before any frame starts.
+
+The interlock keeps the buffers and the table sets apart without comparing addresses.
+A slice is done with frame n when its encoder and decoder are idle, every write response
+of frame n has arrived, every read burst has returned and its read staging region is
+empty. When all four slices are done, the spine pulses ``cfg_move``, so each slice
+copies its encoder table set to its decoder set, and the write master's word counts
+become the read master's counts. Only then is the next packet searched for and applied.
+The decoder therefore always uses the tables with which its data was encoded.
+
+The parser forces the reference flag off for the first frame after reset and when the
+height differs from that of the last completed frame. Frame n is written to buffer
+n mod 2, counting frames applied since reset.
+
+Pipelines and fixed latencies
+-----------------------------
+
+Two latencies are fixed. Everything else in the encoder and decoder has free latency.
+
+The prediction, quantization and reconstruction of a plane form a recurrence: R(x, y)
+is needed as a for R(x+2, y), two cycles later. The recurrence (prediction from a, b
+and c, residual, quantization, reconstruction and clamp) therefore has exactly two
+cycles. The table lookup for L uses b, which is read a row early, so it stays outside
+the loop.
+
+The read path from a word leaving a read staging buffer to its first decoded pixel at
+the blender port is at most 13 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - staging buffer read
+     - 1
+   * - spine, towards the slice
+     - 2
+   * - slice input register
+     - 1
+   * - unpacker (width decode, then the shift over two words)
+     - 2
+   * - dequantizer and reconstruction
+     - 2
+   * - slice output register
+     - 1
+   * - spine, towards the north edge
+     - 2
+   * - blender port register
+     - 1
+   * - total
+     - 12
+
+Reset and clock
+---------------
+
+There is one clock domain, ``clk``, and no asynchronous clock. ``rst_n`` is
+registered at the top and registered again in each slice and in the spine, so every
+unit leaves reset in the same cycle. Every handshake register at a top-level port is also
+cleared by ``rst_n`` directly, so the port is idle from the first edge at which
+``rst_n`` is low. No register has an asynchronous reset, because the kit's scan
+flip-flops have none.
+
+Scan uses mux-D scan flip-flops and ``scan_en``. Each slice has four chains and the top
+four more, 20 in all, each with its own ``scan_in`` and ``scan_out`` bit. Every clock gate
+is an integrated clock-gating cell behind the ``clock_gate`` wrapper, with its test
+enable on ``scan_en``. Every SRAM is behind its wrapper: ``sram_line``
+(fakeram_256x128), ``sram_index`` (fakeram7_2048x39) and ``sram_stage``
+(fakeregfile_128x64).
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - derivation
+   * - largest tile
+     - 448 words
+     - 128 × 32 × 14 bits / 64 / 2
+   * - smallest budget
+     - 224 words
+     - 32 segments × 7 words at L = 14
+   * - slice region
+     - 11,010,048 bytes
+     - 192 tile rows × 16 tiles × 448 words × 8 bytes
+   * - buffer size
+     - 44,040,192 bytes
+     - 4 regions
+   * - densest segment rate
+     - 0.258 words a cycle
+     - 33 words in 128 cycles
+   * - prefetch cover
+     - 217 cycles
+     - (64 - 8) words / 0.258
+   * - fabric read latency at full rate
+     - 190 cycles
+     - 217 less R-channel sharing with three 4-beat bursts (12) and internal stages
+   * - fabric load
+     - 0.5 beats a cycle each way
+     - 4 slices × 0.258 words / 2 words a beat

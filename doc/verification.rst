@@ -1,0 +1,149 @@
+Billow-RFC verification plan
+============================
+
+The top-level testbench drives the four blender input streams, takes the four output
+streams, and models the fabric as a memory behind an AXI4 slave with a set read and
+write latency. It checks every output pixel and every written word against figures
+that the reference model computed from the same inputs. Inputs are not stored: the
+bench and the model make each pixel with the same formula, and a case file gives the
+packets, the image parameters and the expected results.
+
+Image formula
+-------------
+
+All arithmetic is on unsigned 32-bit integers, modulo 2\ :sup:`32`. The mixing
+function is
+
+.. code-block:: text
+
+   mix(v):  v ^= v >> 16;  v *= 0x7FEB352D;  v ^= v >> 15;  v *= 0x846CA68B;  v ^= v >> 16
+
+Pixel (x, y) of stream i in a frame with style s and seed z, with Bayer plane
+``p = 2 (y mod 2) + (x mod 2)`` and ``n = mix(z ^ (i * 0x27D4EB2F) ^ (y * 0x165667B1) ^ (x * 0x9E3779B1))``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - style
+     - name
+     - pixel
+   * - 0
+     - smooth
+     - ``4096 + ((3x + 5y + (z & 0xFFF)) & 0x1FFF) + 512 p + (n & 63)``
+   * - 1
+     - dense
+     - ``n & 0x3FFF``
+   * - 2
+     - flat
+     - ``z & 0x3FFF``
+   * - 3
+     - banded
+     - dense where ``(⌊x / 128⌋ + ⌊y / 32⌋) mod 3 = 0``, smooth elsewhere
+
+Hashes
+------
+
+A sequence of values is summarized by ``h = 0x811C9DC5`` and then, for each value v,
+``h = mix(h ^ v)``. An output pixel counts as ``v = pixel | (sof << 14)``. A 64-bit
+compressed word counts as two values, bits 31:0 first, then bits 63:32.
+
+Case files
+----------
+
+A case file in ``tests/cases/`` holds 32-bit words in hexadecimal, one per line, for
+``$readmemh``. The model's generator writes them, and each starts with a comment line
+that says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - content
+   * - 0
+     - 0xB1110001
+   * - 1
+     - number of frame records F
+   * - 2
+     - ``NOISE_SEGMENTS`` of the case
+   * - 3 onward
+     - F frame records
+
+A frame record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - content
+   * - 0
+     - flags: bit 0 packet accepted, bit 1 reference pixels follow, bit 2 results
+       checked, bits 15:8 style
+   * - 1
+     - seed z
+   * - 2
+     - rows sent on each stream (the blender sends ``2048 × rows`` pixels a stream)
+   * - 3
+     - header word sent on streams 1 to 3 (the frame number)
+   * - 4
+     - reset point: 0 for none, else the block is reset when stream 0 has sent this many
+       pixels of the frame
+   * - 5
+     - packet length P
+   * - 6 to 5+P
+     - packet words, bit 14 the ``sof`` flag, bits 13:0 the word
+   * - 6+P to 9+P
+     - output pixels expected on streams 0 to 3
+   * - 10+P to 13+P
+     - hash of each output stream's pixels
+   * - 14+P to 17+P
+     - words written by slices 0 to 3
+   * - 18+P to 21+P
+     - hash of each slice's written words
+
+The blender model sends every record's words in order on each stream: stream 0 the
+packet and then the pixels, streams 1 to 3 the header and then the pixels, whether or
+not the block accepts the packet. A frame whose results are not checked (a rejected
+packet, or a frame cut by a reset) still has its pixels sent. A reset point applies a
+reset of the block alone (``rst_n`` low for 4 cycles) and the model restarts from reset
+for the following records.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - ``test=workload``
+     - sustained traffic, three frames of 64 rows at full rate on all eight streams;
+       prints ``FIGURE mpixel_s_in`` and ``FIGURE mpixel_s_out``; activity for power
+   * - ``test=tails``
+     - finding R1: frames whose word counts are odd and not multiples of 16
+   * - ``test=latency``
+     - finding R2: consecutive frames at a fabric read latency of 190 cycles
+   * - ``test=height``
+     - finding R3: a height change each way, a reference claimed after reset
+   * - ``test=midreset``
+     - finding R4: reset of the block alone in mid-frame, the blender running on
+   * - ``test=badpackets``
+     - finding R4: a packet breaking each range check, a bad check word, a stray
+       ``sof``, a pixel equal to the sync word
+   * - ``test=dense``
+     - finding R5: dense content in all stripes at 190 cycles of latency, with figures
+   * - ``test=backpressure``
+     - random ready on the output streams and random valid on the inputs, random
+       fabric stalls
+   * - ``test=firstcycle``
+     - a transfer offered in the first cycle after each reset ends
+
+The monitors run in every test. They fail on:
+
+- any valid or ready high at a top-level port in a cycle after ``rst_n`` was sampled
+  low, until the units have left reset;
+- a write or read address outside the two buffers, a burst crossing 4 KB, a read beyond
+  the frame's recorded word count, a wrong ``WSTRB`` or ``WLAST``;
+- an output pixel, word count or hash that differs from the case file;
+- a handshake signal whose data changes while valid waits;
+- a stall of the workload: the watchdog ends any run that makes no progress for 20,000
+  cycles.
