@@ -1,0 +1,24 @@
+# Slice settings
+
+export DESIGN_NAME = billow_slice
+include $(FLOW_ROOT)/flow/common.mk
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Core for 54% of cells and line stores, from the first synthesis (3,100 um2 of cells after the scan swap,
+# 5,618 um2 of line stores), on the placement grid of the top (1.728 um across, 0.27 um rows)
+export DIE_AREA = 0 0 93.312 182.25
+export CORE_AREA = 1.08 1.08 90.72 181.17
+export START_UTILIZATION = 54
+export SCAN_CHAINS = 4
+export SCAN_PORT_BITS = 0 1 2 3
+
+# Four line stores on the west edge, with their pins facing east. The keep-out across is over half the gap
+# between the columns, so that no row is left in the channel where the west column's pins come out.
+export MACRO_COLUMN_GAP = 6.048
+export MACRO_ROWS_HALO_X = 3.24
+export MACRO_ROWS_HALO_Y = 1.08
+
+export MAX_ROUTING_LAYER = M6
+export PLACE_DENSITY = 0.58

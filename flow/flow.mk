@@ -1,0 +1,203 @@
+# Billow-RFC layout stages
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(FLOW_ROOT)/tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD_DIR ?= $(FLOW_ROOT)/build
+FLOW_THREADS ?= 8
+RTL_FILES ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
+PYTHON ?= python3
+IMAGE_EXE ?= openroad
+
+# Slow-corner cells in the threshold voltages that synthesis may choose
+SYNTH_VT ?= R L
+LIB_NLDM = $(PLATFORM_DIR)/lib/NLDM
+CELL_LIBS_SS = $(foreach vt,$(SYNTH_VT), \
+  $(LIB_NLDM)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_NLDM)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(LIB_NLDM)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_NLDM)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_NLDM)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+TECH_LEF_FILE = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_NAMES = fakeram_256x128 fakeram7_2048x39 fakeregfile_128x64
+
+# Flops without a scan twin stay out, and scan flops only come in by the swap after the floorplan
+SYNTH_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL*
+FLOW_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL*
+
+# Constraints of each level, with a clock-only stand-in until the real ones exist
+sdc_for = $(firstword $(wildcard $(FLOW_ROOT)/constraints/$(1).func.sdc) $(BUILD_DIR)/$(1)/standin.sdc)
+SLICE_SDC ?= $(call sdc_for,billow_slice)
+TOP_SDC ?= $(call sdc_for,billow_top)
+
+SLICE_SOURCES ?= $(RTL_FILES)
+TOP_SOURCES ?= $(RTL_FILES)
+
+SLICE_DIR = $(BUILD_DIR)/billow_slice
+TOP_DIR = $(BUILD_DIR)/billow_top
+SLICE_RESULTS = $(SLICE_DIR)/results/asap7/billow_slice/base
+TOP_RESULTS = $(TOP_DIR)/results/asap7/billow_top/base
+SLICE_ABSTRACT = $(SLICE_DIR)/abstract
+
+# Run one target of the stock flow for a level
+orfs = cd $(BUILD_DIR)/$(1) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD_DIR)/$(1) \
+  FLOW_ROOT=$(FLOW_ROOT) BILLOW_SDC=$(2) BILLOW_NETLIST=$(BUILD_DIR)/$(1)/synth/$(1).v \
+  SLICE_ABSTRACT=$(SLICE_ABSTRACT) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE_CELLS)'
+
+orfs_slice = $(call orfs,billow_slice,$(SLICE_SDC))
+orfs_top = $(call orfs,billow_top,$(TOP_SDC))
+
+FLOOR_SCRIPTS_COMMON = $(addprefix $(FLOW_ROOT)/flow/,common.mk scan_swap.tcl)
+PLACE_SCRIPTS_COMMON = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl place_checks.tcl)
+
+.PHONY: synth-slice floorplan-slice gp-slice place-slice abstract-slice check-slice
+.PHONY: synth-top floorplan-top gp-top place-top check-top images ci-slice
+
+# Write stand-in constraints: the clock, and ports at 60% of the period
+$(BUILD_DIR)/%/standin.sdc:
+	mkdir -p $(dir $@)
+	printf '%s\n' 'create_clock -name clk -period 909 [get_ports clk]' \
+	  'set_input_delay 545 -clock clk [delete_from_list [all_inputs] [get_ports clk]]' \
+	  'set_output_delay 545 -clock clk [all_outputs]' > $@
+
+# Synthesize the slice
+$(SLICE_DIR)/synth/billow_slice.v: $(SLICE_SOURCES) $(SLICE_SDC) $(TOOLS_DIR)/synth.tcl
+	mkdir -p $(dir $@)
+	@echo "== synthesis of billow_slice"
+	env SYNTH_TOP=billow_slice SYNTH_OUT=$@ SYNTH_THREADS=$(FLOW_THREADS) \
+	  SYNTH_CELL_LIBS="$(strip $(CELL_LIBS_SS))" \
+	  SYNTH_MACRO_LIBS="$(LIB_NLDM)/fakeram_256x128.lib" \
+	  SYNTH_LEFS="$(TECH_LEF_FILE) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE_CELLS)" \
+	  SYNTH_TIE_HIGH="TIEHIx1_ASAP7_75t_R H" SYNTH_TIE_LOW="TIELOx1_ASAP7_75t_R L" \
+	  SYNTH_SOURCES="$(SLICE_SOURCES)" SYNTH_INCLUDE_DIRS="$(FLOW_ROOT)/rtl" \
+	  SYNTH_BLACKBOXES="$(MACRO_NAMES)" SYNTH_SDC=$(SLICE_SDC) SYNTH_SDC_DIRS="/opt/signoff" \
+	  $(SYNTHESIZE) > $(SLICE_DIR)/synth/synth.log 2>&1 || (tail -30 $(SLICE_DIR)/synth/synth.log; exit 1)
+	grep -E "FLOW-04|ERROR" $(SLICE_DIR)/synth/synth.log || true
+
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE_DIR)/synth/billow_slice.v $(FLOW_ROOT)/flow/billow_slice/config.mk
+	mkdir -p $(SLICE_RESULTS)
+	cp $< $(SLICE_RESULTS)/1_2_yosys.v
+	echo "source $(SLICE_SDC)" > $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(orfs_slice) do-1_synth
+
+synth-slice: $(SLICE_RESULTS)/1_synth.odb
+
+# Floorplan the slice: outline, pins, macros, scan swap, taps and grid
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(FLOOR_SCRIPTS_COMMON) \
+    $(wildcard $(FLOW_ROOT)/flow/billow_slice/*)
+	@echo "== floorplan of billow_slice"
+	$(orfs_slice) do-floorplan
+	$(orfs_slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_def.tcl RUN_LOG_NAME_STEM=2_write_def \
+	  STAGE_STEM=2_floorplan
+
+floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
+
+# Place the slice globally, stitching the chains after a first placement
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS_COMMON)
+	@echo "== global placement of billow_slice"
+	$(orfs_slice) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(orfs_slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_def.tcl RUN_LOG_NAME_STEM=3_write_def \
+	  STAGE_STEM=3_3_place_gp
+
+gp-slice: $(SLICE_RESULTS)/3_3_place_gp.odb
+
+# Finish placement of the slice and report its timing
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb $(FLOW_ROOT)/flow/report_place.tcl
+	@echo "== detailed placement of billow_slice"
+	$(orfs_slice) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(orfs_slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_def.tcl RUN_LOG_NAME_STEM=3_write_def \
+	  STAGE_STEM=3_place
+	$(orfs_slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
+
+place-slice: $(SLICE_RESULTS)/3_place.odb abstract-slice
+
+# Write the slice's abstract and slow-corner timing view for the top, from the placed slice for now
+$(SLICE_ABSTRACT)/billow_slice.lef: $(SLICE_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/write_abstract.tcl
+	@echo "== abstract of billow_slice"
+	$(orfs_slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_abstract.tcl RUN_LOG_NAME_STEM=3_abstract
+
+abstract-slice: $(SLICE_ABSTRACT)/billow_slice.lef
+
+check-slice:
+	$(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --level billow_slice \
+	  --config $(FLOW_ROOT)/flow/billow_slice/config.mk --platform $(PLATFORM_DIR) \
+	  --floorplan $(SLICE_RESULTS)/2_floorplan.def --def $(SLICE_RESULTS)/3_place.def --chains
+
+# Continuous integration: the slice through global placement and its checks
+ci-slice: gp-slice
+	$(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --level billow_slice \
+	  --config $(FLOW_ROOT)/flow/billow_slice/config.mk --platform $(PLATFORM_DIR) \
+	  --floorplan $(SLICE_RESULTS)/2_floorplan.def --def $(SLICE_RESULTS)/3_3_place_gp.def \
+	  --chains --global-placement
+
+# Synthesize the top around the slice's timing view
+$(TOP_DIR)/synth/billow_top.v: $(TOP_SOURCES) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(SLICE_ABSTRACT)/billow_slice.lef
+	mkdir -p $(dir $@)
+	@echo "== synthesis of billow_top"
+	env SYNTH_TOP=billow_top SYNTH_OUT=$@ SYNTH_THREADS=$(FLOW_THREADS) \
+	  SYNTH_CELL_LIBS="$(strip $(CELL_LIBS_SS))" \
+	  SYNTH_MACRO_LIBS="$(LIB_NLDM)/fakeram7_2048x39.lib $(LIB_NLDM)/fakeregfile_128x64.lib $(SLICE_ABSTRACT)/billow_slice_ss.lib" \
+	  SYNTH_LEFS="$(TECH_LEF_FILE) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(SLICE_ABSTRACT)/billow_slice.lef" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE_CELLS)" \
+	  SYNTH_TIE_HIGH="TIEHIx1_ASAP7_75t_R H" SYNTH_TIE_LOW="TIELOx1_ASAP7_75t_R L" \
+	  SYNTH_SOURCES="$(TOP_SOURCES)" SYNTH_INCLUDE_DIRS="$(FLOW_ROOT)/rtl" \
+	  SYNTH_BLACKBOXES="$(MACRO_NAMES) billow_slice" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIRS="/opt/signoff" \
+	  $(SYNTHESIZE) > $(TOP_DIR)/synth/synth.log 2>&1 || (tail -30 $(TOP_DIR)/synth/synth.log; exit 1)
+	grep -E "FLOW-04|ERROR" $(TOP_DIR)/synth/synth.log || true
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_DIR)/synth/billow_top.v $(FLOW_ROOT)/flow/billow_top/config.mk
+	mkdir -p $(TOP_RESULTS)
+	cp $< $(TOP_RESULTS)/1_2_yosys.v
+	echo "source $(TOP_SDC)" > $(TOP_RESULTS)/1_2_yosys.sdc
+	$(orfs_top) do-1_synth
+
+synth-top: $(TOP_RESULTS)/1_synth.odb
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(FLOOR_SCRIPTS_COMMON) \
+    $(wildcard $(FLOW_ROOT)/flow/billow_top/*)
+	@echo "== floorplan of billow_top"
+	$(orfs_top) do-floorplan
+	$(orfs_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_def.tcl RUN_LOG_NAME_STEM=2_write_def \
+	  STAGE_STEM=2_floorplan
+
+floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
+
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS_COMMON)
+	@echo "== global placement of billow_top"
+	$(orfs_top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(orfs_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_def.tcl RUN_LOG_NAME_STEM=3_write_def \
+	  STAGE_STEM=3_3_place_gp
+
+gp-top: $(TOP_RESULTS)/3_3_place_gp.odb
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(FLOW_ROOT)/flow/report_place.tcl
+	@echo "== detailed placement of billow_top"
+	$(orfs_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(orfs_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_def.tcl RUN_LOG_NAME_STEM=3_write_def \
+	  STAGE_STEM=3_place
+	$(orfs_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
+
+place-top: $(TOP_RESULTS)/3_place.odb
+
+check-top:
+	$(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --level billow_top \
+	  --config $(FLOW_ROOT)/flow/billow_top/config.mk --platform $(PLATFORM_DIR) \
+	  --lef $(SLICE_ABSTRACT)/billow_slice.lef \
+	  --floorplan $(TOP_RESULTS)/2_floorplan.def --def $(TOP_RESULTS)/3_place.def --chains
+
+# Draw each placed level
+images:
+	mkdir -p $(BUILD_DIR)/images
+	for level in billow_slice billow_top; do \
+	  def=$(BUILD_DIR)/$$level/results/asap7/$$level/base/3_place.def; \
+	  test -f $$def || { echo "no placed layout of $$level"; exit 1; }; \
+	  env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$$def IMAGE_OUT=$(BUILD_DIR)/images/$$level.png \
+	    IMAGE_LEFS="$(TECH_LEF_FILE) $(CELL_LEFS) $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef) $(SLICE_ABSTRACT)/billow_slice.lef" \
+	    $(IMAGE_EXE) -exit -no_splash $(FLOW_ROOT)/flow/save_image.tcl || exit 1; \
+	done
