@@ -428,6 +428,6 @@ to south. Every slice port is registered next to its pin.
 
 ``cfg_start`` starts the encoder, and the decoder too when ``cfg_ref`` is 1. The slice
 sends ``ti_*`` reads for tile row 0 after ``cfg_start`` and takes no pixel until their
-responses are in. ``cfg_busy`` outputs rise in the cycle after ``cfg_start`` and fall
+responses are in. The busy outputs rise in the cycle after ``cfg_start`` and fall
 after the last word or pixel has left the slice port. The spine sends ``cfg_move`` only
 while both are low, and table writes only between ``cfg_move`` and ``cfg_start``.

@@ -223,7 +223,7 @@ cycles. The table lookup for L uses b, which is read a row early, so it stays ou
 the loop.
 
 The read path from a word leaving a read staging buffer to its first decoded pixel at
-the blender port is at most 13 cycles:
+the blender port is at most 13 cycles, with no cycle to spare:
 
 .. list-table::
    :header-rows: 1
@@ -236,6 +236,8 @@ the blender port is at most 13 cycles:
      - 2
    * - slice input register
      - 1
+   * - decoder word buffer
+     - 1
    * - unpacker (width decode, then the shift over two words)
      - 2
    * - dequantizer and reconstruction
@@ -247,7 +249,7 @@ the blender port is at most 13 cycles:
    * - blender port register
      - 1
    * - total
-     - 12
+     - 13
 
 Reset and clock
 ---------------
