@@ -1,0 +1,170 @@
+Billow-RFC design review
+========================
+
+The plan was reviewed twice before the RTL was written. The first review raised
+findings R1 to R9. The second found five more cases by reading alone, with nothing run
+(S1 to S5). Writing the timing constraints brought up C1 to C5.
+
+A case is serious when it can hang the block, write outside the buffers, corrupt the
+reference frame or fail timing on silicon, and minor otherwise. Bench runs are named as
+in the Billow-RFC verification plan, section Runs, and the AXI monitors run in every
+one of them. A run marked "not run yet" belongs to later work, and its case stays open
+until it passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A frame whose last words do not fill a whole burst left them in the write
+       staging buffer. They were never written, so the frame's last write response
+       never came and the interlock waited for ever.
+     - serious
+     - The remaining words go out in one shorter burst. An odd last word fills the lower
+       half of its beat, sent with ``WSTRB`` 0x00FF.
+     - ``test=tails``
+   * - R2
+     - Read bursts prefetched at the end of a frame were still in flight when the next
+       frame started, and their words became that frame's first reference words.
+       Slice 3's prefetch also read past the end of the buffers.
+     - serious
+     - The read master reads exactly the recorded word count. A slice is done only when
+       every read burst has returned and its read staging region is empty.
+     - ``test=latency``
+   * - R3
+     - After a height change, or a reset with the packet's reference flag set, the
+       decoder waited for a reference that was never written, so the frame hung or
+       read index entries that no frame had written.
+     - serious
+     - The parser forces the reference flag off for the first frame after reset and
+       when the height changes. A stored q of 15 is read as 14.
+     - ``test=height``, ``test=midreset``, the four-state reset simulation
+   * - R4
+     - A misframed packet, or one with a height, budget or base out of range, made the
+       AXI masters write outside the two buffers.
+     - serious
+     - A packet needs the sync word with ``sof``, a passing check word and every field
+       in range. The parser searches for the next packet after a reset or a failed
+       check.
+     - ``test=midreset``, ``test=badpackets``, with the monitor's buffer window and
+       4 KB checks
+   * - R5
+     - The read prefetch covered about 160 cycles of fabric read latency, not the 190
+       that the interface allows, so dense frames stalled the output streams.
+     - serious
+     - 4-beat read bursts are issued as soon as 8 words of staging are free, which
+       covers 217 cycles.
+     - ``test=dense`` at 190 cycles of latency
+   * - R6
+     - The 590 ps cap on clock insertion had no margin for derates and sink spread, so
+       the latest derated sink could pass it and break port timing against the
+       neighbours.
+     - serious
+     - The latest derated sink is budgeted: a mean of about 500 ps, every sink within
+       50 ps of the mean, LVT clock buffers, clock nets on M5 and above, and the top's
+       tree balanced to the routed slice.
+     - the flat-timing insertion report (not run yet)
+   * - R7
+     - The IR drop split gave the top 2.0%, where its grid needs 2.4%.
+     - serious
+     - The slice gets 0.6% and the top 2.4%. Bumps stand at most 50 µm apart, each
+       modelled as feed points spread under its pad.
+     - sign-off IR drop at both levels (not run yet)
+   * - R8
+     - The fabric's reset led the masters' by two cycles, because ``rst_n`` is
+       registered twice, so AXI valids stayed high while ARESETn was low.
+     - minor
+     - Every handshake register at a top-level port is also cleared by ``rst_n``
+       directly.
+     - the monitors in every run, ``test=firstcycle``
+   * - R9
+     - The tile index read sent at the start of a tile returned after the tile's first
+       segment needed its q, which stalled every tile row.
+     - minor
+     - The read for tile row t + 1 is sent during tile row t.
+     - the throughput figures of ``test=workload``, whose frames cross tile rows
+   * - S1
+     - After a mid-frame reset or a rejected packet, streams 1 to 3 went on with the old
+       frame's pixels while stream 0 started the next frame, so the stripes were paired
+       with the wrong frames.
+     - serious
+     - Streams 1 to 3 start each frame with a frame-number header word sent with
+       ``sof``, and each is searched for the applied packet's number (interface
+       document, Frame sequence).
+     - ``test=midreset``, ``test=badpackets``
+   * - S2
+     - One damaged compressed word could leave the decoder short of words, or with words
+       to spare, at its frame's end, and the interlock then never released.
+     - serious
+     - The decoder is fed zero words once the recorded count is used up, and words left
+       after its last pixel are discarded, bursts in flight included (interface
+       document, Errors).
+     - a bench run with a corrupted memory word, still to be added
+   * - S3
+     - When the parser forced the reference flag off, the blender was not told and
+       waited for reference pixels that never came.
+     - serious
+     - ``bl_stat_valid`` pulses at every applied packet with ``bl_stat_ref`` and
+       ``bl_stat_frame``.
+     - ``test=height``, ``test=midreset``
+   * - S4
+     - A pixel equal to the sync word, met during the packet search, was taken as a
+       packet start and could swallow the real packet behind it.
+     - serious
+     - A sync word is recognized only with ``sof`` set.
+     - ``test=badpackets``, with a frame of pixels equal to the sync word
+   * - S5
+     - The port budgets ignored the neighbours' 590 ps clock insertion, about 90 ps
+       later than this block's mean, so the outputs could fail hold at the blender and
+       the fabric bridge, and their data reached the inputs later than budgeted.
+     - serious
+     - The top's ``bl_*`` and ``fab_*`` budgets are tightened by the difference at each
+       corner (Billow-RFC timing constraints, section Neighbours' clock insertion).
+     - sign-off timing at the slow and fast corners once routed (not run yet)
+   * - C1
+     - Function mode holds ``scan_en`` at 0, so a flow that reads only those
+       constraints never sees the shift paths. The chains would get no hold repair,
+       and sign-off's shift mode would find the misses after routing.
+     - minor
+     - The flow reads the function-mode constraints with ``scan_en`` left free.
+     - sign-off timing in shift mode at both levels (not run yet)
+   * - C2
+     - The neighbours' 590 ps insertion is given for the slow corner only, so the
+       fast-corner hold budget at the top's outputs had no figure.
+     - minor
+     - The typical and fast figures (508 and 456 ps) are scaled by a wire-loaded LVT
+       buffer chain, which gives the tighter of the plausible ratios. They are to be
+       replaced by the routed trees' ratios.
+     - sign-off timing at the fast corner once routed (not run yet)
+   * - C3
+     - The slice's timing view for the top is written at the slow corner alone, from
+       constraints with the input drivers. The top's fast-corner hold checks would then
+       see the slice's slow clock-to-output, which hides hold misses at the slice pins,
+       and every arc would carry the clock driver's delay (about 25 ps).
+     - serious
+     - Write the slow, typical and fast views each in a session with one corner loaded,
+       from the function-mode constraints read without drivers. This is still to be
+       done in the flow.
+     - sign-off of the top, checks levels and corners (not run yet)
+   * - C4
+     - The locked port limits cover only the blender and fabric ports in function mode.
+       Sign-off refuses a port delay that no limit covers, which fails ``rst_n``, the
+       scan ports, every port in shift mode, and every slice port.
+     - minor
+     - Those ports are budgeted at 60% of the period, and each level's sign-off
+       configuration must list the budgets as its own port limits.
+     - sign-off's early run of each level, which passes on the synthesized netlists
+       once the entries are listed
+   * - C5
+     - R6 lets every sink lie 50 ps from the mean, but sign-off holds the registers on
+       port paths to 5% of the period (45 ps) at every corner. A port register placed
+       46 to 50 ps from the mean meets the plan and fails sign-off.
+     - minor
+     - The tree's target for registers on port paths is 45 ps from the mean. The other
+       sinks keep the 50 ps of R6.
+     - sign-off timing, clock checks at both levels (not run yet)
