@@ -49,7 +49,10 @@ set sdc_dirs {}
 foreach dir [setting SYNTH_SDC_DIRS] { lappend sdc_dirs -read_dir $dir }
 read_sdc {*}$sdc_dirs [setting SYNTH_SDC]
 
-synthesize -effort [setting SYNTH_EFFORT medium]
+# Keep the inner stages where asked, as hints for the equivalence check
+set options {}
+if {[setting SYNTH_STAGES] ne ""} { lappend options -stages [setting SYNTH_STAGES] }
+synthesize -effort [setting SYNTH_EFFORT medium] {*}$options
 
 # Write the netlist and the reports
 write_netlist $out
