@@ -52,11 +52,42 @@ orfs = cd $(BUILD_DIR)/$(1) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
 orfs_slice = $(call orfs,billow_slice,$(SLICE_SDC))
 orfs_top = $(call orfs,billow_top,$(TOP_SDC))
 
-FLOOR_SCRIPTS_COMMON = $(addprefix $(FLOW_ROOT)/flow/,common.mk scan_swap.tcl)
-PLACE_SCRIPTS_COMMON = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl place_checks.tcl)
+FLOOR_SCRIPTS_COMMON = $(addprefix $(FLOW_ROOT)/flow/,scan_swap.tcl write_def.tcl)
+PLACE_SCRIPTS_COMMON = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl place_checks.tcl write_def.tcl)
 
-.PHONY: synth-slice floorplan-slice gp-slice place-slice abstract-slice check-slice
-.PHONY: synth-top floorplan-top gp-top place-top check-top images ci-slice
+.PHONY: synth-slice floorplan-slice gp-slice netlist-slice place-slice abstract-slice check-slice
+.PHONY: synth-top floorplan-top gp-top place-top check-top images ci-slice FORCE
+
+# Each stage waits on a digest of its source inputs rather than on their dates, so that a fresh clone or a
+# touched file redoes nothing. The digest is rewritten, and the stage redone, only when the content changes.
+SLICE_DIGESTS = $(SLICE_DIR)/digests
+TOP_DIGESTS = $(TOP_DIR)/digests
+
+$(SLICE_DIGESTS)/synth.sha256: DIGEST_INPUTS = $(SLICE_SOURCES) $(SLICE_SDC) $(TOOLS_DIR)/synth.tcl
+$(SLICE_DIGESTS)/settings.sha256: DIGEST_INPUTS = $(FLOW_ROOT)/flow/common.mk \
+  $(wildcard $(FLOW_ROOT)/flow/billow_slice/*)
+$(SLICE_DIGESTS)/floorplan.sha256: DIGEST_INPUTS = $(FLOOR_SCRIPTS_COMMON)
+$(SLICE_DIGESTS)/place_gp.sha256: DIGEST_INPUTS = $(PLACE_SCRIPTS_COMMON)
+$(SLICE_DIGESTS)/netlist.sha256: DIGEST_INPUTS = $(FLOW_ROOT)/flow/write_netlist.tcl
+$(SLICE_DIGESTS)/place.sha256: DIGEST_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,report_place.tcl write_def.tcl)
+$(SLICE_DIGESTS)/abstract.sha256: DIGEST_INPUTS = $(FLOW_ROOT)/flow/write_abstract.tcl
+
+$(TOP_DIGESTS)/synth.sha256: DIGEST_INPUTS = $(TOP_SOURCES) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl
+$(TOP_DIGESTS)/settings.sha256: DIGEST_INPUTS = $(FLOW_ROOT)/flow/common.mk \
+  $(wildcard $(FLOW_ROOT)/flow/billow_top/*)
+$(TOP_DIGESTS)/floorplan.sha256: DIGEST_INPUTS = $(FLOOR_SCRIPTS_COMMON)
+$(TOP_DIGESTS)/place_gp.sha256: DIGEST_INPUTS = $(PLACE_SCRIPTS_COMMON)
+$(TOP_DIGESTS)/place.sha256: DIGEST_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,report_place.tcl write_def.tcl)
+
+# Constraints may be stand-ins that the build writes first
+$(SLICE_DIGESTS)/synth.sha256: $(SLICE_SDC)
+$(TOP_DIGESTS)/synth.sha256: $(TOP_SDC)
+
+# Hash the inputs under their names in the project, so that the digest is the same in every clone
+%.sha256: FORCE
+	@mkdir -p $(dir $@)
+	@cd $(FLOW_ROOT) && sha256sum $(patsubst $(FLOW_ROOT)/%,%,$(DIGEST_INPUTS)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "== new inputs: $(@:$(BUILD_DIR)/%=%)"; fi
 
 # Write stand-in constraints: the clock, and ports at 60% of the period
 $(BUILD_DIR)/%/standin.sdc:
@@ -66,7 +97,7 @@ $(BUILD_DIR)/%/standin.sdc:
 	  'set_output_delay 545 -clock clk [all_outputs]' > $@
 
 # Synthesize the slice
-$(SLICE_DIR)/synth/billow_slice.v: $(SLICE_SOURCES) $(SLICE_SDC) $(TOOLS_DIR)/synth.tcl
+$(SLICE_DIR)/synth/billow_slice.v: $(SLICE_DIGESTS)/synth.sha256
 	mkdir -p $(dir $@)
 	@echo "== synthesis of billow_slice"
 	env SYNTH_TOP=billow_slice SYNTH_OUT=$@ SYNTH_THREADS=$(FLOW_THREADS) \
@@ -77,10 +108,11 @@ $(SLICE_DIR)/synth/billow_slice.v: $(SLICE_SOURCES) $(SLICE_SDC) $(TOOLS_DIR)/sy
 	  SYNTH_TIE_HIGH="TIEHIx1_ASAP7_75t_R H" SYNTH_TIE_LOW="TIELOx1_ASAP7_75t_R L" \
 	  SYNTH_SOURCES="$(SLICE_SOURCES)" SYNTH_INCLUDE_DIRS="$(FLOW_ROOT)/rtl" \
 	  SYNTH_BLACKBOXES="$(MACRO_NAMES)" SYNTH_SDC=$(SLICE_SDC) SYNTH_SDC_DIRS="/opt/signoff" \
+	  SYNTH_STAGES=$(SLICE_DIR)/synth/stages \
 	  $(SYNTHESIZE) > $(SLICE_DIR)/synth/synth.log 2>&1 || (tail -30 $(SLICE_DIR)/synth/synth.log; exit 1)
 	grep -E "FLOW-04|ERROR" $(SLICE_DIR)/synth/synth.log || true
 
-$(SLICE_RESULTS)/1_synth.odb: $(SLICE_DIR)/synth/billow_slice.v $(FLOW_ROOT)/flow/billow_slice/config.mk
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE_DIR)/synth/billow_slice.v $(SLICE_DIGESTS)/settings.sha256
 	mkdir -p $(SLICE_RESULTS)
 	cp $< $(SLICE_RESULTS)/1_2_yosys.v
 	echo "source $(SLICE_SDC)" > $(SLICE_RESULTS)/1_2_yosys.sdc
@@ -89,8 +121,7 @@ $(SLICE_RESULTS)/1_synth.odb: $(SLICE_DIR)/synth/billow_slice.v $(FLOW_ROOT)/flo
 synth-slice: $(SLICE_RESULTS)/1_synth.odb
 
 # Floorplan the slice: outline, pins, macros, scan swap, taps and grid
-$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(FLOOR_SCRIPTS_COMMON) \
-    $(wildcard $(FLOW_ROOT)/flow/billow_slice/*)
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(SLICE_DIGESTS)/floorplan.sha256
 	@echo "== floorplan of billow_slice"
 	$(orfs_slice) do-floorplan
 	$(orfs_slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_def.tcl RUN_LOG_NAME_STEM=2_write_def \
@@ -99,7 +130,7 @@ $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(FLOOR_SCRIPTS_C
 floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
 
 # Place the slice globally, stitching the chains after a first placement
-$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS_COMMON)
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_DIGESTS)/place_gp.sha256
 	@echo "== global placement of billow_slice"
 	$(orfs_slice) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(orfs_slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_def.tcl RUN_LOG_NAME_STEM=3_write_def \
@@ -107,8 +138,16 @@ $(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb $(PLACE_SCRI
 
 gp-slice: $(SLICE_RESULTS)/3_3_place_gp.odb
 
+# Write the globally placed slice as a netlist, with its scan flops and chains
+$(SLICE_RESULTS)/3_3_place_gp.v: $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_DIGESTS)/netlist.sha256
+	@echo "== netlist of billow_slice after global placement"
+	$(orfs_slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=3_write_netlist \
+	  STAGE_STEM=3_3_place_gp
+
+netlist-slice: $(SLICE_RESULTS)/3_3_place_gp.v
+
 # Finish placement of the slice and report its timing
-$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb $(FLOW_ROOT)/flow/report_place.tcl
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_DIGESTS)/place.sha256
 	@echo "== detailed placement of billow_slice"
 	$(orfs_slice) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(orfs_slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_def.tcl RUN_LOG_NAME_STEM=3_write_def \
@@ -118,7 +157,7 @@ $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb $(FLOW_ROOT)/flo
 place-slice: $(SLICE_RESULTS)/3_place.odb abstract-slice
 
 # Write the slice's abstract and slow-corner timing view for the top, from the placed slice for now
-$(SLICE_ABSTRACT)/billow_slice.lef: $(SLICE_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/write_abstract.tcl
+$(SLICE_ABSTRACT)/billow_slice.lef: $(SLICE_RESULTS)/3_place.odb $(SLICE_DIGESTS)/abstract.sha256
 	@echo "== abstract of billow_slice"
 	$(orfs_slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_abstract.tcl RUN_LOG_NAME_STEM=3_abstract
 
@@ -137,7 +176,7 @@ ci-slice: gp-slice
 	  --chains --global-placement
 
 # Synthesize the top around the slice's timing view
-$(TOP_DIR)/synth/billow_top.v: $(TOP_SOURCES) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(SLICE_ABSTRACT)/billow_slice.lef
+$(TOP_DIR)/synth/billow_top.v: $(TOP_DIGESTS)/synth.sha256 $(SLICE_ABSTRACT)/billow_slice.lef
 	mkdir -p $(dir $@)
 	@echo "== synthesis of billow_top"
 	env SYNTH_TOP=billow_top SYNTH_OUT=$@ SYNTH_THREADS=$(FLOW_THREADS) \
@@ -151,7 +190,7 @@ $(TOP_DIR)/synth/billow_top.v: $(TOP_SOURCES) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl 
 	  $(SYNTHESIZE) > $(TOP_DIR)/synth/synth.log 2>&1 || (tail -30 $(TOP_DIR)/synth/synth.log; exit 1)
 	grep -E "FLOW-04|ERROR" $(TOP_DIR)/synth/synth.log || true
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_DIR)/synth/billow_top.v $(FLOW_ROOT)/flow/billow_top/config.mk
+$(TOP_RESULTS)/1_synth.odb: $(TOP_DIR)/synth/billow_top.v $(TOP_DIGESTS)/settings.sha256
 	mkdir -p $(TOP_RESULTS)
 	cp $< $(TOP_RESULTS)/1_2_yosys.v
 	echo "source $(TOP_SDC)" > $(TOP_RESULTS)/1_2_yosys.sdc
@@ -159,8 +198,7 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_DIR)/synth/billow_top.v $(FLOW_ROOT)/flow/bill
 
 synth-top: $(TOP_RESULTS)/1_synth.odb
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(FLOOR_SCRIPTS_COMMON) \
-    $(wildcard $(FLOW_ROOT)/flow/billow_top/*)
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_DIGESTS)/floorplan.sha256
 	@echo "== floorplan of billow_top"
 	$(orfs_top) do-floorplan
 	$(orfs_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_def.tcl RUN_LOG_NAME_STEM=2_write_def \
@@ -168,7 +206,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(FLOOR_SCRIPTS_COMMO
 
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 
-$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS_COMMON)
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_DIGESTS)/place_gp.sha256
 	@echo "== global placement of billow_top"
 	$(orfs_top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(orfs_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_def.tcl RUN_LOG_NAME_STEM=3_write_def \
@@ -176,7 +214,7 @@ $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS_
 
 gp-top: $(TOP_RESULTS)/3_3_place_gp.odb
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(FLOW_ROOT)/flow/report_place.tcl
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_DIGESTS)/place.sha256
 	@echo "== detailed placement of billow_top"
 	$(orfs_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(orfs_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_def.tcl RUN_LOG_NAME_STEM=3_write_def \
@@ -201,3 +239,5 @@ images:
 	    IMAGE_LEFS="$(TECH_LEF_FILE) $(CELL_LEFS) $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef) $(SLICE_ABSTRACT)/billow_slice.lef" \
 	    $(IMAGE_EXE) -exit -no_splash $(FLOW_ROOT)/flow/save_image.tcl || exit 1; \
 	done
+
+include $(TOOLS_DIR)/equiv.mk
