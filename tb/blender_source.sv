@@ -1,0 +1,127 @@
+// Blender input stream
+
+module blender_source
+  import billow_bench_pkg::*;
+#(
+  parameter int STREAM = 0
+) (
+  input  logic        clk,
+  input  logic        ready,
+  input  longint      edge_cycle,
+  input  logic        start,
+  input  logic        random_valid,
+  input  int unsigned random_seed,
+  output logic        valid,
+  output logic        sof,
+  output logic [13:0] data,
+  output logic        reset_request,
+  output logic        exhausted
+);
+
+  logic ready_sample;
+  int record;
+  int position;
+  int head_length;
+  int record_length;
+  int pixels_sent;
+  bit [31:0] random_state;
+
+  function automatic bit [31:0] random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic void open_record();
+    head_length = (STREAM == 0) ? packet_length(record) : 1;
+    record_length = head_length + COLUMNS * rows(record);
+    position = 0;
+    pixels_sent = 0;
+  endfunction
+
+  // Word at the current position of the current record
+  function automatic bit [14:0] current_word();
+    int pixel_index;
+    if (position < head_length) begin
+      if (STREAM == 0)
+        return packet_word(record, position);
+      return {1'b1, header(record)};
+    end
+    pixel_index = position - head_length;
+    return {1'b0, pixel(style(record), seed(record), STREAM, pixel_index % COLUMNS,
+                        pixel_index / COLUMNS)};
+  endfunction
+
+  initial begin
+    valid = 1'b0;
+    sof = 1'b0;
+    data = '0;
+    reset_request = 1'b0;
+    exhausted = 1'b0;
+    ready_sample = 1'b0;
+    record = -1;
+    position = 0;
+    head_length = 0;
+    record_length = 0;
+    pixels_sent = 0;
+    random_state = 32'h1;
+  end
+
+  // Sample the port half a cycle before the edge
+  always @(negedge clk)
+    ready_sample <= ready;
+
+  always @(posedge clk) begin
+    bit transferred;
+    bit [14:0] word;
+    int slot;
+
+    reset_request <= 1'b0;
+
+    // Start with the first record
+    if (start && record < 0) begin
+      record = 0;
+      random_state = random_seed ^ (32'h9E37_79B9 * (STREAM + 1));
+      if (random_state == 0)
+        random_state = 32'h1;
+      open_record();
+    end
+
+    // Account for a word taken at this edge
+    transferred = valid && ready_sample;
+    if (transferred) begin
+      if (position >= head_length) begin
+        slot = record * STREAMS + STREAM;
+        if (input_first[slot] < 0)
+          input_first[slot] = edge_cycle;
+        input_last[slot] = edge_cycle;
+        pixels_sent++;
+        if (STREAM == 0 && reset_point(record) != 0 && pixels_sent == reset_point(record))
+          reset_request <= 1'b1;
+      end
+      position++;
+      if (position == record_length) begin
+        record++;
+        if (record < record_count)
+          open_record();
+      end
+    end
+
+    // Offer the next word
+    if (record >= record_count) begin
+      valid <= 1'b0;
+      exhausted <= 1'b1;
+    end else if (record >= 0 && (transferred || !valid)) begin
+      if (random_valid && random_next() % 100 < 30) begin
+        valid <= 1'b0;
+      end else begin
+        word = current_word();
+        valid <= 1'b1;
+        sof <= word[14];
+        data <= word[13:0];
+      end
+    end
+  end
+
+endmodule
