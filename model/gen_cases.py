@@ -213,7 +213,13 @@ def backpressure():
 def firstcycle():
     case = Case("firstcycle", 0x900)
     case.add_frame(bm.STYLE_BANDED, 0x9000, 32, 384, 3, False)
-    case.add_frame(bm.STYLE_SMOOTH, 0x9001, 32, 384, 3, True)
+
+    # Reset early in the second frame, so the bench sees a second reset end
+    case.add_frame(bm.STYLE_SMOOTH, 0x9001, 32, 384, 3, True, reset_point=100)
+    case.add_frame(bm.STYLE_SMOOTH, 0x9002, 32, 384, 3, True)
+    expected = [(True, False, True), (True, True, False), (True, False, True)]
+    if [(r.accepted, r.reference, r.checked) for r in case.results] != expected:
+        raise AssertionError("firstcycle: flags differ from the plan")
     return case
 
 
