@@ -1,0 +1,24 @@
+// Staging buffer SRAM
+module sram_stage (
+  input  logic        clk,
+  input  logic        we,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic        re,
+  input  logic [6:0]  raddr,
+  output logic [63:0] rdata
+);
+
+  fakeregfile_128x64 u_macro (
+    .rdata_out (rdata),
+    .wdata_in  (wdata),
+    .raddr_in  (raddr),
+    .waddr_in  (waddr),
+    .wmask_in  ({64{1'b1}}),
+    .wen_in    (we),
+    .ren_in    (re),
+    .wclk      (clk),
+    .rclk      (clk)
+  );
+
+endmodule

@@ -1,0 +1,2 @@
+tb/unit/top_parser_tb.sv
+rtl/config_parser.sv
