@@ -2,6 +2,7 @@
 """Case file generator"""
 
 import os
+import re
 import sys
 import time
 
@@ -10,7 +11,20 @@ sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 from model import billow_model as bm  # noqa: E402
 from model.block import Block, FrameRecord  # noqa: E402
 
-SEGMENTS = 32
+
+
+def build_segments():
+    """The noise-table size that the RTL is built with, from its package."""
+    package = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                           "rtl", "billow_pkg.sv")
+    with open(package) as source:
+        match = re.search(r"localparam\s+int\s+NOISE_SEGMENTS\s*=\s*(\d+)", source.read())
+    if not match:
+        raise SystemExit(f"no NOISE_SEGMENTS in {package}")
+    return int(match.group(1))
+
+
+SEGMENTS = build_segments()
 BASES = (0x12_3456_7000, 0xA9_8765_4000)
 CASE_FOLDER = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
                            "tests", "cases")

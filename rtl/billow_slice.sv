@@ -1,7 +1,7 @@
 // Billow-RFC slice
 
 module billow_slice #(
-  parameter int NOISE_SEGMENTS = 32
+  parameter int NOISE_SEGMENTS = billow_pkg::NOISE_SEGMENTS
 ) (
   input  logic        enc_pix_valid,
   output logic        enc_pix_ready,

@@ -1,7 +1,5 @@
 // Billow-RFC top level
-module billow_top #(
-  parameter int NOISE_SEGMENTS = 32
-) (
+module billow_top (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -42,6 +40,9 @@ module billow_top #(
   input  logic         fab_rvalid,
   output logic         fab_rready
 );
+
+  // The hardened slices take no parameter override, so both levels read the table size from the package
+  localparam int NOISE_SEGMENTS = billow_pkg::NOISE_SEGMENTS;
 
   // Register the reset once for the slices, which register it again, and once more
   // for the spine units, so that all leave reset in the same cycle.
@@ -105,9 +106,7 @@ module billow_top #(
   logic [3:0][20:0] word_count;
 
   // place the slices
-  billow_slice #(
-    .NOISE_SEGMENTS (NOISE_SEGMENTS)
-  ) u_slice0 (
+  billow_slice u_slice0 (
     .enc_pix_valid (enc_pix_valid[0]),
     .enc_pix_ready (enc_pix_ready[0]),
     .enc_pix_data  (enc_pix_data[0]),
@@ -149,9 +148,7 @@ module billow_top #(
     .dec_pix_data  (dec_pix_data[0])
   );
 
-  billow_slice #(
-    .NOISE_SEGMENTS (NOISE_SEGMENTS)
-  ) u_slice1 (
+  billow_slice u_slice1 (
     .enc_pix_valid (enc_pix_valid[1]),
     .enc_pix_ready (enc_pix_ready[1]),
     .enc_pix_data  (enc_pix_data[1]),
@@ -193,9 +190,7 @@ module billow_top #(
     .dec_pix_data  (dec_pix_data[1])
   );
 
-  billow_slice #(
-    .NOISE_SEGMENTS (NOISE_SEGMENTS)
-  ) u_slice2 (
+  billow_slice u_slice2 (
     .enc_pix_valid (enc_pix_valid[2]),
     .enc_pix_ready (enc_pix_ready[2]),
     .enc_pix_data  (enc_pix_data[2]),
@@ -237,9 +232,7 @@ module billow_top #(
     .dec_pix_data  (dec_pix_data[2])
   );
 
-  billow_slice #(
-    .NOISE_SEGMENTS (NOISE_SEGMENTS)
-  ) u_slice3 (
+  billow_slice u_slice3 (
     .enc_pix_valid (enc_pix_valid[3]),
     .enc_pix_ready (enc_pix_ready[3]),
     .enc_pix_data  (enc_pix_data[3]),

@@ -179,6 +179,6 @@ module dec_unpacker (
   end
 
   // Check that group fields sit on nibbles
-  assert property (@(posedge clk) disable iff (!rst_n) fire && group_start |-> pointer[1:0] == 2'd0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fire && group_start |-> pointer[1:0] == 2'd0);
 
 endmodule

@@ -183,7 +183,7 @@ module packer (
 
   assign group_taken = take;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(valid2 && queue_count == 3'(QUEUE) && !take));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(valid2 && queue_count == 3'(QUEUE) && !take));
 
   // Word assembly
 

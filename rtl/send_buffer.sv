@@ -49,6 +49,6 @@ module send_buffer #(
   end
 
   // a word is only taken while the spare is free
-  assert property (@(posedge clk) disable iff (!rst_n) !(take && spare_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(take && spare_valid));
 
 endmodule

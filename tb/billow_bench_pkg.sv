@@ -4,7 +4,7 @@ package billow_bench_pkg;
 
   localparam int STREAMS = 4;
   localparam int COLUMNS = 2048;
-  localparam int NOISE_SEGMENTS = 32;
+  localparam int NOISE_SEGMENTS = billow_pkg::NOISE_SEGMENTS;
   localparam int CASE_WORDS = 1 << 18;
   localparam int RECORDS = 1024;
   localparam int RECORD_FIXED_WORDS = 22;

@@ -1,0 +1,57 @@
+include = "signoff/billow_top.limits.toml"
+design = "designs/billow_top.json"
+
+[files]
+synth = "build/billow_top/synth/billow_top.v"
+def = "build/billow_top/results/asap7/billow_top/base/6_final.def"
+gds = "build/billow_top/results/asap7/billow_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/billow_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/billow_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/macros/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "billow_slice"
+lef = "build/billow_slice/abstract/billow_slice.lef"
+gds = "build/billow_slice/results/asap7/billow_slice/base/6_final.gds"
+lib = { slow = "build/billow_slice/abstract/billow_slice_ss.lib", typical = "build/billow_slice/abstract/billow_slice_tt.lib", fast = "build/billow_slice/abstract/billow_slice_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# Ports that the specification gives no budget: reset and scan, at 60% of the period
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.545]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.545]
+output_ns = [0.0, 0.545]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
