@@ -14,8 +14,10 @@ sections Encoding and Bit stream.
 Top-level ports
 ---------------
 
-The build parameter ``NOISE_SEGMENTS`` (16 to 64, default 32) sets the number of noise
-table entries per Bayer plane. It changes no port width.
+The build constant ``NOISE_SEGMENTS`` sets the number of noise table entries per Bayer
+plane. It can be 16 to 64, is 64 in this build, and is set once in the package
+``billow_pkg`` for both levels, because the hardened slice takes no parameter override.
+It changes no port width, only the packet length.
 
 Clock, reset and scan
 ~~~~~~~~~~~~~~~~~~~~~
@@ -188,7 +190,7 @@ does not read BRESP or RRESP (see Errors), so they have no ports either. ARESETn
 Configuration packet
 --------------------
 
-The packet is ``10 + 4 * NOISE_SEGMENTS`` words long (138 words at 32 segments).
+The packet is ``10 + 4 * NOISE_SEGMENTS`` words long (266 words at 64 segments).
 Word 0 is sent with ``bl_in_sof`` = 1 on stream 0.
 
 .. list-table::

@@ -70,8 +70,9 @@ above pixel, which is known a row ahead:
 - L = min(14, T[p][k] + Q).
 
 The host computes T from its noise model, so that the step stays below the noise
-standard deviation at every signal level. With N from 16 to 64 the table's resolution
-changes, and throughput does not.
+standard deviation at every signal level. N can be 16 to 64. It changes the table's
+resolution and the slice's size, not the throughput. This build uses 64, which brings
+the slice nearest its planned size (see Sizes and margins).
 
 The residual and its reconstruction, with ``h = 0`` for L = 0 and ``h = 2^(L-1)``
 otherwise, and ``>>>`` the arithmetic shift (rounding down):
@@ -301,3 +302,9 @@ Sizes and margins
    * - fabric load
      - 0.5 beats a cycle each way
      - 4 slices × 0.258 words / 2 words a beat
+   * - slice cells at the first synthesis
+     - 17,310 at N = 32, 20,237 at N = 64
+     - planned about 26,000; N = 64 is the nearest, 22% short
+   * - spine cells at the first synthesis
+     - 13,847
+     - planned about 14,000
