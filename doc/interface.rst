@@ -249,7 +249,9 @@ returns to the search. When it passes, the packet is applied:
 
 Stream 0 then carries the frame's pixels. Each of streams 1 to 3 is searched for a
 header word (``bl_in_sof`` = 1) whose value equals the frame number of the applied
-packet. Words before it are taken and discarded. A header word that arrives before the
+packet. Words before it are taken and discarded, and while a stream searches,
+``bl_in_ready`` is high in every cycle, from the cycle in which ``bl_stat_valid`` is high
+until the matching header has been taken. A header word that arrives before the
 packet is applied is held (ready low) until the packet is applied, and is then
 compared. The pixels after a matching header belong to the frame.
 
@@ -300,6 +302,9 @@ Fabric timing
   back in address order, as AXI requires.
 - ``fab_bready`` and ``fab_rready`` are high in every cycle outside reset: the block
   issues a read only when it has room for all its beats.
+- Each input stream takes a frame's pixels at one per cycle, from the first to the
+  last, while the blender offers them and the fabric accepts one address and one data
+  beat per cycle.
 - The output runs at one pixel per cycle on every stream with a fabric read latency (AR
   handshake to first R beat) of up to 190 cycles, with the fabric accepting one address
   and one data beat per cycle. Longer latencies are correct but can stall the output.
@@ -324,7 +329,8 @@ Where requests meet
      - separate ports; the W channel reads only complete beats
    * - AW, AR channels
      - four slices
-     - round-robin among slices with a burst ready; the order is free
+     - round-robin among slices with a burst ready: while every slice has one, no slice
+       is granted a second burst before each of the others has had one
    * - R channel
      - four slices' bursts
      - each beat goes to its RID's region, in arrival order
@@ -363,8 +369,9 @@ Errors
 AXI error responses are not acted on. A damaged word can corrupt the rest of that
 slice's output frame. The decoder always ends its frame: when it has used up the
 recorded word count before its last pixel, it is fed zero words, and words left over
-after its last pixel, including bursts still in flight, are discarded. The next frame
-starts again at its region's base.
+after its last pixel, including bursts still in flight, are discarded. A decoder that
+has ended early stops its slice's reads, so fewer words than recorded may be read. The
+next frame starts again at its region's base.
 
 Slice ports
 -----------

@@ -77,7 +77,9 @@ A frame record:
      - content
    * - 0
      - flags: bit 0 packet accepted, bit 1 reference pixels follow, bit 2 results
-       checked, bits 15:8 style
+       checked, bits 15:8 style, bits 19:16 slices whose read data the fabric replaces,
+       bits 23:20 which of those get all ones (the rest get zeros), bits 31:24 D: every
+       beat at byte offset 64·D or more of the slice's region is replaced
    * - 1
      - seed z
    * - 2
@@ -105,7 +107,9 @@ packet and then the pixels, streams 1 to 3 the header and then the pixels, wheth
 not the block accepts the packet. A frame whose results are not checked (a rejected
 packet, or a frame cut by a reset) still has its pixels sent. A reset point applies a
 reset of the block alone (``rst_n`` low for 4 cycles) and the model restarts from reset
-for the following records.
+for the following records. The output hash of a stream whose read data is replaced is
+not checked (the case file holds 0), and its read count may fall short of the recorded
+count, because a decoder that ends early stops its slice's reads.
 
 Runs
 ----
@@ -125,7 +129,9 @@ Runs
    * - ``test=height``
      - finding R3: a height change each way, a reference claimed after reset
    * - ``test=midreset``
-     - finding R4: reset of the block alone in mid-frame, the blender running on
+     - finding R4: reset of the block alone in mid-frame, the blender running on, then a
+       rejected packet whose headers streams 1 to 3 hold from before the next packet
+       and must discard with their pixels
    * - ``test=badpackets``
      - finding R4: a packet breaking each range check, a bad check word, a stray
        ``sof``, a pixel equal to the sync word
@@ -136,6 +142,14 @@ Runs
        fabric stalls
    * - ``test=firstcycle``
      - a transfer offered in the first cycle after each reset ends
+   * - ``test=corrupt``
+     - damaged compressed words: zeros for slices 1 and 3 (their decoders end with words
+       left over and bursts in flight) and ones for slice 2 (it runs out and is fed zero
+       words); every stream still sends its pixels and the next frame is exact
+   * - ``test=stalls``
+     - the fabric holds AWREADY, WREADY and ARREADY low for 1,500 cycles in every 4,000,
+       so every slice refuses input while the blender keeps valid high; after each
+       write-address stall the next four write IDs must all differ
 
 The monitors run in every test. They fail on:
 
@@ -145,5 +159,9 @@ The monitors run in every test. They fail on:
   the frame's recorded word count, a wrong ``WSTRB`` or ``WLAST``;
 - an output pixel, word count or hash that differs from the case file;
 - a handshake signal whose data changes while valid waits;
+- a stream 1 to 3 that is not ready while it searches for its header;
+- a gap in a checked frame's input, or in its output at a read latency of 190 cycles or
+  less, in a run without random traffic or stall windows;
+- a repeated write ID among the four write addresses after a stall;
 - a stall of the workload: the watchdog ends any run that makes no progress for 20,000
   cycles.

@@ -455,6 +455,16 @@ def decode_stripe(words, rows, tables, levels=None):
     return recon
 
 
+def words_taken(words, rows):
+    """Words the decoder takes for a frame of the given rows, zero words past the end."""
+    data = struct.pack(f"<{len(words)}Q", *words)
+    es = [0] * SEGMENT_PIXELS
+    offset = 0
+    for _ in range(rows * TILE_COLUMNS):
+        offset += 8 * _unpack_segment(data, offset, es)[1]
+    return offset // 8
+
+
 # Tile index
 
 class TileIndex:

@@ -6,7 +6,8 @@ from . import billow_model as bm
 class FrameRecord:
     """What the blender sends for one frame: a packet and pixels on every stream."""
 
-    def __init__(self, style, seed, rows, header, packet, sofs=None, reset_point=0):
+    def __init__(self, style, seed, rows, header, packet, sofs=None, reset_point=0,
+                 damage=None):
         self.style = style
         self.seed = seed & bm.MASK32
         self.rows = rows
@@ -14,9 +15,35 @@ class FrameRecord:
         self.packet = list(packet)
         self.sofs = list(sofs) if sofs is not None else [1] + [0] * (len(packet) - 1)
         self.reset_point = reset_point
+        self.damage = damage
 
     def packet_words(self):
         return [(sof << 14) | word for word, sof in zip(self.packet, self.sofs)]
+
+    def damage_flags(self):
+        """Flag bits 31:16: first damaged burst, all-ones slices, damaged slices."""
+        if self.damage is None:
+            return 0
+        return self.damage.burst << 24 | self.damage.ones << 20 | self.damage.slices << 16
+
+
+class ReadDamage:
+    """Read data that the fabric replaces: from burst `burst` (word 8 * burst) of each
+    slice in the mask `slices`, all ones for the slices in `ones`, else all zeros."""
+
+    def __init__(self, slices, ones, burst):
+        if not 0 < slices < 1 << bm.SLICES or ones & ~slices or not 0 <= burst < 256:
+            raise ValueError("damage fields out of range")
+        self.slices = slices
+        self.ones = ones
+        self.burst = burst
+
+    def apply(self, stream, words):
+        if not self.slices >> stream & 1:
+            return list(words)
+        fill = (1 << 64) - 1 if self.ones >> stream & 1 else 0
+        first = 8 * self.burst
+        return list(words[:first]) + [fill] * max(0, len(words) - first)
 
 
 class FrameResult:
@@ -32,6 +59,7 @@ class FrameResult:
         self.word_hashes = [0] * bm.SLICES
         self.codes = None
         self.packet = None
+        self.words_taken = None
 
     @property
     def flags(self):
@@ -54,6 +82,8 @@ class Block:
 
     def run(self, record):
         result = FrameResult()
+        if record.damage is not None and record.reset_point:
+            raise ValueError("read damage in a frame cut by a reset")
         packet, reason = bm.check_packet(record.packet, record.sofs, self.segments)
 
         # Rejected packet: nothing changes
@@ -88,8 +118,11 @@ class Block:
 
         # Decode the previous frame from the other buffer
         outputs = None
+        if record.damage is not None and not result.reference:
+            raise ValueError("read damage in a frame without reference")
         if result.reference:
             outputs = []
+            result.words_taken = []
             read_base = packet.bases[1 - result.buffer]
             for stream in range(bm.SLICES):
                 address = read_base + stream * bm.REGION_BYTES
@@ -97,7 +130,16 @@ class Block:
                 stored = self.memory.get(address)
                 if stored is None or len(stored) < count:
                     raise ValueError(f"no frame data at {address:#x} for stream {stream}")
-                recon = bm.decode_stripe(stored[:count], packet.rows, self.last["tables"])
+                words = stored[:count]
+
+                # A damaged stream still sends every pixel, but its values are not checked
+                if record.damage is not None and record.damage.slices >> stream & 1:
+                    words = record.damage.apply(stream, words)
+                    result.words_taken.append(bm.words_taken(words, packet.rows))
+                    outputs.append(None)
+                    continue
+                result.words_taken.append(count)
+                recon = bm.decode_stripe(words, packet.rows, self.last["tables"])
                 if recon != self.last["recon"][stream]:
                     raise AssertionError(f"stream {stream}: decoded reference differs")
                 outputs.append([p for row in recon for p in row])
@@ -120,8 +162,9 @@ class Block:
         result.word_counts = [len(code.words) for code in codes]
         result.word_hashes = [bm.hash_words(code.words) for code in codes]
         if outputs is not None:
-            result.output_counts = [len(pixels) for pixels in outputs]
-            result.output_hashes = [bm.hash_pixels(pixels) for pixels in outputs]
+            result.output_counts = [bm.COLUMNS * packet.rows] * bm.SLICES
+            result.output_hashes = [0 if pixels is None else bm.hash_pixels(pixels)
+                                    for pixels in outputs]
         self.last = {
             "rows": packet.rows,
             "tables": packet.tables,

@@ -9,7 +9,7 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from model import billow_model as bm  # noqa: E402
-from model.block import Block, FrameRecord  # noqa: E402
+from model.block import Block, FrameRecord, ReadDamage  # noqa: E402
 
 
 
@@ -54,8 +54,8 @@ class Case:
         return bm.build_packet(self.frame, tile_rows, budget, qstart, reference, bases,
                                tables if tables is not None else self.tables(), word4)
 
-    def add(self, style, seed, rows, packet, sofs=None, reset_point=0):
-        record = FrameRecord(style, seed, rows, self.frame, packet, sofs, reset_point)
+    def add(self, style, seed, rows, packet, sofs=None, reset_point=0, damage=None):
+        record = FrameRecord(style, seed, rows, self.frame, packet, sofs, reset_point, damage)
         result = self.block.run(record)
         self.records.append(record)
         self.results.append(result)
@@ -67,17 +67,19 @@ class Case:
               f"ref {int(result.reference)}, {state}", flush=True)
         return result
 
-    def add_frame(self, style, seed, rows, budget, qstart, reference, reset_point=0, dark=False):
+    def add_frame(self, style, seed, rows, budget, qstart, reference, reset_point=0, dark=False,
+                  damage=None):
         packet = self.packet(rows // bm.TILE_HEIGHT, budget, qstart, reference,
                              self.tables(dark))
-        return self.add(style, seed, rows, packet, reset_point=reset_point)
+        return self.add(style, seed, rows, packet, reset_point=reset_point, damage=damage)
 
     def write(self, folder):
         words = [bm.CASE_MAGIC, len(self.records), SEGMENTS]
         for record, result in zip(self.records, self.results):
             packet = record.packet_words()
-            words += [result.flags | record.style << 8, record.seed, record.rows,
-                      record.header, record.reset_point, len(packet)]
+            flags = result.flags | record.style << 8 | record.damage_flags()
+            words += [flags, record.seed, record.rows, record.header, record.reset_point,
+                      len(packet)]
             words += packet
             words += result.output_counts + result.output_hashes
             words += result.word_counts + result.word_hashes
@@ -161,9 +163,16 @@ def midreset():
     case = Case("midreset", 0x500)
     case.add_frame(bm.STYLE_BANDED, 0x5000, 32, 300, 6, False)
     case.add_frame(bm.STYLE_BANDED, 0x5001, 32, 300, 6, True, reset_point=20_000)
+
+    # Streams 1 to 3 hold this rejected frame's header from before the next packet is
+    # applied, and must then discard it with its pixels
+    packet = case.packet(1, 300, 6, True)
+    packet[-1] = (packet[-1] + 1) & 0x3FFF
+    case.add(bm.STYLE_BANDED, 0x5100 + case.frame, 1, packet)
     case.add_frame(bm.STYLE_BANDED, 0x5002, 32, 300, 6, True)
     case.add_frame(bm.STYLE_BANDED, 0x5003, 32, 300, 6, True)
-    expected = [(True, False, True), (True, True, False), (True, False, True), (True, True, True)]
+    expected = [(True, False, True), (True, True, False), (False, False, False),
+                (True, False, True), (True, True, True)]
     if [(r.accepted, r.reference, r.checked) for r in case.results] != expected:
         raise AssertionError("midreset: flags differ from the plan")
     return case
@@ -237,7 +246,37 @@ def firstcycle():
     return case
 
 
-RUNS = (workload, tails, latency, height, midreset, badpackets, dense, backpressure, firstcycle)
+def corrupt():
+    """Damaged reads: slices 1 and 3 read zeros and end early, slice 2 reads ones and runs out."""
+    case = Case("corrupt", 0xA00)
+    case.add_frame(bm.STYLE_BANDED, 0xA000, 32, 300, 6, False)
+    damage = ReadDamage(slices=0b1110, ones=0b0100, burst=100)
+    result = case.add_frame(bm.STYLE_BANDED, 0xA001, 32, 300, 6, True, damage=damage)
+    case.add_frame(bm.STYLE_BANDED, 0xA002, 32, 300, 6, True)
+    recorded = case.results[0].word_counts
+    taken = result.words_taken
+    print(f"  corrupt: decoders take {taken} of {recorded} words", flush=True)
+
+    # Leave more words than the read staging holds, so bursts are in flight at the end
+    early = all(recorded[s] - taken[s] > 64 for s in (1, 3))
+    if not (early and taken[2] > recorded[2]):
+        raise AssertionError("corrupt: the damage does not end slices 1 and 3 early "
+                             "and starve slice 2")
+    expected = [(True, False, True), (True, True, True), (True, True, True)]
+    if [(r.accepted, r.reference, r.checked) for r in case.results] != expected:
+        raise AssertionError("corrupt: flags differ from the plan")
+    return case
+
+
+def stalls():
+    case = Case("stalls", 0xB00)
+    case.add_frame(bm.STYLE_DENSE, 0xB000, 32, 448, 0, False)
+    case.add_frame(bm.STYLE_BANDED, 0xB001, 32, 300, 6, True)
+    return case
+
+
+RUNS = (workload, tails, latency, height, midreset, badpackets, dense, backpressure, firstcycle,
+        corrupt, stalls)
 RUN_NAMES = [run.__name__ for run in RUNS]
 
 

@@ -10,6 +10,9 @@ module axi_fabric
   input  logic         edge_reset_entry,
   input  int           read_latency,
   input  int           response_latency,
+  input  int           stall_period,
+  input  int           stall_length,
+  input  logic [3:0]   slices_full,
   input  logic         random_stall,
   input  logic         interleave,
   input  int unsigned  random_seed,
@@ -109,6 +112,16 @@ module axi_fabric
   longint unsigned read_next [SLICES];
   int read_beats [SLICES];
 
+  int damaged_beats [SLICES];
+
+  // Stall windows and the write-address rotation after them
+  int window_channel;
+  longint window_cycles;
+  int rotation_left;
+  bit [3:0] rotation_seen;
+  string rotation_order;
+  int rotations_checked;
+
   bit [31:0] random_state;
   bit seeded;
 
@@ -121,6 +134,32 @@ module axi_fabric
 
   function automatic bit stall();
     return random_stall && (random_next() % 100 < 25);
+  endfunction
+
+  // Channel held by the stall window at the given edge: 0 write address, 1 write data,
+  // 2 read address, -1 none. Window n lasts stall_length + n % 5 edges, so the stalls
+  // that it causes inside the block take both parities.
+  function automatic int window_at(longint cycle);
+    longint window;
+    if (stall_period <= 0)
+      return -1;
+    window = cycle / stall_period;
+    if (window == 0 || cycle % stall_period >= stall_length + window % 5)
+      return -1;
+    return int'(window % 3);
+  endfunction
+
+  // Read data as served, with the case's damage applied
+  function automatic bit [127:0] served_beat(burst_t burst);
+    int slice;
+    longint unsigned offset;
+    slice = int'(burst.slice);
+    offset = 64'(burst.address) + 64'(burst.beat) * 16 - read_base - slice * REGION_BYTES;
+    if (record >= 0 && damaged_slices(record)[slice] && offset / 64 >= damage_burst(record)) begin
+      damaged_beats[slice]++;
+      return damage_ones(record)[slice] ? '1 : '0;
+    end
+    return read_beat(64'(burst.address) + 64'(burst.beat) * 16);
   endfunction
 
   function automatic bit [127:0] read_beat(longint unsigned address);
@@ -166,9 +205,18 @@ module axi_fabric
           fail($sformatf("record %0d slice %0d written words hash 0x%08h, expected 0x%08h",
                          record, s, write_hash[s], expected_word_hash(record, s)));
         expected_beats = frame_reference ? (recorded_words[s] + 1) / 2 : 0;
-        if (read_beats[s] != expected_beats)
+
+        // A damaged slice may stop reading once its decoder has ended
+        if (damaged_slices(record)[s]) begin
+          if (damaged_beats[s] == 0)
+            fail($sformatf("record %0d slice %0d: no read beat reached the damaged bursts",
+                           record, s));
+          $display("cycle %0d: record %0d slice %0d read %0d of %0d beats, %0d damaged",
+                   edge_cycle, record, s, read_beats[s], expected_beats, damaged_beats[s]);
+        end else if (read_beats[s] != expected_beats) begin
           fail($sformatf("record %0d slice %0d read %0d beats, expected %0d for %0d recorded words",
                          record, s, read_beats[s], expected_beats, recorded_words[s]));
+        end
       end
       $display("cycle %0d: record %0d fabric checked, words written %0d %0d %0d %0d (%s)",
                edge_cycle, record, write_words[0], write_words[1], write_words[2],
@@ -202,6 +250,7 @@ module axi_fabric
       write_hash[s] = HASH_START;
       read_next[s] = read_base + s * REGION_BYTES;
       read_beats[s] = 0;
+      damaged_beats[s] = 0;
     end
     frames_since_reset++;
   endfunction
@@ -238,6 +287,21 @@ module axi_fabric
     if (beats < 8)
       write_closed[slice] = 1'b1;
     write_next[slice] += beats * 16;
+
+    // Check that the write addresses after a long stall serve every slice in turn
+    if (rotation_left > 0) begin
+      if (rotation_seen[slice])
+        fail($sformatf("cycle %0d: slice %0d gets a second write burst (order %s %0d) before every slice with a burst ready has had one",
+                       edge_cycle, slice, rotation_order, slice));
+      rotation_seen[slice] = 1'b1;
+      rotation_order = $sformatf("%s %0d", rotation_order, slice);
+      rotation_left--;
+      if (rotation_left == 0) begin
+        rotations_checked++;
+        $display("cycle %0d: write addresses after the stall rotate:%s", edge_cycle,
+                 rotation_order);
+      end
+    end
 
     burst.slice = awid_sample;
     burst.address = awaddr_sample;
@@ -382,6 +446,14 @@ module axi_fabric
       read_next[s] = 0;
       read_beats[s] = 0;
     end
+    foreach (damaged_beats[s])
+      damaged_beats[s] = 0;
+    window_channel = -1;
+    window_cycles = 0;
+    rotation_left = 0;
+    rotation_seen = '0;
+    rotation_order = "";
+    rotations_checked = 0;
     random_state = 32'h1;
     seeded = 1'b0;
   end
@@ -471,6 +543,7 @@ module axi_fabric
       if (edge_reset_entry)
         close_frame("reset");
       clear_transfers();
+      rotation_left = 0;
       frames_since_reset = 0;
       for (int s = 0; s < SLICES; s++)
         write_words[s] = 0;
@@ -514,7 +587,7 @@ module axi_fabric
           read_last_served = chosen;
           rvalid <= 1'b1;
           rid <= chosen[1:0];
-          rdata <= read_beat(64'(burst.address) + 64'(burst.beat) * 16);
+          rdata <= served_beat(burst);
           rlast <= burst.beat == burst.beats - 1;
         end
       end
@@ -524,14 +597,34 @@ module axi_fabric
     if (finish && !done) begin
       if (any_outstanding())
         fail("fabric transfers still outstanding at the end of the run");
+      if (stall_period > 0 && rotations_checked == 0)
+        fail("no write-address stall left every slice with a burst ready, so the rotation went unchecked");
       close_frame("end of run");
       done <= 1'b1;
     end
 
+    // Track the stall window of the next edge. A slice refuses pixels in mid-frame only
+    // when its words cannot leave, so a write-address stall that ends with every input
+    // stream refusing pixels leaves every slice with a burst ready.
+    if (window_at(edge_cycle + 1) != window_channel) begin
+      if (window_channel == 0 && !edge_reset) begin
+        if (slices_full == 4'b1111) begin
+          rotation_left = SLICES;
+          rotation_seen = '0;
+          rotation_order = "";
+        end
+        $display("cycle %0d: write-address stall of %0d cycles ends, input streams refused %b",
+                 edge_cycle, window_cycles, slices_full);
+      end
+      window_channel = window_at(edge_cycle + 1);
+      window_cycles = 0;
+    end
+    window_cycles++;
+
     // Offer address and data ready for the next edge
-    awready <= !stall();
-    wready <= !stall();
-    arready <= !stall();
+    awready <= !stall() && window_channel != 0;
+    wready <= !stall() && window_channel != 1;
+    arready <= !stall() && window_channel != 2;
     busy <= any_outstanding();
   end
 

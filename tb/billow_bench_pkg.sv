@@ -96,6 +96,20 @@ package billow_bench_pkg;
     return int'(flags(record)[15:8]);
   endfunction
 
+  // Read damage: the slices whose read data the fabric replaces, those that get all
+  // ones rather than all zeros, and the first damaged 4-beat burst of each
+  function automatic bit [3:0] damaged_slices(int record);
+    return flags(record)[19:16];
+  endfunction
+
+  function automatic bit [3:0] damage_ones(int record);
+    return flags(record)[23:20];
+  endfunction
+
+  function automatic int damage_burst(int record);
+    return int'(flags(record)[31:24]);
+  endfunction
+
   function automatic bit [31:0] seed(int record);
     return record_word(record, 1);
   endfunction
@@ -190,6 +204,8 @@ package billow_bench_pkg;
         return $sformatf("record %0d has a packet of %0d words", r, length);
       if (style(r) > 3)
         return $sformatf("record %0d has image style %0d", r, style(r));
+      if (damaged_slices(r) != 0 && !(accepted(r) && reference(r) && checked(r)))
+        return $sformatf("record %0d damages reads in a frame without checked reference output", r);
       offset += RECORD_FIXED_WORDS + length;
     end
 

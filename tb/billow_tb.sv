@@ -10,6 +10,8 @@ module billow_tb;
   localparam int RESET_CYCLES = 4;
   localparam int WATCHDOG_CYCLES = 20_000;
   localparam int QUIET_CYCLES = 2_000;
+  localparam int REFUSED_CYCLES = 200;
+  localparam int FULL_RATE_LATENCY = 190;
   localparam longint CYCLE_LIMIT = 64'd50_000_000;
 
   // Run settings
@@ -18,11 +20,14 @@ module billow_tb;
   real period_ns;
   int read_latency;
   int response_latency;
+  int stall_period;
+  int stall_length;
   int unsigned random_seed;
   logic random_traffic;
   logic interleave;
   logic figures;
   logic first_cycle_check;
+  logic rate_check;
   logic start;
 
   // Block ports
@@ -78,6 +83,10 @@ module billow_tb;
   // Run progress
   logic [3:0] reset_request;
   logic [3:0] exhausted;
+  logic [3:0] offers_pixel;
+  int searches [STREAMS];
+  logic [3:0] slices_full;
+  int refused_cycles [STREAMS];
   logic fabric_busy;
   logic finish;
   logic sink_done;
@@ -135,14 +144,19 @@ module billow_tb;
       .clk           (clk),
       .ready         (bl_in_ready[i]),
       .edge_cycle    (edge_cycle),
+      .edge_run      (edge_run),
       .start         (start),
+      .stat_valid    (bl_stat_valid),
+      .stat_frame    (bl_stat_frame),
       .random_valid  (random_traffic),
       .random_seed   (random_seed),
       .valid         (bl_in_valid[i]),
       .sof           (bl_in_sof[i]),
       .data          (bl_in_data[14 * i +: 14]),
+      .offers_pixel  (offers_pixel[i]),
       .reset_request (reset_request[i]),
-      .exhausted     (exhausted[i])
+      .exhausted     (exhausted[i]),
+      .searches      (searches[i])
     );
   end
 
@@ -172,6 +186,9 @@ module billow_tb;
     .edge_reset_entry (edge_reset_entry),
     .read_latency     (read_latency),
     .response_latency (response_latency),
+    .stall_period     (stall_period),
+    .stall_length     (stall_length),
+    .slices_full      (slices_full),
     .random_stall     (random_traffic),
     .interleave       (interleave),
     .random_seed      (random_seed),
@@ -269,13 +286,15 @@ module billow_tb;
       random_seed = 1;
     read_latency = 40;
     response_latency = 20;
+    stall_period = 0;
+    stall_length = 0;
     random_traffic = 1'b0;
     interleave = 1'b1;
     figures = 1'b0;
     first_cycle_check = 1'b0;
     case (test)
       "workload": figures = 1'b1;
-      "tails", "height", "midreset", "badpackets": ;
+      "tails", "height", "midreset", "badpackets", "corrupt": ;
       "latency": begin
         read_latency = 190;
         interleave = 1'b0;
@@ -287,12 +306,17 @@ module billow_tb;
       end
       "backpressure": random_traffic = 1'b1;
       "firstcycle": first_cycle_check = 1'b1;
+      "stalls": begin
+        stall_period = 4_000;
+        stall_length = 1_500;
+      end
       default: fail($sformatf("unknown test %s", test));
     endcase
     void'($value$plusargs("latency=%d", read_latency));
     void'($value$plusargs("response_latency=%d", response_latency));
     if (period_ns <= 0.0)
       fail($sformatf("clock period %f ns", period_ns));
+    rate_check = !random_traffic && stall_period == 0;
 
     case_path = {"tests/cases/", test, ".hex"};
     void'($value$plusargs("case=%s", case_path));
@@ -303,6 +327,11 @@ module billow_tb;
              test, record_count, case_path, period_ns, read_latency, response_latency);
     if (random_traffic)
       $display("random valid, ready and fabric stalls, seed %0d", random_seed);
+    if (stall_period > 0)
+      $display("fabric stalls of %0d cycles every %0d cycles, in turn on AW, W and AR",
+               stall_length, stall_period);
+    if (rate_check)
+      $display("every stream must move its pixels at one per cycle within a frame");
     start = 1'b1;
 
     // Run the clock in whole picoseconds, whatever the time unit
@@ -331,6 +360,9 @@ module billow_tb;
     finish = 1'b0;
     progress_sample = 1'b0;
     pending_sample = 1'b0;
+    slices_full = '0;
+    foreach (refused_cycles[i])
+      refused_cycles[i] = 0;
     stuck_cycles = 0;
     quiet_cycles = 0;
   end
@@ -375,6 +407,17 @@ module billow_tb;
     pending_sample <= |bl_out_valid || fab_awvalid || fab_wvalid || fab_arvalid || fabric_busy;
   end
 
+  // Count the cycles for which each input stream has had a pixel refused
+  always @(negedge clk) begin
+    for (int i = 0; i < STREAMS; i++) begin
+      if (bl_in_valid[i] === 1'b1 && bl_in_ready[i] === 1'b0 && offers_pixel[i] === 1'b1)
+        refused_cycles[i]++;
+      else
+        refused_cycles[i] = 0;
+      slices_full[i] <= refused_cycles[i] >= REFUSED_CYCLES;
+    end
+  end
+
   // Watchdog and end of run
   always @(posedge clk) begin
     if (progress_sample === 1'b1) begin
@@ -400,6 +443,13 @@ module billow_tb;
     end
 
     if (finish && sink_done && fabric_done && monitor_done) begin
+      for (int i = 1; i < STREAMS; i++)
+        if (searches[i] == 0)
+          fail($sformatf("input stream %0d never searched for a header after a frame start", i));
+      $display("header searches checked on streams 1 to 3: %0d %0d %0d", searches[1],
+               searches[2], searches[3]);
+      if (rate_check)
+        check_rates();
       if (figures)
         report_figures();
       $display("FIGURE cycles %0d", edge_cycle);
@@ -414,6 +464,33 @@ module billow_tb;
                      source[1].u_source.record, source[1].u_source.position,
                      source[2].u_source.record, source[2].u_source.position,
                      source[3].u_source.record, source[3].u_source.position);
+  endfunction
+
+  // Check that every stream of every checked frame moved its pixels without a gap
+  function automatic void check_rates();
+    int frames;
+    longint span;
+    frames = 0;
+    for (int r = 0; r < record_count; r++) begin
+      if (!accepted(r) || !checked(r))
+        continue;
+      for (int i = 0; i < STREAMS; i++) begin
+        span = input_last[r * STREAMS + i] - input_first[r * STREAMS + i] + 1;
+        if (input_first[r * STREAMS + i] < 0 || span != longint'(COLUMNS) * rows(r))
+          fail($sformatf("record %0d input stream %0d took %0d pixels over %0d cycles",
+                         r, i, COLUMNS * rows(r), span));
+        if (!reference(r) || damaged_slices(r)[i] || read_latency > FULL_RATE_LATENCY)
+          continue;
+        span = output_last[r * STREAMS + i] - output_first[r * STREAMS + i] + 1;
+        if (output_first[r * STREAMS + i] < 0 || span != longint'(expected_pixels(r, i)))
+          fail($sformatf("record %0d output stream %0d sent %0d pixels over %0d cycles",
+                         r, i, expected_pixels(r, i), span));
+      end
+      frames++;
+    end
+    if (frames == 0)
+      fail("no checked frame for the rate check");
+    $display("%0d frames moved every stream's pixels at one per cycle", frames);
   endfunction
 
   // Pixels over the longest stream span of a frame, in Mpixel/s

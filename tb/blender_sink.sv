@@ -51,13 +51,18 @@ module blender_sink
         if (pixel_count[i] != expected_pixels(record, i))
           fail($sformatf("record %0d output stream %0d sent %0d pixels, expected %0d",
                          record, i, pixel_count[i], expected_pixels(record, i)));
-        // Skip the hash of an empty stream, which the case file may hold as 0
-        if (pixel_count[i] != 0 && pixel_hash[i] != expected_pixel_hash(record, i))
+        // Skip the hash of an empty stream, which the case file may hold as 0, and of
+        // a stream whose reads the fabric damaged
+        if (pixel_count[i] != 0 && !damaged_slices(record)[i]
+            && pixel_hash[i] != expected_pixel_hash(record, i))
           fail($sformatf("record %0d output stream %0d hash 0x%08h, expected 0x%08h",
                          record, i, pixel_hash[i], expected_pixel_hash(record, i)));
       end
       $display("cycle %0d: record %0d output checked, %0d pixels a stream (%s)", edge_cycle,
                record, pixel_count[0], cause);
+      if (damaged_slices(record) != 0)
+        $display("cycle %0d: record %0d output streams %b damaged, counted but not hashed",
+                 edge_cycle, record, damaged_slices(record));
     end else begin
       $display("cycle %0d: record %0d output not checked (%s)", edge_cycle, record, cause);
     end

@@ -8,17 +8,26 @@ module blender_source
   input  logic        clk,
   input  logic        ready,
   input  longint      edge_cycle,
+  input  logic        edge_run,
   input  logic        start,
+  input  logic        stat_valid,
+  input  logic [13:0] stat_frame,
   input  logic        random_valid,
   input  int unsigned random_seed,
   output logic        valid,
   output logic        sof,
   output logic [13:0] data,
+  output logic        offers_pixel,
   output logic        reset_request,
-  output logic        exhausted
+  output logic        exhausted,
+  output int          searches
 );
 
   logic ready_sample;
+  logic stat_valid_sample;
+  logic [13:0] stat_frame_sample;
+  bit searching;
+  int search_record;
   int record;
   int position;
   int head_length;
@@ -57,9 +66,15 @@ module blender_source
     valid = 1'b0;
     sof = 1'b0;
     data = '0;
+    offers_pixel = 1'b0;
     reset_request = 1'b0;
     exhausted = 1'b0;
     ready_sample = 1'b0;
+    stat_valid_sample = 1'b0;
+    stat_frame_sample = '0;
+    searching = 1'b0;
+    search_record = -1;
+    searches = 0;
     record = -1;
     position = 0;
     head_length = 0;
@@ -69,8 +84,19 @@ module blender_source
   end
 
   // Sample the port half a cycle before the edge
-  always @(negedge clk)
+  always @(negedge clk) begin
     ready_sample <= ready;
+    stat_valid_sample <= stat_valid;
+    stat_frame_sample <= stat_frame;
+  end
+
+  // Record of the applied frame at or after the current one, or -1
+  function automatic int applied_record(bit [13:0] frame);
+    for (int r = (record < 0 ? 0 : record); r < record_count; r++)
+      if (header(r) == frame)
+        return r;
+    return -1;
+  endfunction
 
   always @(posedge clk) begin
     bit transferred;
@@ -86,6 +112,25 @@ module blender_source
       if (random_state == 0)
         random_state = 32'h1;
       open_record();
+    end
+
+    // Check the header search of streams 1 to 3. When a packet is applied before the
+    // stream has sent the frame's header, the stream must take a word in every cycle
+    // from the status pulse up to and including that header.
+    if (STREAM != 0) begin
+      if (edge_run !== 1'b1) begin
+        searching = 1'b0;
+      end else if (stat_valid_sample === 1'b1) begin
+        search_record = applied_record(stat_frame_sample);
+        searching = search_record > record || (search_record == record && position == 0);
+        if (searching)
+          searches++;
+      end
+      if (searching && ready_sample !== 1'b1)
+        fail($sformatf("cycle %0d: input stream %0d not ready while searching for the header of frame %0d (record %0d word %0d offered)",
+                       edge_cycle, STREAM, header(search_record), record, position));
+      if (searching && valid && ready_sample && record == search_record && position == 0)
+        searching = 1'b0;
     end
 
     // Account for a word taken at this edge
@@ -120,6 +165,7 @@ module blender_source
         valid <= 1'b1;
         sof <= word[14];
         data <= word[13:0];
+        offers_pixel <= position >= head_length;
       end
     end
   end
