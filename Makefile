@@ -1,0 +1,45 @@
+# Billow-RFC build
+
+SHELL := /bin/bash
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD_DIR ?= $(ROOT)/build
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+
+include $(ROOT)/flow/flow.mk
+
+.PHONY: help cases test-model bench-slice bench-top ci-function early-slice early-top equiv-slice ci
+
+help:
+	@echo "make ci          what continuous integration runs"
+	@echo "make cases       regenerate tests/cases from the reference model"
+	@echo "make test-model  the reference model's own tests"
+	@echo "make place-slice, place-top   the layout through detailed placement"
+
+# Regenerate the bench's case files from the reference model
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# Test the reference model
+test-model:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+# Run the function checks of each level, each into its own folder
+ci-function:
+	$(SIGNOFF) run signoff/billow_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+	  --out $(BUILD_DIR)/signoff/ci_slice_function
+	$(SIGNOFF) run signoff/billow_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+	  --out $(BUILD_DIR)/signoff/ci_top_function
+
+# Judge the constraints before routing: the slice on its placed DEF, the top on its netlist
+early-slice: gp-slice
+	$(SIGNOFF) run signoff/billow_slice.toml -j $(SIGNOFF_JOBS) \
+	  --early $(SLICE_RESULTS)/3_3_place_gp.def --out $(BUILD_DIR)/signoff/early_slice
+
+early-top: synth-top
+	$(SIGNOFF) run signoff/billow_top.toml -j $(SIGNOFF_JOBS) \
+	  --early $(TOP_DIR)/synth/billow_top.v --out $(BUILD_DIR)/signoff/early_top
+
+ci: test-model ci-function ci-slice equiv-slice early-slice early-top
+	@echo "== continuous integration passed"
