@@ -8,7 +8,8 @@ export CORNER = WC
 export SDC_FILE = $(BILLOW_SDC)
 export SYNTH_NETLIST_FILES = $(BILLOW_NETLIST)
 
-# Floorplan
+# Floorplan, with the outline derived from the netlist
+export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_ROOT)/flow/$(DESIGN_NAME)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/$(DESIGN_NAME)/macros.tcl
 export PDN_TCL = $(FLOW_ROOT)/flow/$(DESIGN_NAME)/pdn.tcl

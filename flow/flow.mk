@@ -52,7 +52,7 @@ orfs = cd $(BUILD_DIR)/$(1) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
 orfs_slice = $(call orfs,billow_slice,$(SLICE_SDC))
 orfs_top = $(call orfs,billow_top,$(TOP_SDC))
 
-FLOOR_SCRIPTS_COMMON = $(addprefix $(FLOW_ROOT)/flow/,scan_swap.tcl write_def.tcl)
+FLOOR_SCRIPTS_COMMON = $(addprefix $(FLOW_ROOT)/flow/,outline.tcl scan_swap.tcl write_def.tcl)
 PLACE_SCRIPTS_COMMON = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl place_checks.tcl write_def.tcl)
 
 .PHONY: synth-slice floorplan-slice gp-slice netlist-slice place-slice abstract-slice check-slice
@@ -156,27 +156,38 @@ $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_DIGESTS)
 
 place-slice: $(SLICE_RESULTS)/3_place.odb abstract-slice
 
-# Write the slice's abstract and slow-corner timing view for the top, from the placed slice for now
-$(SLICE_ABSTRACT)/billow_slice.lef: $(SLICE_RESULTS)/3_place.odb $(SLICE_DIGESTS)/abstract.sha256
-	@echo "== abstract of billow_slice"
-	$(orfs_slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_abstract.tcl RUN_LOG_NAME_STEM=3_abstract
+# Write the slice's abstract and its timing view at each corner, from the placed slice for now. Each view has a
+# session of its own, because with several corners loaded the fast view would take the slow clock-to-output.
+SLICE_VIEWS = $(addprefix $(SLICE_ABSTRACT)/billow_slice,.lef _ss.lib _tt.lib _ff.lib)
 
-abstract-slice: $(SLICE_ABSTRACT)/billow_slice.lef
+$(SLICE_VIEWS) &: $(SLICE_RESULTS)/3_place.odb $(SLICE_DIGESTS)/abstract.sha256
+	@echo "== abstract and timing views of billow_slice"
+	$(orfs_slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_abstract.tcl RUN_LOG_NAME_STEM=3_abstract_ss \
+	  CORNER=WC ABSTRACT_VIEW=ss
+	$(orfs_slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_abstract.tcl RUN_LOG_NAME_STEM=3_abstract_tt \
+	  CORNER=TC ABSTRACT_VIEW=tt
+	$(orfs_slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_abstract.tcl RUN_LOG_NAME_STEM=3_abstract_ff \
+	  CORNER=BC ABSTRACT_VIEW=ff
+
+abstract-slice: $(SLICE_VIEWS)
 
 check-slice:
 	$(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --level billow_slice \
 	  --config $(FLOW_ROOT)/flow/billow_slice/config.mk --platform $(PLATFORM_DIR) \
-	  --floorplan $(SLICE_RESULTS)/2_floorplan.def --def $(SLICE_RESULTS)/3_place.def --chains
+	  --outline $(SLICE_RESULTS)/2_outline.txt --floorplan $(SLICE_RESULTS)/2_floorplan.def \
+	  --def $(SLICE_RESULTS)/3_place.def --chains
 
 # Continuous integration: the slice through global placement and its checks
 ci-slice: gp-slice
 	$(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --level billow_slice \
 	  --config $(FLOW_ROOT)/flow/billow_slice/config.mk --platform $(PLATFORM_DIR) \
-	  --floorplan $(SLICE_RESULTS)/2_floorplan.def --def $(SLICE_RESULTS)/3_3_place_gp.def \
+	  --outline $(SLICE_RESULTS)/2_outline.txt --floorplan $(SLICE_RESULTS)/2_floorplan.def \
+	  --def $(SLICE_RESULTS)/3_3_place_gp.def \
 	  --chains --global-placement
 
-# Synthesize the top around the slice's timing view
-$(TOP_DIR)/synth/billow_top.v: $(TOP_DIGESTS)/synth.sha256 $(SLICE_ABSTRACT)/billow_slice.lef
+# Synthesize the top around the slice's slow timing view. The other views are for the sign-off command, which
+# reads them already on the synthesized netlist.
+$(TOP_DIR)/synth/billow_top.v: $(TOP_DIGESTS)/synth.sha256 $(SLICE_VIEWS)
 	mkdir -p $(dir $@)
 	@echo "== synthesis of billow_top"
 	env SYNTH_TOP=billow_top SYNTH_OUT=$@ SYNTH_THREADS=$(FLOW_THREADS) \
@@ -227,17 +238,22 @@ check-top:
 	$(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --level billow_top \
 	  --config $(FLOW_ROOT)/flow/billow_top/config.mk --platform $(PLATFORM_DIR) \
 	  --lef $(SLICE_ABSTRACT)/billow_slice.lef \
-	  --floorplan $(TOP_RESULTS)/2_floorplan.def --def $(TOP_RESULTS)/3_place.def --chains
+	  --outline $(TOP_RESULTS)/2_outline.txt --floorplan $(TOP_RESULTS)/2_floorplan.def \
+	  --def $(TOP_RESULTS)/3_place.def --chains
 
 # Draw each placed level
 images:
 	mkdir -p $(BUILD_DIR)/images
 	for level in billow_slice billow_top; do \
 	  def=$(BUILD_DIR)/$$level/results/asap7/$$level/base/3_place.def; \
+	  image=$(BUILD_DIR)/images/$$level.png; \
 	  test -f $$def || { echo "no placed layout of $$level"; exit 1; }; \
-	  env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$$def IMAGE_OUT=$(BUILD_DIR)/images/$$level.png \
+	  rm -f $$image; \
+	  env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$$def IMAGE_OUT=$$image \
 	    IMAGE_LEFS="$(TECH_LEF_FILE) $(CELL_LEFS) $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef) $(SLICE_ABSTRACT)/billow_slice.lef" \
-	    $(IMAGE_EXE) -exit -no_splash $(FLOW_ROOT)/flow/save_image.tcl || exit 1; \
+	    $(IMAGE_EXE) -gui -no_splash $(FLOW_ROOT)/flow/save_image.tcl || exit 1; \
+	  test -s $$image || { echo "no picture of $$level written"; exit 1; }; \
+	  echo "== picture of $$level in $$image"; \
 	done
 
 include $(TOOLS_DIR)/equiv.mk

@@ -4,8 +4,18 @@ foreach lef $::env(IMAGE_LEFS) {
   if {[file exists $lef]} { read_lef $lef }
 }
 read_def $::env(IMAGE_DEF)
+
+# Show the cells and macros alone. The display controls take effect only in the GUI, so this runs under -gui.
 gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Nets/*" visible false
-save_image -width 1600 $::env(IMAGE_OUT)
-puts "Wrote $::env(IMAGE_OUT)"
+gui::set_display_controls "Instances/*" visible true
+
+# Draw the whole die
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
+  -width 1600 $::env(IMAGE_OUT)
+
+# Leave by exit, because the GUI would stay open. Its status is always 0, so the make rule looks for the file.
+exit

@@ -26,6 +26,13 @@ TARGETS = {
 # The floorplan's utilization may differ from the target by this many points
 UTILIZATION_TOLERANCE = 2.0
 
+# Grid of the top, on which the slices stand across (sites and vertical tracks) and upward (rows and M4 tracks)
+GRID_X = 1.728
+GRID_Y = 2.16
+ROW_HEIGHT = 0.27
+SPINE_WIDTH = 69.12
+MAX_CHANNEL = 10.0
+
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 PIN_ORIENTATIONS = {
     "N": lambda x, y: (x, y), "W": lambda x, y: (-y, x), "S": lambda x, y: (-x, -y), "E": lambda x, y: (y, -x),
@@ -139,11 +146,9 @@ def read_def(path):
     return design
 
 
-def core_box(design, settings=None):
-    if settings and len(settings.get("CORE_AREA", "").split()) == 4:
-        return tuple(float(v) for v in settings["CORE_AREA"].split())
-    rows = design["rows"]
-    return (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
+def area_setting(settings, name):
+    values = settings.get(name, "").split()
+    return tuple(float(v) for v in values) if len(values) == 4 else None
 
 
 def cell_box(component, cells):
@@ -160,7 +165,7 @@ def overlaps(a, b):
 
 
 def utilization(design, cells, settings):
-    core = core_box(design, settings)
+    core = area_setting(settings, "CORE_AREA")
     area = 0.0
     for component in design["components"].values():
         master = component["master"]
@@ -201,6 +206,44 @@ def port_of(name):
 def bit_of(name):
     match = re.search(r"\[(\d+)\]$", name)
     return int(match.group(1)) if match else 0
+
+
+def on_grid(value, step):
+    return abs(value / step - round(value / step)) < 1e-6
+
+
+def check_outline(report, design, cells, level):
+    die = design["die"]
+    if level == "billow_slice":
+        width, height = die[2] - die[0], die[3] - die[1]
+        report.check("outline grid", on_grid(width, GRID_X) and on_grid(height, ROW_HEIGHT),
+                     f"die {width:.3f} x {height:.3f} um, {width / GRID_X:.2f} steps of {GRID_X} um across, "
+                     f"{height / ROW_HEIGHT:.2f} rows")
+        return
+
+    slices = {name: cell_box(c, cells) for name, c in design["components"].items()
+              if c["master"] == "billow_slice" and c["place"] and c["master"] in cells}
+    if len(slices) != 4:
+        report.check("slice grid", False, f"{len(slices)} placed slices, expected 4")
+        return
+    off_grid = [name for name, box in slices.items() if not on_grid(box[0], GRID_X) or not on_grid(box[1], GRID_Y)]
+    report.check("slice grid", not off_grid, f"slices on {GRID_X} um across and {GRID_Y} um upward"
+                 if not off_grid else f"off the grid: {', '.join(sorted(off_grid))}")
+
+    centre = (die[0] + die[2]) / 2
+    west = sorted((box for box in slices.values() if box[2] <= centre), key=lambda box: box[1])
+    east = sorted((box for box in slices.values() if box[0] >= centre), key=lambda box: box[1])
+    if len(west) != 2 or len(east) != 2:
+        report.check("spine and channels", False, f"{len(west)} slices west and {len(east)} east of the middle")
+        return
+    spine = min(box[0] for box in east) - max(box[2] for box in west)
+    channels = [(side[0][0], side[0][3], side[1][2], side[1][1]) for side in (west, east)]
+    rows_in = [row for row in design["rows"] for channel in channels if overlaps(row, channel)]
+    widest = max(channel[3] - channel[1] for channel in channels)
+    report.check("spine and channels",
+                 abs(spine - SPINE_WIDTH) < 1e-3 and 0 < widest <= MAX_CHANNEL and not rows_in,
+                 f"spine {spine:.3f} um (target {SPINE_WIDTH}), channels up to {widest:.3f} um "
+                 f"(at most {MAX_CHANNEL}), {len(rows_in)} rows in them")
 
 
 def check_pins(report, design, level, root):
@@ -353,6 +396,7 @@ def main():
     parser.add_argument("--config", required=True, help="the level's flow settings")
     parser.add_argument("--def", dest="placed", required=True, help="placed layout")
     parser.add_argument("--floorplan", help="layout of the floorplan stage, for the starting utilization")
+    parser.add_argument("--outline", required=True, help="die and core that the floorplan derived")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                             "platforms", "asap7"))
     parser.add_argument("--lef", action="append", default=[], help="further LEF files, such as a block's abstract")
@@ -366,14 +410,21 @@ def main():
     report = Report()
     print(f"Checking {args.placed} against the floorplan of {args.level}", flush=True)
 
-    for path in [args.config, args.placed] + ([args.floorplan] if args.floorplan else []) + args.lef:
+    for path in [args.config, args.outline, args.placed] + ([args.floorplan] if args.floorplan else []) + args.lef:
         if not os.path.isfile(path):
             report.check("inputs", False, f"{path} is missing")
             return 1
     settings = read_config(args.config)
+    settings.update(read_config(args.outline))
+    die = area_setting(settings, "DIE_AREA")
+    if die is None or area_setting(settings, "CORE_AREA") is None:
+        report.check("outline", False, f"{args.outline} gives no DIE_AREA or CORE_AREA")
+        return 1
     lefs = sorted(glob.glob(os.path.join(args.platform, "lef", "*.lef"))) + args.lef
     cells = read_lefs(lefs)
     placed = read_def(args.placed)
+    report.check("outline", all(abs(a - b) < 1e-3 for a, b in zip(die, placed["die"])),
+                 f"die {' '.join(f'{v:g}' for v in placed['die'])} um, derived {' '.join(f'{v:g}' for v in die)}")
     unknown = sorted({c["master"] for c in placed["components"].values() if c["master"] not in cells})
     report.check("cell views", not unknown, "every cell has a LEF view" if not unknown else f"no view of {unknown[:5]}")
 
@@ -394,12 +445,14 @@ def main():
         if args.floorplan:
             start = utilization(read_def(args.floorplan), cells, settings)
             report.check("starting utilization", abs(start - target["start_utilization"]) <= UTILIZATION_TOLERANCE,
-                         f"{start:.1f}% of the core, target {target['start_utilization']:.0f}"
+                         f"{start:.1f}% of the core in cells and macros without tap cells, "
+                         f"target {target['start_utilization']:.0f}"
                          f" +/- {UTILIZATION_TOLERANCE:.0f}%")
         else:
             report.check("starting utilization", False, "no floorplan layout given")
     print(f"INFO  placed utilization: {utilization(placed, cells, settings):.1f}% of the core", flush=True)
 
+    check_outline(report, placed, cells, args.level)
     check_pins(report, placed, args.level, root)
     check_macros(report, placed, cells, settings, not args.global_placement)
     if args.chains:

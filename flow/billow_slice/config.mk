@@ -6,10 +6,7 @@ include $(FLOW_ROOT)/flow/common.mk
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
-# Core for 54% of cells and line stores, from the first synthesis (3,100 um2 of cells after the scan swap,
-# 5,618 um2 of line stores), on the placement grid of the top (1.728 um across, 0.27 um rows)
-export DIE_AREA = 0 0 93.312 182.25
-export CORE_AREA = 1.08 1.08 90.72 181.17
+# The floorplan sizes the core for this share of cells, counted after the scan swap, and line stores
 export START_UTILIZATION = 54
 export SCAN_CHAINS = 4
 export SCAN_PORT_BITS = 0 1 2 3

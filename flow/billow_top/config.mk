@@ -8,9 +8,6 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
   $(SLICE_ABSTRACT)/billow_slice_ss.lib
 
-# Two slices on each side of a 69.12 um spine, 5.67 um apart, on the grid of every track (8.64 um) and row
-export DIE_AREA = 0 0 259.2 374.49
-export CORE_AREA = 1.728 2.16 257.472 372.33
 export SCAN_CHAINS = 4
 export SCAN_PORT_BITS = 16 17 18 19
 
