@@ -241,15 +241,17 @@ check-top:
 	  --outline $(TOP_RESULTS)/2_outline.txt --floorplan $(TOP_RESULTS)/2_floorplan.def \
 	  --def $(TOP_RESULTS)/3_place.def --chains
 
-# Draw each placed level
+# Draw each placed level, small for the documents
+IMAGE_WIDTH ?= 480
+IMAGE_DIR ?= $(FLOW_ROOT)/doc/images
 images:
-	mkdir -p $(BUILD_DIR)/images
+	mkdir -p $(IMAGE_DIR)
 	for level in billow_slice billow_top; do \
 	  def=$(BUILD_DIR)/$$level/results/asap7/$$level/base/3_place.def; \
-	  image=$(BUILD_DIR)/images/$$level.png; \
+	  image=$(IMAGE_DIR)/$$level.png; \
 	  test -f $$def || { echo "no placed layout of $$level"; exit 1; }; \
 	  rm -f $$image; \
-	  env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$$def IMAGE_OUT=$$image \
+	  env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$$def IMAGE_OUT=$$image IMAGE_WIDTH=$(IMAGE_WIDTH) \
 	    IMAGE_LEFS="$(TECH_LEF_FILE) $(CELL_LEFS) $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef) $(SLICE_ABSTRACT)/billow_slice.lef" \
 	    $(IMAGE_EXE) -gui -no_splash $(FLOW_ROOT)/flow/save_image.tcl || exit 1; \
 	  test -s $$image || { echo "no picture of $$level written"; exit 1; }; \

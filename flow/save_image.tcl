@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
-  -width 1600 $::env(IMAGE_OUT)
+  -width $::env(IMAGE_WIDTH) $::env(IMAGE_OUT)
 
 # Leave by exit, because the GUI would stay open. Its status is always 0, so the make rule looks for the file.
 exit
