@@ -8,6 +8,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 
 include $(ROOT)/flow/flow.mk
+include $(ROOT)/scripts/checks.mk
 
 .PHONY: help cases test-model bench-slice bench-top ci-function early-slice early-top equiv-slice ci
 
@@ -41,5 +42,5 @@ early-top: synth-top
 	$(SIGNOFF) run signoff/billow_top.toml -j $(SIGNOFF_JOBS) \
 	  --early $(TOP_DIR)/synth/billow_top.v --out $(BUILD_DIR)/signoff/early_top
 
-ci: test-model ci-function ci-slice equiv-slice early-slice early-top
+ci: test-model xcheck-slice-rtl xcheck-top-rtl ci-function ci-slice equiv-slice scan-check-slice early-slice early-top
 	@echo "== continuous integration passed"
