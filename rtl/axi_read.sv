@@ -41,13 +41,14 @@ module axi_read (
   logic [3:0]        hold_valid;
   logic [3:0][63:0]  hold_data;
 
+  // The pin clears fab_arvalid alone, so that its path stays one gate long. Its next
+  // state is 0 anyway while the master is in reset.
   assign port_clear = !pin_rst_n;
 
   // request 8 words while they fit
   logic [3:0]      ar_request;
   logic [3:0][2:0] ar_beats;
   logic [3:0][3:0] ar_words;
-  logic            ar_free;
   logic            ar_grant_valid;
   logic [1:0]      ar_grant;
   logic            ar_commit;
@@ -61,8 +62,9 @@ module axi_read (
     assign ar_words[s] = full ? 4'd8 : {1'b0, request_left[s][2:0]};
   end
 
-  assign ar_free = !fab_arvalid || fab_arready;
-  assign ar_commit = ar_free && ar_grant_valid;
+  // Commit only while the port register is empty, so that fab_arready reaches just
+  // fab_arvalid. An address every other cycle is ample for bursts of four beats.
+  assign ar_commit = !fab_arvalid && ar_grant_valid;
 
   round_robin4 u_ar_arbiter (
     .clk         (clk),
@@ -79,9 +81,11 @@ module axi_read (
   assign ar_page = read_base + 28'(13'(ar_grant) * 13'hA80) + 28'(burst_index[ar_grant][17:6]);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || port_clear)
+    if (port_clear)
       fab_arvalid <= 1'b0;
-    else if (ar_free)
+    else if (fab_arvalid)
+      fab_arvalid <= !fab_arready;
+    else
       fab_arvalid <= ar_commit;
   end
 

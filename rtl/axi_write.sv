@@ -49,6 +49,8 @@ module axi_write (
   logic [63:0]      lower_rdata;
   logic [63:0]      upper_rdata;
 
+  // The pin clears the port's valid registers alone, so that its path stays one gate
+  // long. Their next state is 0 anyway while the master is in reset.
   assign port_clear = !pin_rst_n;
 
   // Hold one word for each slice, with ready low while it is full. A word every other
@@ -108,13 +110,13 @@ module axi_write (
   logic [3:0][3:0] burst_beats;
   logic [3:0][6:0] burst_words;
   logic [3:0]      burst_odd;
-  logic            aw_free;
   logic            aw_room;
   logic            aw_grant_valid;
   logic [1:0]      aw_grant;
   logic            aw_commit;
   logic            aw_odd;
   logic [2:0]      queue_count;
+  logic            aw_taken;
 
   for (genvar s = 0; s < 4; s++) begin : gen_burst
     logic full;
@@ -127,9 +129,12 @@ module axi_write (
     assign burst_odd[s] = !full && pending[s][0];
   end
 
-  assign aw_free = !fab_awvalid || fab_awready;
-  assign aw_room = 3'(queue_count + 3'(fab_awvalid)) < 3'd4;
-  assign aw_commit = aw_free && aw_room && aw_grant_valid;
+  // Commit only while the port register is empty, so that fab_awready reaches just
+  // fab_awvalid and aw_taken. An address every other cycle is ample for bursts of
+  // eight beats. The room counts each burst once, in the port register, in aw_taken
+  // or in the queue, until its last beat is read.
+  assign aw_room = 3'(queue_count + 3'(aw_taken) + 3'(fab_awvalid)) < 3'd4;
+  assign aw_commit = !fab_awvalid && aw_room && aw_grant_valid;
 
   round_robin4 u_aw_arbiter (
     .clk         (clk),
@@ -146,9 +151,11 @@ module axi_write (
   assign aw_page = write_base + 28'(13'(aw_grant) * 13'hA80) + 28'(burst_index[aw_grant][16:5]);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || port_clear)
+    if (port_clear)
       fab_awvalid <= 1'b0;
-    else if (aw_free)
+    else if (fab_awvalid)
+      fab_awvalid <= !fab_awready;
+    else
       fab_awvalid <= aw_commit;
   end
 
@@ -170,7 +177,16 @@ module axi_write (
   logic            queue_push;
   logic            queue_pop;
 
-  assign queue_push = fab_awvalid && fab_awready;
+  // Push each accepted address a cycle later. The port register still holds it
+  // then, because no burst is committed while fab_awvalid is high.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      aw_taken <= 1'b0;
+    else
+      aw_taken <= fab_awvalid && fab_awready;
+  end
+
+  assign queue_push = aw_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -205,17 +221,18 @@ module axi_write (
   logic       fetch_last;
   logic       fetch_half;
   logic       spare_valid;
-  logic [1:0] held;
+  logic       fetch_held;
 
   assign w_slice = queue_slice[queue_head];
   assign w_final = beat == queue_len[queue_head];
   assign w_half = w_final && queue_odd[queue_head];
   assign w_advance = !fab_wvalid || fab_wready;
-  assign held = 2'(fab_wvalid && !fab_wready) + 2'(spare_valid) + 2'(fetch_valid);
 
-  // Read ahead while the port register and its spare have room for the beat. The
-  // check includes fab_wready, so a beat leaving now makes room.
-  assign w_issue = queue_count != 3'd0 && held < 2'd2;
+  // A fetched beat moves on only while the spare is empty, and otherwise waits at
+  // the buffers' outputs, which hold their word while re is low. Neither the read
+  // nor the spare then depends on fab_wready.
+  assign fetch_held = fetch_valid && spare_valid;
+  assign w_issue = queue_count != 3'd0 && !fetch_held;
   assign queue_pop = w_issue && w_final;
 
   always_ff @(posedge clk) begin
@@ -229,7 +246,7 @@ module axi_write (
     if (!rst_n)
       fetch_valid <= 1'b0;
     else
-      fetch_valid <= w_issue;
+      fetch_valid <= w_issue || fetch_held;
   end
 
   always_ff @(posedge clk) begin
@@ -267,7 +284,7 @@ module axi_write (
   assign fetch_beat = {fetch_last, fetch_half, fetch_half ? 64'd0 : upper_rdata, lower_rdata};
 
   always_ff @(posedge clk) begin
-    if (!rst_n || port_clear)
+    if (port_clear)
       fab_wvalid <= 1'b0;
     else if (w_advance)
       fab_wvalid <= spare_valid || fetch_valid;
@@ -281,14 +298,12 @@ module axi_write (
   always_ff @(posedge clk) begin
     if (!rst_n)
       spare_valid <= 1'b0;
-    else if (w_advance)
-      spare_valid <= spare_valid && fetch_valid;
-    else if (fetch_valid)
-      spare_valid <= 1'b1;
+    else
+      spare_valid <= !w_advance && (spare_valid || fetch_valid);
   end
 
   always_ff @(posedge clk) begin
-    if (fetch_valid && (!w_advance || spare_valid))
+    if (!spare_valid)
       spare <= fetch_beat;
   end
 
@@ -371,6 +386,16 @@ module axi_write (
     a_single_last: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       written |-> !last_seen[s]);
   end
+
+  // check the late push and the held beat
+  a_queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    3'(queue_count + 3'(aw_taken) + 3'(fab_awvalid)) <= 3'd4);
+  a_queue_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    aw_taken |-> !fab_awvalid && fab_awid == $past(fab_awid) && fab_awlen == $past(fab_awlen));
+  a_start_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    frame_start |-> queue_count == 3'd0 && !aw_taken && !fab_awvalid);
+  a_fetch_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    fetch_held |=> $stable(lower_rdata) && $stable(upper_rdata));
 
   // check pages and buffer bounds
   logic [12:0] aw_page_end;

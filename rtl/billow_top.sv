@@ -45,13 +45,17 @@ module billow_top (
   localparam int NOISE_SEGMENTS = billow_pkg::NOISE_SEGMENTS;
 
   // Register the reset once for the slices, which register it again, and once more
-  // for the spine units, so that all leave reset in the same cycle.
+  // for the spine units, so that all leave reset in the same cycle. The AXI masters
+  // take a copy of their own, so that the gates that clear the south edge's ports
+  // from rst_n share no net with the north edge.
   logic slice_rst_n;
   logic unit_rst_n;
+  logic fabric_rst_n;
 
   always_ff @(posedge clk) begin
     slice_rst_n <= rst_n;
     unit_rst_n <= slice_rst_n;
+    fabric_rst_n <= slice_rst_n;
   end
 
   // connect the slices
@@ -360,7 +364,7 @@ module billow_top (
   // serve the south edge
   axi_write u_axi_write (
     .clk          (clk),
-    .rst_n        (unit_rst_n),
+    .rst_n        (fabric_rst_n),
     .pin_rst_n    (rst_n),
     .enc_cw_valid (enc_cw_valid),
     .enc_cw_ready (enc_cw_ready),
@@ -387,7 +391,7 @@ module billow_top (
 
   axi_read u_axi_read (
     .clk          (clk),
-    .rst_n        (unit_rst_n),
+    .rst_n        (fabric_rst_n),
     .pin_rst_n    (rst_n),
     .frame_start  (cfg_start),
     .frame_ref    (cfg_ref),

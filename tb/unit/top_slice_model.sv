@@ -1,6 +1,6 @@
 // Slice stand-in for spine tests
 module billow_slice #(
-  parameter int NOISE_SEGMENTS = 32
+  parameter int NOISE_SEGMENTS = billow_pkg::NOISE_SEGMENTS
 ) (
   input  logic        enc_pix_valid,
   output logic        enc_pix_ready,

@@ -1,3 +1,4 @@
+rtl/billow_pkg.sv
 tb/unit/top_system_tb.sv
 tb/unit/top_slice_model.sv
 rtl/billow_top.sv

@@ -1,7 +1,7 @@
 // Spine system test with slice stand-ins
 module tb;
 
-  localparam int SEGMENTS = 32;
+  localparam int SEGMENTS = billow_pkg::NOISE_SEGMENTS;
   localparam int PACKET = 10 + 4 * SEGMENTS;
   localparam int RECORDS = 6;
 
