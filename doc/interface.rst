@@ -296,8 +296,8 @@ shorter last burst. No burst crosses a 4 KB boundary, and no address lies outsid
 Fabric timing
 -------------
 
-- Write and read addresses are issued in order of need; the order between slices is
-  free. Write data follows the order of the write addresses, without interleaving.
+- Write and read addresses are issued in order of need, at most one every other cycle on
+  each channel; the order between slices is given under Where requests meet. Write data follows the order of the write addresses, without interleaving.
 - Read data of different IDs may come back interleaved. Read data of one ID must come
   back in address order, as AXI requires.
 - ``fab_bready`` and ``fab_rready`` are high in every cycle outside reset: the block

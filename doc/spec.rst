@@ -267,7 +267,8 @@ four more, 20 in all, each with its own ``scan_in`` and ``scan_out`` bit. Every 
 is an integrated clock-gating cell behind the ``clock_gate`` wrapper, with its test
 enable on ``scan_en``. Every SRAM is behind its wrapper: ``sram_line``
 (fakeram_256x128), ``sram_index`` (fakeram7_2048x39) and ``sram_stage``
-(fakeregfile_128x64).
+(fakeregfile_128x64). The write master relies on a staging buffer holding its read
+data while no new read is issued, so that a fetched beat can wait at the buffer's output.
 
 Sizes and margins
 -----------------
