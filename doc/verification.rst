@@ -188,3 +188,27 @@ ports show, so no top-level test can catch them:
    * - the east tile index's grant stuck on slice 2
      - each slice still gets its responses in order and no later than under round-robin;
        only a bench at the tile index could see it
+
+Scan and reset checks
+---------------------
+
+Two short checks of the project's own cover what the sign-off command does not trace.
+``make scan-check-slice`` and ``make scan-check-top`` simulate shift mode on the placed
+netlists: a random stream and then its complement go through every chain at once, each
+chain from its own ``scan_in`` bit, and the check names a chain of the wrong length, a
+stuck bit or crossed chains. Because the scan flip-flops have only an inverting output, a
+chain with an odd number of flip-flops inverts, and the check measures each chain's
+polarity. ``make scan-check-faults`` plants a crossed input, a bypassed flip-flop, a
+stuck input and disabled clock gates, and passes only when each is found.
+
+``make xcheck-slice-rtl`` and ``make xcheck-top-rtl`` run each level's RTL in four
+states from unknown registers and memories, through 4 cycles of reset, idle cycles and
+real frames. Every valid, ready, sof, busy and status strobe must be known from the end
+of reset on, and at the top every valid and ready output must be low from the first edge
+in reset. A payload field qualified by its valid (an AXI ID, length, address, data,
+strobe or ``WLAST``, ``bl_stat_ref`` and ``bl_stat_frame``, the slice's ``ti_req_*``
+fields, output pixel data) is checked only while its valid is high, as AXI and the
+interface document allow; the run lists the fields that were unknown while their valid
+was low. ``make xcheck-slice`` and ``make xcheck-top`` repeat this on the synthesized
+netlists, and ``make xcheck-faults`` removes a reset from a copy of the RTL and passes
+only when the check fails.
