@@ -66,7 +66,9 @@
       "+test=badpackets",
       "+test=dense",
       "+test=backpressure",
-      "+test=firstcycle"
+      "+test=firstcycle",
+      "+test=corrupt",
+      "+test=stalls"
     ],
     "timescale": "1ns/1ps"
   },

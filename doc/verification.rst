@@ -127,7 +127,11 @@ Runs
    * - ``test=latency``
      - finding R2: consecutive frames at a fabric read latency of 190 cycles
    * - ``test=height``
-     - finding R3: a height change each way, a reference claimed after reset
+     - finding R3: a height change each way (32 to 160 rows and back), a reference
+       claimed after reset. In the 160-row frames every input stream pauses before the
+       first pixel of each tile row after the first, for 4(t - 1) + i + 1 cycles on stream
+       i at tile row t (1 to 16 cycles), which in some slice brings a tile's index write
+       and the next tile row's read to the rate controller in the same cycle
    * - ``test=midreset``
      - finding R4: reset of the block alone in mid-frame, the blender running on, then a
        rejected packet whose headers streams 1 to 3 hold from before the next packet
@@ -149,7 +153,9 @@ Runs
    * - ``test=stalls``
      - the fabric holds AWREADY, WREADY and ARREADY low for 1,500 cycles in every 4,000,
        so every slice refuses input while the blender keeps valid high; after each
-       write-address stall the next four write IDs must all differ
+       write-address stall the next four write IDs must all differ. The second frame has
+       zero noise tables and start level 0, so most pixels are coded losslessly and a
+       pixel changed while it waits for a stalled slice shows in the written words
 
 The monitors run in every test. They fail on:
 
@@ -160,8 +166,8 @@ The monitors run in every test. They fail on:
 - an output pixel, word count or hash that differs from the case file;
 - a handshake signal whose data changes while valid waits;
 - a stream 1 to 3 that is not ready while it searches for its header;
-- a gap in a checked frame's input, or in its output at a read latency of 190 cycles or
-  less, in a run without random traffic or stall windows;
+- a gap in a checked frame's input, other than the pauses of ``test=height``, or in its
+  output at a read latency of 190 cycles or less, in a run without random traffic or stall windows;
 - a repeated write ID among the four write addresses after a stall;
 - a stall of the workload: the watchdog ends any run that makes no progress for 20,000
   cycles.
@@ -169,8 +175,9 @@ The monitors run in every test. They fail on:
 Surviving mutants
 -----------------
 
-The sign-off command's mutant run on ``billow_top`` catches 30 of 30 mutants over all
-modules and 17 of 20 in control logic. The three that survive change nothing that the
+The sign-off command's mutant run on ``billow_slice`` catches 30 of 30 mutants over all
+modules and 20 of 20 in control logic. On ``billow_top`` it catches 30 of 30 and 17 of
+20. The three that survive change nothing that the
 ports show, so no top-level test can catch them:
 
 .. list-table::
@@ -212,3 +219,15 @@ interface document allow; the run lists the fields that were unknown while their
 was low. ``make xcheck-slice`` and ``make xcheck-top`` repeat this on the synthesized
 netlists, and ``make xcheck-faults`` removes a reset from a copy of the RTL and passes
 only when the check fails.
+
+Coverage
+--------
+
+All runs together reach 100% of the RTL's lines at both levels, and 99.84% of the
+branches at the top and 99.72% in the slice. Two exclusions in the sign-off
+configurations carry their reasons: the slice's input buffer never takes a word while its
+spare register is full, because its ready is registered low then, and a stored level of
+15 exists only in power-up contents of the tile index, which no frame reads. One branch
+is not reached: a tile that starts at level 14 and still uses more than seven eighths of
+its budget. It needs five or more segments whose every group holds a residual of +1 at
+level 14, which none of the four image styles produces.

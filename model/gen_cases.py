@@ -149,10 +149,12 @@ def latency():
 
 def height():
     case = Case("height", 0x400)
-    case.add_frame(bm.STYLE_BANDED, 0x4000, 64, 300, 6, True)
-    case.add_frame(bm.STYLE_BANDED, 0x4001, 32, 300, 6, True)
-    case.add_frame(bm.STYLE_BANDED, 0x4002, 32, 300, 6, True)
-    case.add_frame(bm.STYLE_BANDED, 0x4003, 64, 300, 6, True)
+    case.add_frame(bm.STYLE_BANDED, 0x4000, 32, 300, 6, True)
+
+    # Five tile rows, so that the bench's pauses come before three index reads
+    case.add_frame(bm.STYLE_BANDED, 0x4001, 160, 300, 6, True)
+    case.add_frame(bm.STYLE_BANDED, 0x4002, 160, 300, 6, True)
+    case.add_frame(bm.STYLE_BANDED, 0x4003, 32, 300, 6, True)
     expected = [False, False, True, False]
     if [r.reference for r in case.results] != expected:
         raise AssertionError("height: reference flags differ from the plan")
@@ -271,7 +273,11 @@ def corrupt():
 def stalls():
     case = Case("stalls", 0xB00)
     case.add_frame(bm.STYLE_DENSE, 0xB000, 32, 448, 0, False)
-    case.add_frame(bm.STYLE_BANDED, 0xB001, 32, 300, 6, True)
+
+    # Zero noise tables and start level 0 code most pixels losslessly, so a pixel that
+    # changes while it waits for a stalled slice changes the written words
+    lossless = [[0] * SEGMENTS for _ in range(4)]
+    case.add(bm.STYLE_BANDED, 0xB001, 32, case.packet(1, 448, 0, True, lossless))
     return case
 
 

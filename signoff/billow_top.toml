@@ -55,3 +55,14 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
+
+# Branches that no sequence at the ports reaches
+[[coverage.exclude]]
+module = "receive_buffer"
+text = ["else if (push && pop && spare_valid)"]
+reason = "in_ready is registered low whenever the spare register fills, so no word is pushed while the spare holds one"
+
+[[coverage.exclude]]
+module = "rate_control"
+text = ["assign stored_q = (response_q == 4'd15)"]
+reason = "slices write q of 0 to 14 only, and a frame reads the index only after a completed frame of its height has written every entry it reads, so a q of 15 exists only in power-up contents that no run reads"

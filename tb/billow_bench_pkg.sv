@@ -4,6 +4,7 @@ package billow_bench_pkg;
 
   localparam int STREAMS = 4;
   localparam int COLUMNS = 2048;
+  localparam int TILE_HEIGHT = 32;
   localparam int NOISE_SEGMENTS = billow_pkg::NOISE_SEGMENTS;
   localparam int CASE_WORDS = 1 << 18;
   localparam int RECORDS = 1024;
@@ -17,6 +18,9 @@ package billow_bench_pkg;
   bit [31:0] case_words [CASE_WORDS];
   int record_start [RECORDS];
   int record_count;
+
+  // Run setting for pauses before tile rows
+  bit tile_row_pauses;
 
   // Pixel spans of every record and stream, for the throughput figures
   longint input_first [RECORDS * STREAMS];
@@ -69,6 +73,28 @@ package billow_bench_pkg;
       end
     endcase
     return value[13:0];
+  endfunction
+
+  // Cycles for which a stream holds valid low before a pixel. The first pixels of tile
+  // rows 1 to 4 wait 1 to 16 cycles over the four streams, and the lengths repeat from
+  // tile row 5. Some length then brings a tile's index write and the next tile row's
+  // index read to the slice's request queue in the same cycle.
+  function automatic int pause_cycles(int stream, int pixel_index);
+    int row;
+    if (!tile_row_pauses || pixel_index % COLUMNS != 0)
+      return 0;
+    row = pixel_index / COLUMNS;
+    if (row == 0 || row % TILE_HEIGHT != 0)
+      return 0;
+    return 4 * ((row / TILE_HEIGHT - 1) % 4) + stream + 1;
+  endfunction
+
+  function automatic longint frame_pauses(int stream, int rows);
+    longint total;
+    total = 0;
+    for (int row = TILE_HEIGHT; row < rows; row += TILE_HEIGHT)
+      total += pause_cycles(stream, row * COLUMNS);
+    return total;
   endfunction
 
   // Record fields

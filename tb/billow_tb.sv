@@ -292,9 +292,11 @@ module billow_tb;
     interleave = 1'b1;
     figures = 1'b0;
     first_cycle_check = 1'b0;
+    tile_row_pauses = 1'b0;
     case (test)
       "workload": figures = 1'b1;
-      "tails", "height", "midreset", "badpackets", "corrupt": ;
+      "tails", "midreset", "badpackets", "corrupt": ;
+      "height": tile_row_pauses = 1'b1;
       "latency": begin
         read_latency = 190;
         interleave = 1'b0;
@@ -323,6 +325,8 @@ module billow_tb;
     error = load_case(case_path);
     if (error != "")
       fail(error);
+    if (tile_row_pauses && !paused_frame())
+      fail($sformatf("case file %s has no checked frame of two or more tile rows to pause in", case_path));
     $display("test %s: %0d records from %s, period %0.3f ns, read latency %0d, write response latency %0d",
              test, record_count, case_path, period_ns, read_latency, response_latency);
     if (random_traffic)
@@ -330,8 +334,10 @@ module billow_tb;
     if (stall_period > 0)
       $display("fabric stalls of %0d cycles every %0d cycles, in turn on AW, W and AR",
                stall_length, stall_period);
+    if (tile_row_pauses)
+      $display("input streams pause for 1 to 16 cycles before the first pixel of each tile row after the first");
     if (rate_check)
-      $display("every stream must move its pixels at one per cycle within a frame");
+      $display("every stream must move its pixels at one per cycle within a frame, pauses aside");
     start = 1'b1;
 
     // Run the clock in whole picoseconds, whatever the time unit
@@ -466,6 +472,14 @@ module billow_tb;
                      source[3].u_source.record, source[3].u_source.position);
   endfunction
 
+  // Find a checked frame with a tile row to pause before
+  function automatic bit paused_frame();
+    for (int r = 0; r < record_count; r++)
+      if (accepted(r) && checked(r) && frame_pauses(0, rows(r)) > 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // Check that every stream of every checked frame moved its pixels without a gap
   function automatic void check_rates();
     int frames;
@@ -476,9 +490,10 @@ module billow_tb;
         continue;
       for (int i = 0; i < STREAMS; i++) begin
         span = input_last[r * STREAMS + i] - input_first[r * STREAMS + i] + 1;
-        if (input_first[r * STREAMS + i] < 0 || span != longint'(COLUMNS) * rows(r))
-          fail($sformatf("record %0d input stream %0d took %0d pixels over %0d cycles",
-                         r, i, COLUMNS * rows(r), span));
+        if (input_first[r * STREAMS + i] < 0
+            || span != longint'(COLUMNS) * rows(r) + frame_pauses(i, rows(r)))
+          fail($sformatf("record %0d input stream %0d took %0d pixels with %0d cycles of pauses over %0d cycles",
+                         r, i, COLUMNS * rows(r), frame_pauses(i, rows(r)), span));
         if (!reference(r) || damaged_slices(r)[i] || read_latency > FULL_RATE_LATENCY)
           continue;
         span = output_last[r * STREAMS + i] - output_first[r * STREAMS + i] + 1;

@@ -33,6 +33,9 @@ module blender_source
   int head_length;
   int record_length;
   int pixels_sent;
+  int pause_record;
+  int pause_position;
+  int pause_left;
   bit [31:0] random_state;
 
   function automatic bit [31:0] random_next();
@@ -80,6 +83,9 @@ module blender_source
     head_length = 0;
     record_length = 0;
     pixels_sent = 0;
+    pause_record = -1;
+    pause_position = -1;
+    pause_left = 0;
     random_state = 32'h1;
   end
 
@@ -158,7 +164,19 @@ module blender_source
       valid <= 1'b0;
       exhausted <= 1'b1;
     end else if (record >= 0 && (transferred || !valid)) begin
-      if (random_valid && random_next() % 100 < 30) begin
+
+      // Start the pause once, when the word comes up
+      if (record != pause_record || position != pause_position) begin
+        pause_record = record;
+        pause_position = position;
+        pause_left = (position < head_length) ? 0
+                   : pause_cycles(STREAM, position - head_length);
+      end
+
+      if (pause_left > 0) begin
+        pause_left--;
+        valid <= 1'b0;
+      end else if (random_valid && random_next() % 100 < 30) begin
         valid <= 1'b0;
       end else begin
         word = current_word();
