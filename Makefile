@@ -28,9 +28,9 @@ test-model:
 
 # Run the function checks of each level, each into its own folder
 ci-function:
-	$(SIGNOFF) run signoff/billow_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/billow_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD_DIR)/signoff/ci_slice_function
-	$(SIGNOFF) run signoff/billow_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/billow_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD_DIR)/signoff/ci_top_function
 
 # Judge the constraints before routing: the slice on its placed DEF, the top on its netlist
