@@ -9,6 +9,7 @@ SIGNOFF_JOBS ?= 8
 
 include $(ROOT)/flow/flow.mk
 include $(ROOT)/scripts/checks.mk
+include $(ROOT)/scripts/targets.mk
 
 .PHONY: help cases test-model bench-slice bench-top ci-function early-slice early-top equiv-slice ci
 
