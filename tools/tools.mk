@@ -12,6 +12,15 @@ SYNTHESIZE = $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl
 # Place and route takes OpenROAD's command line and scripts
 PNR_EXE ?= /usr/local/bin/laypnr
 
+# Bound the tree's skew, because the tree builder otherwise spends skew on timing
+CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW)
+
+# Estimate wires behind the tree from the extraction rules
+ESTIMATE_RULES_TCL = $(TOOLS_DIR)/estimates.tcl
+
+# Route every clock net on the clock layers, before global routing
+CLOCK_LAYERS_TCL = $(TOOLS_DIR)/clock_layers.tcl
+
 # Simulation and equivalence
 SIM_EXE ?= poppy
 EQUIV_EXE ?= eqcheck
