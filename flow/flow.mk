@@ -9,6 +9,7 @@ BUILD_DIR ?= $(FLOW_ROOT)/build
 FLOW_THREADS ?= 8
 RTL_FILES ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
 IMAGE_EXE ?= openroad
 
 # Slow-corner cells in the threshold voltages that synthesis may choose
@@ -52,11 +53,27 @@ orfs = cd $(BUILD_DIR)/$(1) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
 orfs_slice = $(call orfs,billow_slice,$(SLICE_SDC))
 orfs_top = $(call orfs,billow_top,$(TOP_SDC))
 
+# From the clock tree on, every stage times and repairs at both corners
+LATE_CORNERS = CORNERS='slow fast'
+orfs_slice_late = $(orfs_slice) $(LATE_CORNERS)
+orfs_top_late = $(orfs_top) $(LATE_CORNERS)
+
+# Behind the tree, estimates follow the extraction rules
+orfs_slice_routed = $(orfs_slice_late) ESTIMATE_BEHIND_TREE=1
+orfs_top_routed = $(orfs_top_late) ESTIMATE_BEHIND_TREE=1
+
 FLOOR_SCRIPTS_COMMON = $(addprefix $(FLOW_ROOT)/flow/,outline.tcl scan_swap.tcl write_def.tcl)
 PLACE_SCRIPTS_COMMON = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl place_checks.tcl write_def.tcl)
+CTS_SCRIPTS_COMMON = $(addprefix $(FLOW_ROOT)/flow/,parasitics.tcl cts_before.tcl cts_after.tcl read_budgets.tcl \
+  report_clock.tcl write_def.tcl) $(TOOLS_DIR)/estimates.tcl
+GRT_SCRIPTS_COMMON = $(addprefix $(FLOW_ROOT)/flow/,grt_after.tcl read_budgets.tcl report_clock.tcl) \
+  $(TOOLS_DIR)/clock_layers.tcl
+ROUTE_SCRIPTS_COMMON = $(addprefix $(FLOW_ROOT)/flow/,write_def.tcl)
+FINAL_SCRIPTS_COMMON = $(addprefix $(FLOW_ROOT)/flow/,report_final.tcl report_clock.tcl report_corner.tcl)
 
 .PHONY: synth-slice floorplan-slice gp-slice netlist-slice place-slice abstract-slice check-slice
 .PHONY: synth-top floorplan-top gp-top place-top check-top images ci-slice FORCE
+.PHONY: cts-slice grt-slice route-slice gds-slice views-slice cts-top grt-top route-top gds-top gds-assembled final
 
 # Each stage waits on a digest of its source inputs rather than on their dates, so that a fresh clone or a
 # touched file redoes nothing. The digest is rewritten, and the stage redone, only when the content changes.
@@ -70,6 +87,10 @@ $(SLICE_DIGESTS)/floorplan.sha256: DIGEST_INPUTS = $(FLOOR_SCRIPTS_COMMON)
 $(SLICE_DIGESTS)/place_gp.sha256: DIGEST_INPUTS = $(PLACE_SCRIPTS_COMMON)
 $(SLICE_DIGESTS)/netlist.sha256: DIGEST_INPUTS = $(FLOW_ROOT)/flow/write_netlist.tcl
 $(SLICE_DIGESTS)/place.sha256: DIGEST_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,report_place.tcl write_def.tcl)
+$(SLICE_DIGESTS)/cts.sha256: DIGEST_INPUTS = $(CTS_SCRIPTS_COMMON)
+$(SLICE_DIGESTS)/grt.sha256: DIGEST_INPUTS = $(GRT_SCRIPTS_COMMON)
+$(SLICE_DIGESTS)/route.sha256: DIGEST_INPUTS = $(ROUTE_SCRIPTS_COMMON)
+$(SLICE_DIGESTS)/final.sha256: DIGEST_INPUTS = $(FINAL_SCRIPTS_COMMON)
 $(SLICE_DIGESTS)/abstract.sha256: DIGEST_INPUTS = $(FLOW_ROOT)/flow/write_abstract.tcl
 
 $(TOP_DIGESTS)/synth.sha256: DIGEST_INPUTS = $(TOP_SOURCES) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl
@@ -78,6 +99,11 @@ $(TOP_DIGESTS)/settings.sha256: DIGEST_INPUTS = $(FLOW_ROOT)/flow/common.mk \
 $(TOP_DIGESTS)/floorplan.sha256: DIGEST_INPUTS = $(FLOOR_SCRIPTS_COMMON)
 $(TOP_DIGESTS)/place_gp.sha256: DIGEST_INPUTS = $(PLACE_SCRIPTS_COMMON)
 $(TOP_DIGESTS)/place.sha256: DIGEST_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,report_place.tcl write_def.tcl)
+$(TOP_DIGESTS)/cts.sha256: DIGEST_INPUTS = $(CTS_SCRIPTS_COMMON)
+$(TOP_DIGESTS)/grt.sha256: DIGEST_INPUTS = $(GRT_SCRIPTS_COMMON)
+$(TOP_DIGESTS)/route.sha256: DIGEST_INPUTS = $(ROUTE_SCRIPTS_COMMON)
+$(TOP_DIGESTS)/final.sha256: DIGEST_INPUTS = $(FINAL_SCRIPTS_COMMON)
+$(TOP_DIGESTS)/assembled.sha256: DIGEST_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,assemble_gds.py check_assembly.py)
 
 # Constraints may be stand-ins that the build writes first
 $(SLICE_DIGESTS)/synth.sha256: $(SLICE_SDC)
@@ -154,22 +180,63 @@ $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_DIGESTS)
 	  STAGE_STEM=3_place
 	$(orfs_slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
 
-place-slice: $(SLICE_RESULTS)/3_place.odb abstract-slice
+place-slice: $(SLICE_RESULTS)/3_place.odb
 
-# Write the slice's abstract and its timing view at each corner, from the placed slice for now. Each view has a
-# session of its own, because with several corners loaded the fast view would take the slow clock-to-output.
+# Build the slice's clock tree and repair its timing at both corners
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_DIGESTS)/cts.sha256
+	@echo "== clock tree of billow_slice"
+	$(orfs_slice_late) do-4_1_cts do-4_cts
+	$(orfs_slice_late) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_def.tcl RUN_LOG_NAME_STEM=4_write_def \
+	  STAGE_STEM=4_cts
+
+cts-slice: $(SLICE_RESULTS)/4_cts.odb
+
+# Route the slice globally, with timing repair on the routes
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_DIGESTS)/grt.sha256
+	@echo "== global route of billow_slice"
+	$(orfs_slice_routed) do-5_1_grt
+
+grt-slice: $(SLICE_RESULTS)/5_1_grt.odb
+
+# Route the slice in detail and fill its rows
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_DIGESTS)/route.sha256
+	@echo "== detailed route of billow_slice"
+	$(orfs_slice_routed) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route-slice: $(SLICE_RESULTS)/5_route.odb
+
+# Time each corner in a session of its own, with the constraints read afresh, as sign-off does
+report_corners = $(1) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_corner.tcl RUN_LOG_NAME_STEM=6_report_corner_WC \
+	  CORNER=WC SIGNOFF_ROLE=slow && \
+	$(1) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_corner.tcl RUN_LOG_NAME_STEM=6_report_corner_BC \
+	  CORNER=BC SIGNOFF_ROLE=fast
+
+# Finish the slice: final database and DEF, GDS, and timing on extracted wires at each corner
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb $(SLICE_DIGESTS)/final.sha256
+	@echo "== GDS of billow_slice"
+	$(orfs_slice_routed) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(orfs_slice_routed) do-gds
+	$(orfs_slice_routed) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_final.tcl RUN_LOG_NAME_STEM=6_report_final
+	$(call report_corners,$(orfs_slice))
+
+gds-slice: $(SLICE_RESULTS)/6_final.gds
+
+# Write the slice's abstract and its timing view at each corner from the routed slice, so that the top's tree
+# is balanced to the slice's own insertion. Each view has a session of its own, because with several corners
+# loaded the fast view would take the slow clock-to-output.
 SLICE_VIEWS = $(addprefix $(SLICE_ABSTRACT)/billow_slice,.lef _ss.lib _tt.lib _ff.lib)
 
-$(SLICE_VIEWS) &: $(SLICE_RESULTS)/3_place.odb $(SLICE_DIGESTS)/abstract.sha256
+$(SLICE_VIEWS) &: $(SLICE_RESULTS)/6_final.gds $(SLICE_DIGESTS)/abstract.sha256
 	@echo "== abstract and timing views of billow_slice"
-	$(orfs_slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_abstract.tcl RUN_LOG_NAME_STEM=3_abstract_ss \
+	$(orfs_slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_abstract.tcl RUN_LOG_NAME_STEM=6_abstract_ss \
 	  CORNER=WC ABSTRACT_VIEW=ss
-	$(orfs_slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_abstract.tcl RUN_LOG_NAME_STEM=3_abstract_tt \
+	$(orfs_slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_abstract.tcl RUN_LOG_NAME_STEM=6_abstract_tt \
 	  CORNER=TC ABSTRACT_VIEW=tt
-	$(orfs_slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_abstract.tcl RUN_LOG_NAME_STEM=3_abstract_ff \
+	$(orfs_slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_abstract.tcl RUN_LOG_NAME_STEM=6_abstract_ff \
 	  CORNER=BC ABSTRACT_VIEW=ff
 
-abstract-slice: $(SLICE_VIEWS)
+views-slice: $(SLICE_VIEWS)
+abstract-slice: views-slice
 
 check-slice:
 	$(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --level billow_slice \
@@ -234,6 +301,52 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_DIGESTS)/place
 
 place-top: $(TOP_RESULTS)/3_place.odb
 
+# Build the top's tree, balanced to the slices' insertion as their timing views give it, and repair at both corners
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_DIGESTS)/cts.sha256
+	@echo "== clock tree of billow_top"
+	$(orfs_top_late) do-4_1_cts do-4_cts
+	$(orfs_top_late) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_def.tcl RUN_LOG_NAME_STEM=4_write_def \
+	  STAGE_STEM=4_cts
+
+cts-top: $(TOP_RESULTS)/4_cts.odb
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_DIGESTS)/grt.sha256
+	@echo "== global route of billow_top"
+	$(orfs_top_routed) do-5_1_grt
+
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_DIGESTS)/route.sha256
+	@echo "== detailed route of billow_top"
+	$(orfs_top_routed) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route-top: $(TOP_RESULTS)/5_route.odb
+
+# The top's own GDS holds each slice as an empty cell, as sign-off reads the slice's GDS by itself
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_DIGESTS)/final.sha256
+	@echo "== GDS of billow_top"
+	$(orfs_top_routed) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(orfs_top_routed) do-gds
+	$(orfs_top_routed) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_final.tcl RUN_LOG_NAME_STEM=6_report_final
+	$(call report_corners,$(orfs_top))
+
+gds-top: $(TOP_RESULTS)/6_final.gds
+
+# Assemble the top with the slice's layout merged at its four placements
+TOP_ASSEMBLED_GDS = $(TOP_RESULTS)/6_assembled.gds
+$(TOP_ASSEMBLED_GDS): $(TOP_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.gds $(TOP_DIGESTS)/assembled.sha256
+	@echo "== assembled GDS of billow_top"
+	$(KLAYOUT_PYTHON) $(FLOW_ROOT)/flow/assemble_gds.py --gds $(TOP_RESULTS)/6_final.gds --block billow_slice \
+	  --block-gds $(SLICE_RESULTS)/6_final.gds --out $(TOP_RESULTS)/6_assembled.new.gds
+	$(KLAYOUT_PYTHON) $(FLOW_ROOT)/flow/check_assembly.py --gds $(TOP_RESULTS)/6_assembled.new.gds \
+	  --top billow_top --block billow_slice --copies 4 --block-gds $(SLICE_RESULTS)/6_final.gds
+	mv $(TOP_RESULTS)/6_assembled.new.gds $@
+
+gds-assembled: $(TOP_ASSEMBLED_GDS)
+
+# Both levels to GDS
+final: gds-slice views-slice gds-top gds-assembled
+
 check-top:
 	$(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --level billow_top \
 	  --config $(FLOW_ROOT)/flow/billow_top/config.mk --platform $(PLATFORM_DIR) \
@@ -241,17 +354,19 @@ check-top:
 	  --outline $(TOP_RESULTS)/2_outline.txt --floorplan $(TOP_RESULTS)/2_floorplan.def \
 	  --def $(TOP_RESULTS)/3_place.def --chains
 
-# Draw each placed level, small for the documents
+# Draw each routed level with its clock wires, small for the documents
 IMAGE_WIDTH ?= 480
 IMAGE_DIR ?= $(FLOW_ROOT)/doc/images
+IMAGE_STAGE ?= 6_final
 images:
 	mkdir -p $(IMAGE_DIR)
 	for level in billow_slice billow_top; do \
-	  def=$(BUILD_DIR)/$$level/results/asap7/$$level/base/3_place.def; \
+	  def=$(BUILD_DIR)/$$level/results/asap7/$$level/base/$(IMAGE_STAGE).def; \
 	  image=$(IMAGE_DIR)/$$level.png; \
-	  test -f $$def || { echo "no placed layout of $$level"; exit 1; }; \
+	  test -f $$def || { echo "no layout of $$level at $(IMAGE_STAGE)"; exit 1; }; \
 	  rm -f $$image; \
 	  env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$$def IMAGE_OUT=$$image IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	    IMAGE_CLOCK_WIRES=$(if $(filter 6_final 5_route,$(IMAGE_STAGE)),1,0) \
 	    IMAGE_LEFS="$(TECH_LEF_FILE) $(CELL_LEFS) $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef) $(SLICE_ABSTRACT)/billow_slice.lef" \
 	    $(IMAGE_EXE) -gui -no_splash $(FLOW_ROOT)/flow/save_image.tcl || exit 1; \
 	  test -s $$image || { echo "no picture of $$level written"; exit 1; }; \

@@ -5,10 +5,17 @@ foreach lef $::env(IMAGE_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# Show the cells and macros alone. The display controls take effect only in the GUI, so this runs under -gui.
+# Show the cells and macros, and on a routed level the clock nets' wires. The display controls take effect only
+# in the GUI, so this runs under -gui.
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/*" visible true
+if {[info exists ::env(IMAGE_CLOCK_WIRES)] && $::env(IMAGE_CLOCK_WIRES)} {
+  foreach layer {M2 M3 M4 M5 M6 M7} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  gui::set_display_controls "Nets/Clock" visible true
+}
 
 # Draw the whole die
 set block [ord::get_db_block]

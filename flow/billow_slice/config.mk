@@ -19,3 +19,10 @@ export MACRO_ROWS_HALO_Y = 1.08
 
 export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.58
+
+# The line stores have a typical view only, which stands at both corners
+export SLOW_MACRO_LIBS = $(ADDITIONAL_LIBS)
+export FAST_MACRO_LIBS = $(ADDITIONAL_LIBS)
+
+# Skew inside the slice, a reserve for routing included, leaving the top its share of the 100 ps over both levels
+export CTS_MAX_SKEW = 30

@@ -5,8 +5,15 @@ include $(FLOW_ROOT)/flow/common.mk
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
   $(SLICE_ABSTRACT)/billow_slice.lef
+# A session of one corner reads the slice's view of that corner
+SLICE_VIEW = $(if $(filter BC,$(CORNER)),ff,$(if $(filter TC,$(CORNER)),tt,ss))
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
-  $(SLICE_ABSTRACT)/billow_slice_ss.lib
+  $(SLICE_ABSTRACT)/billow_slice_$(SLICE_VIEW).lib
+
+# The memories have a typical view only, and the slice one for each corner
+MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export SLOW_MACRO_LIBS = $(MEMORY_LIBS) $(SLICE_ABSTRACT)/billow_slice_ss.lib
+export FAST_MACRO_LIBS = $(MEMORY_LIBS) $(SLICE_ABSTRACT)/billow_slice_ff.lib
 
 export SCAN_CHAINS = 4
 export SCAN_PORT_BITS = 16 17 18 19
@@ -19,3 +26,15 @@ export STAGE_CHANNEL = 12.0
 
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
+
+# Skew over the spine's registers and the slices' own, as their timing views give it
+export CTS_MAX_SKEW = 40
+
+# The slices' layout is merged into the assembled GDS only
+export GDS_ALLOW_EMPTY = fakeram.*|fakeregfile.*|billow_slice
+
+# Delay the tree at its root, because the spine's own tree reaches its registers at about 335 ps at the slow
+# corner against the planned mean of 500 ps
+export CLOCK_DELAY_STAGES = 5
+export CLOCK_DELAY_SPACING = 135
+export CLOCK_DELAY_CELL = BUFx12f_ASAP7_75t_L

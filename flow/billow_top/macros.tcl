@@ -32,6 +32,16 @@ proc fix {name x y orientation} {
   puts [format "Placed %s at (%.3f %.3f) %s" $name $x $y $orientation]
 }
 
+# Put a memory's column of M4 pins midway between two M5 tracks (0.012 um offset, 0.048 um pitch), moving it by
+# at most half a pitch. With a track right over the pins, the router reached them from above, and the M4 ends of
+# its vias shorted to the memory's supply rails, which start 0.048 um inside the edge.
+proc pins_between_tracks {x width orientation} {
+  set edge [expr {$orientation eq "MY" ? $x + $width : $x}]
+  set offset [expr {$orientation eq "MY" ? 0.0 : 0.024}]
+  set target [expr {$offset + 0.048 * round(($edge - $offset) / 0.048)}]
+  expr {$x + $target - $edge}
+}
+
 # Place slice 0 north-west and 1 south-west as drawn, 2 north-east and 3 south-east mirrored
 set slices [instances_of billow_slice]
 if {[llength $slices] != 4} {
@@ -60,8 +70,8 @@ set east [lindex [lsearch -all -inline -not -exact $index $west] 0]
 lassign [size_of $west] index_width index_height
 set y [expr {($core_top + $core_bottom - $index_height) / 2}]
 set y [expr {0.048 * round($y / 0.048)}]
-fix $west [expr {$spine_left + $::env(INDEX_OUTER_GAP)}] $y MY
-fix $east [expr {$spine_right - $::env(INDEX_OUTER_GAP) - $index_width}] $y R0
+fix $west [pins_between_tracks [expr {$spine_left + $::env(INDEX_OUTER_GAP)}] $index_width MY] $y MY
+fix $east [pins_between_tracks [expr {$spine_right - $::env(INDEX_OUTER_GAP) - $index_width}] $index_width R0] $y R0
 
 # Place the staging buffers in two facing pairs beside the fabric pins
 set stages [instances_of fakeregfile_128x64]
@@ -76,8 +86,8 @@ foreach name $stages row {0 1 0 1} side {west west east east} {
   set y [expr {$bottom + $row * ($stage_height + 2 * $::env(MACRO_ROWS_HALO_Y) + 0.576)}]
   set y [expr {0.048 * round($y / 0.048)}]
   if {$side eq "west"} {
-    fix $name [expr {$middle - $channel / 2 - $stage_width}] $y MY
+    fix $name [pins_between_tracks [expr {$middle - $channel / 2 - $stage_width}] $stage_width MY] $y MY
   } else {
-    fix $name [expr {$middle + $channel / 2}] $y R0
+    fix $name [pins_between_tracks [expr {$middle + $channel / 2}] $stage_width R0] $y R0
   }
 }
