@@ -2,19 +2,19 @@
 
 # Outside delay by port group in function mode (ps from the mean clock arrival): input max, output max
 set slice_budgets {
-    enc_pix_*  545 545
-    enc_cw_*   545 545
-    cfg_*      545 545
-    ti_req_*   545 545
-    ti_rsp_*   545 545
-    dec_cw_*   545 545
-    dec_pix_*  545 545
-    rst_n      545 545
-    scan_*     545 545
+    enc_pix_*  515 595
+    enc_cw_*   575 595
+    cfg_*      660 515
+    ti_req_*   470 635
+    ti_rsp_*   540 545
+    dec_cw_*   555 615
+    dec_pix_*  560 605
+    rst_n      625 545
+    scan_*     690 655
 }
 
 # Least outside delay of every port in both modes (ps)
-set slice_budget_min 0
+set slice_budget_min -3
 
 # Outside delay of every port in shift mode (ps, max)
-set slice_shift_budget 6000
+set slice_shift_budget 7915

@@ -16,5 +16,5 @@ set top_shift_budget 6000
 
 # Clock insertion of the blender's and the fabric bridge's registers by corner role, and this block's planned mean (ps)
 set neighbour_groups {bl_* fab_*}
-set neighbour_insertion {slow 590 typical 508 fast 456}
+set neighbour_insertion {slow 590 typical 460 fast 389}
 set planned_mean 500

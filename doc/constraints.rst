@@ -121,19 +121,76 @@ which leaves 40% inside the slice for a port that is registered next to its pin.
      - input and output max
      - input and output min
      - derivation
-   * - function
+   * - function, start
      - 545 ps
      - 0
      - 0.6 × 909 ps
-   * - shift
+   * - shift, start
      - 6,000 ps
      - 0
      - 0.6 × 10,000 ps
 
-The function-mode figures stand in ``billow_slice.budgets.tcl`` for each port group
-(``enc_pix_*``, ``enc_cw_*``, ``cfg_*``, ``ti_req_*``, ``ti_rsp_*``, ``dec_cw_*``,
-``dec_pix_*``, ``rst_n`` and ``scan_*``). When flat timing shows where the time is
-spent between the spine and the slice, you can rebudget a group there alone.
+The figures stand in ``billow_slice.budgets.tcl`` for each port group. They were
+rebudgeted once from flat timing of the first routed run of both levels (make
+slice-budgets): for each group, the latest outside delay that the spine gives at any of
+the four placements and the most that the slice leaves, both counted from that slice's
+mean clock arrival, and the budget is the middle of that window, rounded to 5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input max, before and after
+     - output max, before and after
+     - least margin at any placement
+   * - ``enc_pix_*``
+     - 545, 515 ps
+     - 545, 595 ps
+     - 89, 60 ps
+   * - ``enc_cw_*``
+     - 545, 575 ps
+     - 545, 595 ps
+     - 61, 53 ps
+   * - ``cfg_*``
+     - 545, 660 ps
+     - 545, 515 ps
+     - 17, 155 ps
+   * - ``ti_req_*``
+     - 545, 470 ps
+     - 545, 635 ps
+     - 196, 29 ps
+   * - ``ti_rsp_*``
+     - 545, 540 ps
+     -
+     - 192 ps
+   * - ``dec_cw_*``
+     - 545, 555 ps
+     - 545, 615 ps
+     - 50, 39 ps
+   * - ``dec_pix_*``
+     - 545, 560 ps
+     - 545, 605 ps
+     - 59, 27 ps
+   * - ``rst_n``
+     - 545, 625 ps
+     -
+     - 120 ps
+   * - ``scan_*``
+     - 545, 690 ps
+     - 545, 655 ps
+     - 12, 1 ps
+   * - every port, min
+     - 0, -3 ps
+     - 0, -3 ps
+     - 1 ps (``scan_*``)
+   * - every port, shift mode
+     - 6,000, 7,915 ps
+     - 6,000, 7,915 ps
+     - 1,780 ps
+
+The minimum fell to -3 ps because the spine reaches some ``scan_*`` pins 2 ps before the
+mean, and the shift budget rose because the spine's own 6,000 ps input budget already
+reaches the slice's ``scan_in`` pins at 6,133 ps.
 
 Top
 ~~~
@@ -185,34 +242,32 @@ max instead. With several corners loaded in one session, the largest offset of e
 sign is used.
 
 Only the slow-corner figure of 590 ps is given for the neighbours. The typical and fast
-figures are scaled from it by the delay of a chain of six ``BUFx12f_ASAP7_75t_L`` with
-120 µm of M5 between stages, which stands for a clock tree of LVT buffers on M5 and
-above:
+figures assume that their trees scale with the corner as this block's routed tree does,
+since both are built of the same cells and wires. The first routed run of both levels
+measured a mean insertion over all sinks of 488 ps at SS and 322 ps at FF, and a typical
+to slow ratio of 0.78:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - chain delay
-     - ratio to slow
+     - ratio to slow, routed tree
      - neighbours' insertion
    * - slow
-     - 354 ps
      - 1
      - 590 ps
    * - typical
-     - 305 ps
-     - 0.861
-     - 508 ps
+     - 0.78
+     - 460 ps
    * - fast
-     - 273 ps
-     - 0.773
-     - 456 ps
+     - 0.66
+     - 389 ps
 
-Without the wire the chain's ratios are 0.71 and 0.55. Wire delay does not scale with
-the corner, so the loaded chain gives the higher ratio, the later neighbour insertion
-at the fast corner, and so the tighter hold budget. Replace these two figures by the
-ratios of the routed trees once flat timing gives them.
+Before the trees were routed these figures came from a chain of six
+``BUFx12f_ASAP7_75t_L`` with 120 µm of M5 between stages (ratios 0.861 and 0.773, so
+508 ps and 456 ps). That chain's wire share is larger than a real tree's, and at 456 ps
+the fabric outputs had to be held 132 ps at FF while arriving within about 400 ps at SS,
+a window that hold buffers, three times slower at SS, could not close.
 
 Electrical limits
 -----------------

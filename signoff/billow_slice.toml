@@ -33,30 +33,83 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
 
-# Slice port budgets start at 60% of the period and are rebudgeted once from flat timing
+# Slice port budgets, rebudgeted once from flat timing at all four placements (constraints
+# document, section Slice budgets); every group below only tightens the first entry
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.545]
-output_ns = [0.0, 0.545]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.515]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[[timing.port]]
+name = "enc_pix_*"
+modes = ["func"]
+input_ns = [0.0, 0.515]
+output_ns = [0.0, 0.595]
+optional = true
+
+[[timing.port]]
+name = "enc_cw_*"
+modes = ["func"]
+input_ns = [0.0, 0.575]
+output_ns = [0.0, 0.595]
+optional = true
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.660]
+output_ns = [0.0, 0.515]
+optional = true
+
+[[timing.port]]
+name = "ti_req_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.635]
+optional = true
+
+[[timing.port]]
+name = "ti_rsp_*"
+modes = ["func"]
+input_ns = [0.0, 0.540]
+output_ns = [0.0, 0.545]
+optional = true
+
+[[timing.port]]
+name = "dec_cw_*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.615]
+optional = true
+
+[[timing.port]]
+name = "dec_pix_*"
+modes = ["func"]
+input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.605]
+optional = true
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.545]
+optional = true
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.690]
+output_ns = [0.0, 0.655]
+optional = true
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 6.0]
-output_ns = [0.0, 6.0]
+input_ns = [0.0, 7.915]
+output_ns = [0.0, 7.915]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
-
-# Branches that no sequence at the ports reaches
-[[coverage.exclude]]
-module = "receive_buffer"
-text = ["else if (push && pop && spare_valid)"]
-reason = "in_ready is registered low whenever the spare register fills, so no word is pushed while the spare holds one"
-
-[[coverage.exclude]]
-module = "rate_control"
-text = ["assign stored_q = (response_q == 4'd15)"]
-reason = "slices write q of 0 to 14 only, and a frame reads the index only after a completed frame of its height has written every entry it reads, so a q of 15 exists only in power-up contents that no run reads"
