@@ -247,11 +247,12 @@ module config_parser #(
   assign all_done = ~|{enc_busy, dec_busy, ~write_drained, ~read_drained};
   assign decoder_idle = {4{settled}} & ~dec_busy;
 
-  a_start_pulse: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks wait two cycles after reset, since the reset registers power up at random
+  a_start_pulse: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
     cfg_start |=> !cfg_start);
-  a_move_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_move_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
     cfg_move |-> ~|{enc_busy, dec_busy});
-  a_table_between_frames: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_table_between_frames: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
     cfg_tab_we |-> state != RUN);
 
 endmodule

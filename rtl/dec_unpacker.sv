@@ -179,6 +179,7 @@ module dec_unpacker (
   end
 
   // Check that group fields sit on nibbles
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fire && group_start |-> pointer[1:0] == 2'd0);
+  // Checks wait two cycles after reset, since the reset registers power up at random
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1) fire && group_start |-> pointer[1:0] == 2'd0);
 
 endmodule

@@ -289,6 +289,7 @@ module rate_control (
   assign {request_write, request_row, request_column, request_size, request_q} = queue[queue_read];
   assign idle = reserved == 3'd0;
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) queue_count <= reserved);
+  // Checks wait two cycles after reset, since the reset registers power up at random
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1) queue_count <= reserved);
 
 endmodule
