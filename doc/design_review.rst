@@ -104,7 +104,7 @@ until it passes.
      - The decoder is fed zero words once the recorded count is used up, and words left
        after its last pixel are discarded, bursts in flight included (interface
        document, Errors).
-     - a bench run with a corrupted memory word, still to be added
+     - ``test=corrupt``
    * - S3
      - When the parser forced the reference flag off, the blender was not told and
        waited for reference pixels that never came.
@@ -125,32 +125,32 @@ until it passes.
      - serious
      - The top's ``bl_*`` and ``fab_*`` budgets are tightened by the difference at each
        corner (Billow-RFC timing constraints, section Neighbours' clock insertion).
-     - sign-off timing at the slow and fast corners once routed (not run yet)
+     - sign-off timing at the slow and fast corners, and flat timing of both levels
    * - C1
      - Function mode holds ``scan_en`` at 0, so a flow that reads only those
        constraints never sees the shift paths. The chains would get no hold repair,
        and sign-off's shift mode would find the misses after routing.
      - minor
      - The flow reads the function-mode constraints with ``scan_en`` left free.
-     - sign-off timing in shift mode at both levels (not run yet)
+     - sign-off timing in shift mode at both levels
    * - C2
      - The neighbours' 590 ps insertion is given for the slow corner only, so the
        fast-corner hold budget at the top's outputs had no figure.
      - minor
-     - The typical and fast figures (508 and 456 ps) are scaled by a wire-loaded LVT
-       buffer chain, which gives the tighter of the plausible ratios. They are to be
-       replaced by the routed trees' ratios.
-     - sign-off timing at the fast corner once routed (not run yet)
+     - The typical and fast figures scale 590 ps by this block's routed tree (0.78 and
+       0.66, so 460 and 389 ps). A first estimate from a wire-loaded buffer chain (456 ps
+       at FF) asked the fabric outputs for a hold window that no repair could close.
+     - sign-off timing at the fast corner
    * - C3
      - The slice's timing view for the top is written at the slow corner alone, from
        constraints with the input drivers. The top's fast-corner hold checks would then
        see the slice's slow clock-to-output, which hides hold misses at the slice pins,
        and every arc would carry the clock driver's delay (about 25 ps).
      - serious
-     - Write the slow, typical and fast views each in a session with one corner loaded,
-       from the function-mode constraints read without drivers. This is still to be
-       done in the flow.
-     - sign-off of the top, checks levels and corners (not run yet)
+     - The slow, typical and fast views are written from the routed slice, each in a
+       session with one corner loaded, from the function-mode constraints read without
+       drivers.
+     - sign-off of the top, checks levels and corners
    * - C4
      - The locked port limits cover only the blender and fabric ports in function mode.
        Sign-off refuses a port delay that no limit covers, which fails ``rst_n``, the
