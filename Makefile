@@ -45,3 +45,7 @@ early-top: synth-top
 
 ci: test-model xcheck-slice-rtl xcheck-top-rtl ci-function ci-slice equiv-slice scan-check-slice early-slice early-top
 	@echo "== continuous integration passed"
+
+# Write the top's bump feed points for the sign-off configuration from its final layout
+bumps: $(TOP_RESULTS)/6_final.def
+	$(PYTHON) scripts/bump_sources.py --def $< --out signoff/billow_top.bumps.toml

@@ -1,4 +1,4 @@
-include = "signoff/billow_top.limits.toml"
+include = ["signoff/billow_top.limits.toml", "signoff/billow_top.bumps.toml"]
 design = "designs/billow_top.json"
 
 [files]
