@@ -360,7 +360,9 @@ module billow_tb;
     edge_idle = 1'b0;
     edge_run = 1'b0;
     edge_first = 1'b0;
-    edge_active = 1'b1;
+
+    // Judge nothing at the first edge, because the block's power-up state is random until reset acts
+    edge_active = 1'b0;
     low_edges_left = POWER_ON_CYCLES - 1;
     edges_since_rise = 0;
     finish = 1'b0;
