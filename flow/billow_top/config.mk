@@ -34,7 +34,9 @@ export CTS_MAX_SKEW = 40
 export GDS_ALLOW_EMPTY = fakeram.*|fakeregfile.*|billow_slice
 
 # Delay the tree at its root, because the spine's own tree reaches its registers at about 335 ps at the slow
-# corner against the planned mean of 500 ps
+# corner. Stages 145 um apart bring the latest sink of both levels to about 586 ps with the late derate, just
+# under the 590 ps cap, so that the mean lies as near the neighbours' 590 ps as the cap allows, which narrows the
+# hold that the blender and fabric ports need. 135 um gave 548 ps, 150 um 596 ps and 175 um 630 ps.
 export CLOCK_DELAY_STAGES = 5
-export CLOCK_DELAY_SPACING = 135
+export CLOCK_DELAY_SPACING = 145
 export CLOCK_DELAY_CELL = BUFx12f_ASAP7_75t_L
