@@ -1,8 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow on a clean build of the commit named. Slack is at SS
-(0.63 V, 100 C) with 5% OCV and the SDC's uncertainty; placed timing has ideal clocks.
+Each row is one run of the flow on the commit named. Slack is at SS
+(0.63 V, 100 C) with 5% OCV and the SDC's uncertainty, one corner a session; placed timing has ideal clocks. Overflow is at the end of global route, DRC is the router's count after detailed route.
 A record beside this table explains each run that decided something.
 
 .. list-table::
@@ -63,3 +63,58 @@ A record beside this table explains each run that decided something.
      - not run
      - 2,714.2 cells, 81,358 die
      - trial-placement
+   * - 3
+     - f544149
+     - billow_slice
+     - GDS
+     - +23.5
+     - 0
+     - +34.0 SS, +10.3 FF
+     - 0
+     - 0
+     - 3,915.9 cells
+     - first-route
+   * - 3
+     - f544149
+     - billow_top
+     - GDS, assembled
+     - -16.8
+     - -311
+     - +27.0 SS, +4.1 FF
+     - 0
+     - 0
+     - 3,300.9 cells, 81,906 die
+     - first-route
+   * - 4
+     - e321399
+     - billow_slice
+     - GDS
+     - +18.8
+     - 0
+     - +33.5 SS, +11.1 FF
+     - 0
+     - 0
+     - 9,584 with macros
+     - final-route
+   * - 4
+     - e321399
+     - billow_top
+     - GDS, assembled
+     - -1.3
+     - -1.3
+     - +28.1 SS, +8.8 FF
+     - 0
+     - 0
+     - 81,906 die
+     - final-route
+   * - 5
+     - 434da33
+     - billow_top
+     - GDS, assembled
+     - +5.3 (flat -6.8)
+     - 0 (flat -14.4)
+     - +29.8 SS, +9.5 FF
+     - 0
+     - 0
+     - 81,906 die
+     - clock-root

@@ -1,0 +1,16 @@
+name,figure,value
+billow_slice,bench_cycles,396317
+billow_slice,bench_mpixel_s_in,4400.4
+billow_slice,bench_mpixel_s_out,4400.4
+billow_slice,cell_area_um2,3906.73
+billow_slice,core_area_um2,17038
+billow_slice,die_area_um2,17636
+billow_slice,excepted_endpoints,0
+billow_slice,exceptions,2
+billow_slice,hold_slack_ns,0.010542
+billow_slice,period_ns,0.909
+billow_slice,power_mw,31.6912
+billow_slice,setup_slack_ns,0.019497
+billow_slice,synth_cells,20762
+billow_slice,timed_endpoints,25050
+billow_slice,wire_length_um,127992
