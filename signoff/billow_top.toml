@@ -66,3 +66,9 @@ reason = "in_ready is registered low whenever the spare register fills, so no wo
 module = "rate_control"
 text = ["assign stored_q = (response_q == 4'd15)"]
 reason = "slices write q of 0 to 14 only, and a frame reads the index only after a completed frame of its height has written every entry it reads, so a q of 15 exists only in power-up contents that no run reads"
+
+# Every beat holds the even word of its pair in its lower half, so the lower strobes are always set
+[[allow]]
+what = "constant_output"
+names = ["fab_wstrb[0]", "fab_wstrb[1]", "fab_wstrb[2]", "fab_wstrb[3]", "fab_wstrb[4]", "fab_wstrb[5]", "fab_wstrb[6]", "fab_wstrb[7]"]
+reason = "a write beat always carries the even word of its pair in bits 63:0 (interface document, Memory image), so WSTRB bits 7:0 are tied high"
