@@ -309,3 +309,10 @@ Sizes and margins
    * - spine cells at the first synthesis
      - 13,847
      - planned about 14,000
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e321399. Both levels were synthesized, placed, routed and
+signed off from it. From then on an RTL change needs a reason from a report, a review
+finding or a failing test, and it is listed with that reason in the run records.
