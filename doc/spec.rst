@@ -313,6 +313,6 @@ Sizes and margins
 RTL freeze
 ----------
 
-The RTL is frozen at commit e321399. Both levels were synthesized, placed, routed and
-signed off from it. From then on an RTL change needs a reason from a report, a review
+The RTL is frozen at commit e321399. Both levels were synthesized, placed and routed
+from it and run through the sign-off command. From then on an RTL change needs a reason from a report, a review
 finding or a failing test, and it is listed with that reason in the run records.
