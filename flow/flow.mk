@@ -347,6 +347,49 @@ gds-assembled: $(TOP_ASSEMBLED_GDS)
 # Both levels to GDS
 final: gds-slice views-slice gds-top gds-assembled
 
+# Timing ECO of the routed top, run as a flow variant of its own from the final layout and copied back beside
+# it under the 7_eco stem. The rule waits on the final files themselves, so that it never starts the stages
+# that wrote them.
+ECO_VARIANT = eco
+ECO_RESULTS = $(TOP_DIR)/results/asap7/billow_top/$(ECO_VARIANT)
+ECO_THREADS ?= 4
+ECO_SETUP_MARGIN ?= 20
+ECO_HOLD_FLOOR ?= 30
+ECO_SUFFIXES = odb def v spef sdc gds
+TOP_ECO_FILES = $(addprefix $(TOP_RESULTS)/7_eco.,$(ECO_SUFFIXES))
+orfs_top_eco = $(orfs_top_routed) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS)
+
+$(TOP_DIGESTS)/eco.sha256: DIGEST_INPUTS = $(FLOW_ROOT)/flow/eco_top.tcl $(FINAL_SCRIPTS_COMMON)
+
+$(TOP_ECO_FILES) &: $(addprefix $(TOP_RESULTS)/6_final.,odb spef sdc) $(TOP_DIGESTS)/eco.sha256
+	@echo "== timing ECO of billow_top"
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(orfs_top_eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_top.tcl RUN_LOG_NAME_STEM=7_eco \
+	  ECO_SOURCE_VARIANT=base ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) \
+	  ECO_SLOW_CORNER=slow ECO_FAST_CORNER=fast
+	test -s $(ECO_RESULTS)/6_final.def || { echo "FAIL: the ECO wrote no layout"; exit 1; }
+	$(orfs_top_eco) do-gds
+	$(orfs_top_eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_final.tcl RUN_LOG_NAME_STEM=6_report_final
+	$(call report_corners,$(orfs_top) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS))
+	for suffix in $(ECO_SUFFIXES); do cp $(ECO_RESULTS)/6_final.$$suffix $(TOP_RESULTS)/7_eco.$$suffix || exit 1; done
+
+# Assemble the ECO layout with the slice, as for the final one. The slice's GDS is read as it stands, to avoid
+# redoing the slice's stages from here.
+TOP_ECO_ASSEMBLED_GDS = $(TOP_RESULTS)/7_eco_assembled.gds
+$(TOP_ECO_ASSEMBLED_GDS): $(TOP_RESULTS)/7_eco.gds $(SLICE_RESULTS)/6_final.odb $(TOP_DIGESTS)/assembled.sha256
+	@echo "== assembled GDS of billow_top after the ECO"
+	test -s $(SLICE_RESULTS)/6_final.gds || { echo "FAIL: no GDS of billow_slice"; exit 1; }
+	$(KLAYOUT_PYTHON) $(FLOW_ROOT)/flow/assemble_gds.py --gds $< --block billow_slice \
+	  --block-gds $(SLICE_RESULTS)/6_final.gds --out $(TOP_RESULTS)/7_eco_assembled.new.gds
+	$(KLAYOUT_PYTHON) $(FLOW_ROOT)/flow/check_assembly.py --gds $(TOP_RESULTS)/7_eco_assembled.new.gds \
+	  --top billow_top --block billow_slice --copies 4 --block-gds $(SLICE_RESULTS)/6_final.gds
+	mv $(TOP_RESULTS)/7_eco_assembled.new.gds $@
+
+.PHONY: eco-top
+eco-top: $(TOP_ECO_FILES) $(TOP_ECO_ASSEMBLED_GDS)
+
 check-top:
 	$(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --level billow_top \
 	  --config $(FLOW_ROOT)/flow/billow_top/config.mk --platform $(PLATFORM_DIR) \
