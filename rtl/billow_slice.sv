@@ -400,11 +400,10 @@ module billow_slice #(
   end
 
   // the spine starts, moves and writes tables only while the slice is idle
-  always_ff @(posedge clk) begin
-    if (reset_n && (cfg_start || cfg_move))
-      assert (!cfg_enc_busy && !cfg_dec_busy);
-    if (reset_n && cfg_tab_we)
-      assert (!cfg_enc_busy);
-  end
+  // Checks wait two cycles after reset, since the reset registers power up at random
+  a_start_idle: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || $past(reset_n) !== 1'b1 || $past(reset_n, 2) !== 1'b1)
+    !((cfg_start || cfg_move) && (cfg_enc_busy || cfg_dec_busy)));
+  a_table_idle: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || $past(reset_n) !== 1'b1 || $past(reset_n, 2) !== 1'b1)
+    !(cfg_tab_we && cfg_enc_busy));
 
 endmodule
