@@ -316,3 +316,13 @@ RTL freeze
 The RTL is frozen at commit e321399. Both levels were synthesized, placed and routed
 from it and run through the sign-off command. From then on an RTL change needs a reason from a report, a review
 finding or a failing test, and it is listed with that reason in the run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change after the freeze
+     - reason
+   * - 0ed79d8
+     - the slice's idle checks wait two cycles after reset, like every other assertion
+     - the top's gate-level runs from random starts fired them on power-up contents
