@@ -40,7 +40,7 @@ set hold_before [sta::worst_slack -corner $fast -min]
 global_route -start_incremental
 
 # Pick the outputs that miss the margin at the slow corner
-# Flat timing of both levels reads these ports about 12 ps worse than the top alone, because it counts the port
+# Flat timing of both levels reads these ports 12 to 20 ps worse than the top alone, because it counts the port
 # budgets from the mean clock arrival over both levels, which lies earlier than the spine's own. The margin
 # covers that difference.
 set ports {}

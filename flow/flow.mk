@@ -353,7 +353,7 @@ final: gds-slice views-slice gds-top gds-assembled
 ECO_VARIANT = eco
 ECO_RESULTS = $(TOP_DIR)/results/asap7/billow_top/$(ECO_VARIANT)
 ECO_THREADS ?= 4
-ECO_SETUP_MARGIN ?= 20
+ECO_SETUP_MARGIN ?= 30
 ECO_HOLD_FLOOR ?= 30
 ECO_SUFFIXES = odb def v spef sdc gds
 TOP_ECO_FILES = $(addprefix $(TOP_RESULTS)/7_eco.,$(ECO_SUFFIXES))
