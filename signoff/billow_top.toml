@@ -3,8 +3,8 @@ design = "designs/billow_top.json"
 
 [files]
 synth = "build/billow_top/synth/billow_top.v"
-def = "build/billow_top/results/asap7/billow_top/base/6_final.def"
-gds = "build/billow_top/results/asap7/billow_top/base/6_final.gds"
+def = "build/billow_top/results/asap7/billow_top/base/7_eco.def"
+gds = "build/billow_top/results/asap7/billow_top/base/7_eco_assembled.gds"
 
 [[mode]]
 name = "func"
