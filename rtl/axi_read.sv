@@ -264,10 +264,10 @@ module axi_read (
     end
 
     // Checks wait two cycles after reset, since the reset registers power up at random
-    a_read_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
-      committed |-> request_left[s] != 21'd0);
-    a_region_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
-      reserved[s] <= 7'd64);
+    a_read_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      ($past(rst_n) === 1'b1 && $past(rst_n, 2) === 1'b1) |-> (committed |-> request_left[s] != 21'd0));
+    a_region_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      ($past(rst_n) === 1'b1 && $past(rst_n, 2) === 1'b1) |-> (reserved[s] <= 7'd64));
   end
 
   // check pages and buffer bounds
@@ -279,12 +279,12 @@ module axi_read (
   assign ar_buffer_start = {read_base, 12'd0};
   assign ar_end = {1'b0, fab_araddr} + {29'd0, fab_arlen, 4'd0} + 41'd16;
 
-  a_ar_page: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
-    fab_arvalid |-> ar_page_end <= 13'h1000);
-  a_ar_buffer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
-    fab_arvalid |-> fab_araddr >= ar_buffer_start
-                    && ar_end <= {1'b0, ar_buffer_start} + {1'b0, BUFFER_BYTES});
-  a_ar_length: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
-    fab_arvalid |-> fab_arlen <= 8'd3);
+  a_ar_page: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ($past(rst_n) === 1'b1 && $past(rst_n, 2) === 1'b1) |-> (fab_arvalid |-> ar_page_end <= 13'h1000));
+  a_ar_buffer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ($past(rst_n) === 1'b1 && $past(rst_n, 2) === 1'b1) |-> (fab_arvalid |-> fab_araddr >= ar_buffer_start
+                    && ar_end <= {1'b0, ar_buffer_start} + {1'b0, BUFFER_BYTES}));
+  a_ar_length: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ($past(rst_n) === 1'b1 && $past(rst_n, 2) === 1'b1) |-> (fab_arvalid |-> fab_arlen <= 8'd3));
 
 endmodule

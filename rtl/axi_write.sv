@@ -384,19 +384,19 @@ module axi_write (
     end
 
     // Checks wait two cycles after reset, since the reset registers power up at random
-    a_single_last: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
-      written |-> !last_seen[s]);
+    a_single_last: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      ($past(rst_n) === 1'b1 && $past(rst_n, 2) === 1'b1) |-> (written |-> !last_seen[s]));
   end
 
   // check the late push and the held beat
-  a_queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
-    3'(queue_count + 3'(aw_taken) + 3'(fab_awvalid)) <= 3'd4);
-  a_queue_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
-    aw_taken |-> !fab_awvalid && fab_awid == $past(fab_awid) && fab_awlen == $past(fab_awlen));
-  a_start_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
-    frame_start |-> queue_count == 3'd0 && !aw_taken && !fab_awvalid);
-  a_fetch_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
-    fetch_held |=> $stable(lower_rdata) && $stable(upper_rdata));
+  a_queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ($past(rst_n) === 1'b1 && $past(rst_n, 2) === 1'b1) |-> (3'(queue_count + 3'(aw_taken) + 3'(fab_awvalid)) <= 3'd4));
+  a_queue_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ($past(rst_n) === 1'b1 && $past(rst_n, 2) === 1'b1) |-> (aw_taken |-> !fab_awvalid && fab_awid == $past(fab_awid) && fab_awlen == $past(fab_awlen)));
+  a_start_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ($past(rst_n) === 1'b1 && $past(rst_n, 2) === 1'b1) |-> (frame_start |-> queue_count == 3'd0 && !aw_taken && !fab_awvalid));
+  a_fetch_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ($past(rst_n) === 1'b1 && $past(rst_n, 2) === 1'b1) |-> (fetch_held |=> $stable(lower_rdata) && $stable(upper_rdata)));
 
   // check pages and buffer bounds
   logic [12:0] aw_page_end;
@@ -407,12 +407,12 @@ module axi_write (
   assign aw_buffer_start = {write_base, 12'd0};
   assign aw_end = {1'b0, fab_awaddr} + {29'd0, fab_awlen, 4'd0} + 41'd16;
 
-  a_aw_page: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
-    fab_awvalid |-> aw_page_end <= 13'h1000);
-  a_aw_buffer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
-    fab_awvalid |-> fab_awaddr >= aw_buffer_start
-                    && aw_end <= {1'b0, aw_buffer_start} + {1'b0, BUFFER_BYTES});
-  a_aw_length: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
-    fab_awvalid |-> fab_awlen <= 8'd7);
+  a_aw_page: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ($past(rst_n) === 1'b1 && $past(rst_n, 2) === 1'b1) |-> (fab_awvalid |-> aw_page_end <= 13'h1000));
+  a_aw_buffer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ($past(rst_n) === 1'b1 && $past(rst_n, 2) === 1'b1) |-> (fab_awvalid |-> fab_awaddr >= aw_buffer_start
+                    && aw_end <= {1'b0, aw_buffer_start} + {1'b0, BUFFER_BYTES}));
+  a_aw_length: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ($past(rst_n) === 1'b1 && $past(rst_n, 2) === 1'b1) |-> (fab_awvalid |-> fab_awlen <= 8'd7));
 
 endmodule

@@ -401,9 +401,9 @@ module billow_slice #(
 
   // the spine starts, moves and writes tables only while the slice is idle
   // Checks wait two cycles after reset, since the reset registers power up at random
-  a_start_idle: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || $past(reset_n) !== 1'b1 || $past(reset_n, 2) !== 1'b1)
-    !((cfg_start || cfg_move) && (cfg_enc_busy || cfg_dec_busy)));
-  a_table_idle: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || $past(reset_n) !== 1'b1 || $past(reset_n, 2) !== 1'b1)
-    !(cfg_tab_we && cfg_enc_busy));
+  a_start_idle: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    ($past(reset_n) === 1'b1 && $past(reset_n, 2) === 1'b1) |-> (!((cfg_start || cfg_move) && (cfg_enc_busy || cfg_dec_busy))));
+  a_table_idle: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    ($past(reset_n) === 1'b1 && $past(reset_n, 2) === 1'b1) |-> (!(cfg_tab_we && cfg_enc_busy)));
 
 endmodule

@@ -248,11 +248,11 @@ module config_parser #(
   assign decoder_idle = {4{settled}} & ~dec_busy;
 
   // Checks wait two cycles after reset, since the reset registers power up at random
-  a_start_pulse: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
-    cfg_start |=> !cfg_start);
-  a_move_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
-    cfg_move |-> ~|{enc_busy, dec_busy});
-  a_table_between_frames: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
-    cfg_tab_we |-> state != RUN);
+  a_start_pulse: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ($past(rst_n) === 1'b1 && $past(rst_n, 2) === 1'b1) |-> (cfg_start |=> !cfg_start));
+  a_move_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ($past(rst_n) === 1'b1 && $past(rst_n, 2) === 1'b1) |-> (cfg_move |-> ~|{enc_busy, dec_busy}));
+  a_table_between_frames: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ($past(rst_n) === 1'b1 && $past(rst_n, 2) === 1'b1) |-> (cfg_tab_we |-> state != RUN));
 
 endmodule

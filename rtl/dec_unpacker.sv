@@ -180,6 +180,6 @@ module dec_unpacker (
 
   // Check that group fields sit on nibbles
   // Checks wait two cycles after reset, since the reset registers power up at random
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1) fire && group_start |-> pointer[1:0] == 2'd0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ($past(rst_n) === 1'b1 && $past(rst_n, 2) === 1'b1) |-> (fire && group_start |-> pointer[1:0] == 2'd0));
 
 endmodule

@@ -158,7 +158,7 @@ module encoder #(
   end
 
   // Checks wait two cycles after reset, since the reset registers power up at random
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1) !(read_pending && read_trigger));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ($past(rst_n) === 1'b1 && $past(rst_n, 2) === 1'b1) |-> (!(read_pending && read_trigger)));
 
   always_comb begin
     for (int slot = 0; slot < 8; slot++)

@@ -85,10 +85,10 @@ module index_bank (
   end
 
   // Checks wait two cycles after reset, since the reset registers power up at random
-  a_row_range_0: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
-    req_valid[0] |-> req_row[0] < 8'd192);
-  a_row_range_1: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
-    req_valid[1] |-> req_row[1] < 8'd192);
+  a_row_range_0: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ($past(rst_n) === 1'b1 && $past(rst_n, 2) === 1'b1) |-> (req_valid[0] |-> req_row[0] < 8'd192));
+  a_row_range_1: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ($past(rst_n) === 1'b1 && $past(rst_n, 2) === 1'b1) |-> (req_valid[1] |-> req_row[1] < 8'd192));
 
   // alternate slices, write-backs first
   assign write_back = merge_valid && merge_write;
@@ -205,7 +205,7 @@ module index_bank (
     end
   end
 
-  a_field_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
-    merge_valid |-> merge_field != 2'd3);
+  a_field_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ($past(rst_n) === 1'b1 && $past(rst_n, 2) === 1'b1) |-> (merge_valid |-> merge_field != 2'd3));
 
 endmodule

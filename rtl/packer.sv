@@ -184,7 +184,7 @@ module packer (
   assign group_taken = take;
 
   // Checks wait two cycles after reset, since the reset registers power up at random
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1) !(valid2 && queue_count == 3'(QUEUE) && !take));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ($past(rst_n) === 1'b1 && $past(rst_n, 2) === 1'b1) |-> (!(valid2 && queue_count == 3'(QUEUE) && !take)));
 
   // Word assembly
 

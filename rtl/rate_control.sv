@@ -290,6 +290,6 @@ module rate_control (
   assign idle = reserved == 3'd0;
 
   // Checks wait two cycles after reset, since the reset registers power up at random
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1) queue_count <= reserved);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ($past(rst_n) === 1'b1 && $past(rst_n, 2) === 1'b1) |-> (queue_count <= reserved));
 
 endmodule

@@ -50,6 +50,6 @@ module send_buffer #(
 
   // a word is only taken while the spare is free
   // Checks wait two cycles after reset, since the reset registers power up at random
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1) !(take && spare_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ($past(rst_n) === 1'b1 && $past(rst_n, 2) === 1'b1) |-> (!(take && spare_valid)));
 
 endmodule

@@ -290,9 +290,9 @@ module stripe_dist (
   end
 
   // Checks wait two cycles after reset, since the reset registers power up at random
-  a_stream0_exclusive: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
-    !(packet_ready && gen_stream[0].mode == RUN));
-  a_no_early_pixel: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
-    gen_stream[0].mode == RUN && bl_in_valid[0] && bl_in_ready[0] |-> gen_stream[0].opened);
+  a_stream0_exclusive: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ($past(rst_n) === 1'b1 && $past(rst_n, 2) === 1'b1) |-> (!(packet_ready && gen_stream[0].mode == RUN)));
+  a_no_early_pixel: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ($past(rst_n) === 1'b1 && $past(rst_n, 2) === 1'b1) |-> (gen_stream[0].mode == RUN && bl_in_valid[0] && bl_in_ready[0] |-> gen_stream[0].opened));
 
 endmodule
