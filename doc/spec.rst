@@ -326,3 +326,7 @@ finding or a failing test, and it is listed with that reason in the run records.
    * - 0ed79d8
      - the slice's idle checks wait two cycles after reset, like every other assertion
      - the top's gate-level runs from random starts fired them on power-up contents
+   * - bad0662
+     - every assertion takes its two-cycle reset history in its antecedent, not in its
+       disable condition
+     - the four-state simulator infers no clock for ``$past`` in a disable condition
