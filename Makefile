@@ -17,7 +17,8 @@ help:
 	@echo "make ci          what continuous integration runs"
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make test-model  the reference model's own tests"
-	@echo "make place-slice, place-top   the layout through detailed placement"
+	@echo "make final       both levels to GDS; make eco-top, the top's timing ECO"
+	@echo "make signoff     every level from a clean build, the sign-off command and the own checks"
 
 # Regenerate the bench's case files from the reference model
 cases:
@@ -49,3 +50,14 @@ ci: test-model xcheck-slice-rtl xcheck-top-rtl ci-function ci-slice equiv-slice 
 # Write the top's bump feed points for the sign-off configuration from its final layout
 bumps: $(TOP_RESULTS)/6_final.def
 	$(PYTHON) scripts/bump_sources.py --def $< --out signoff/billow_top.bumps.toml
+
+# Build every level to GDS, the top's ECO included, and run the sign-off command and the project's own checks
+ECO_NETLIST = $(TOP_RESULTS)/7_eco.v
+ECO_SPEF = $(TOP_RESULTS)/7_eco.spef
+.PHONY: signoff
+signoff: final eco-top
+	$(SIGNOFF) run signoff/billow_slice.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/billow_top.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) level-checks FLAT_FROM=flow FLAT_TOP_NETLIST=$(ECO_NETLIST) flat_top_spef=$(ECO_SPEF)
+	$(MAKE) scan-check-slice scan-check-top xcheck-slice xcheck-top \
+	  CHECK_SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v CHECK_TOP_STAGE=7_eco
