@@ -118,3 +118,25 @@ A record beside this table explains each run that decided something.
      - 0
      - 81,906 die
      - clock-root
+   * - 6
+     - bad0662
+     - billow_slice
+     - GDS, signed off
+     - +19.5
+     - 0
+     - +33.4 SS, +10.5 FF
+     - 0
+     - 0
+     - 3,906.7 cells, 17,636 die
+     - signoff
+   * - 6
+     - bad0662
+     - billow_top
+     - GDS after ECO, assembled
+     - +13.7 (flat +0.06)
+     - 0 (flat 0)
+     - +36.1 SS, +9.5 FF (flat +5.6 FF)
+     - 0
+     - 0
+     - 81,906 die
+     - signoff, clock-root
