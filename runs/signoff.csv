@@ -24,7 +24,7 @@ billow_top,excepted_endpoints,0
 billow_top,exceptions,2
 billow_top,hold_slack_ns,0.005054
 billow_top,period_ns,0.909
-billow_top,power_mw,55.8273
+billow_top,power_mw,182.592
 billow_top,setup_slack_ns,0.026877
 billow_top,synth_cells,14817
 billow_top,timed_endpoints,17272

@@ -45,6 +45,48 @@ billow_slice, the sign-off command
    SIGNOFF PASS billow_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 
+billow_top, the sign-off command
+--------------------------------
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 16 s
+   PASS  size         2 of 2 items passed, 17 s
+   PASS  structure    7 of 7 items passed, 19 s
+   PASS  design       14 of 14 items passed, 28 s
+   PASS  grid         7 of 7 items passed, 28 s
+   PASS  equiv        6 of 6 items passed, 92 s
+   PASS  parasitics   3 of 3 items passed, 143 s
+   PASS  electrical   13 of 13 items passed, 144 s
+   PASS  slack        36 of 36 items passed, 145 s
+   PASS  crossings    2 of 2 items passed, 145 s
+   PASS  corners      11 of 11 items passed, 148 s
+   PASS  bench        14 of 14 items passed, 158 s
+   PASS  lvs          7 of 7 items passed, 228 s
+   PASS  routing      6 of 6 items passed, 230 s
+   PASS  rtl          6 of 6 items passed, 241 s
+   PASS  exceptions   3 of 3 items passed, 292 s
+   PASS  clocks       10 of 10 items passed, 293 s
+   PASS  constrained  19 of 19 items passed, 293 s
+   PASS  sdc          20 of 20 items passed, 293 s
+   PASS  power        3 of 3 items passed, 319 s
+   PASS  coverage     5 of 5 items passed, 330 s
+   PASS  macros       15 of 15 items passed, 379 s
+   PASS  ir           2 of 2 items passed, 397 s
+   PASS  gatesim      22 of 22 items passed, 411 s
+   PASS  mutants      2 of 2 items passed, 1180 s
+   PASS  drc          3 of 3 items passed, 1275 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS billow_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+
 Flat timing of both levels
 --------------------------
 
