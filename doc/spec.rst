@@ -303,12 +303,23 @@ Sizes and margins
    * - fabric load
      - 0.5 beats a cycle each way
      - 4 slices × 0.258 words / 2 words a beat
-   * - slice cells at the first synthesis
-     - 17,310 at N = 32, 20,237 at N = 64
-     - planned about 26,000; N = 64 is the nearest, 22% short
-   * - spine cells at the first synthesis
-     - 13,847
-     - planned about 14,000
+   * - slice cells, planned
+     - about 21,000
+     - the first synthesis at the largest noise table (N = 64), which replaced the
+       early estimate of 26,000
+   * - spine cells, planned
+     - about 15,000
+     - the first synthesis, which replaced the early estimate of 14,000
+   * - slice cells, measured
+     - 17,310 at N = 32, 20,237 at N = 64 (first synthesis), 20,762 at the freeze
+     - synthesis at SS, before scan, taps and repair
+   * - spine cells, measured
+     - 13,847 (first synthesis), 14,817 at the freeze
+     - likewise
+   * - size ceiling
+     - 42,000 a slice, 28,000 for the spine
+     - the limits' ``cells`` figures, about twice the planned size, because synthesis
+       settings alone move the count by half
 
 RTL freeze
 ----------

@@ -54,3 +54,7 @@ min = 4400
 [[goal]]
 figure = "bench_mpixel_s_out"
 min = 4400
+
+[[goal]]
+figure = "die_area_um2"
+max = 99700
