@@ -39,10 +39,12 @@ set outside [at_mean_arrival clk]
 # at the slow corner). Their data reaches the inputs later, and they need the outputs held longer, than the port
 # limits assume. Widen those budgets by the difference at each corner, only where that tightens them.
 # Before the tree the planned mean stands in for the measured one.
-set later [expr {[dict get $neighbour_insertion slow] - $planned_mean}]
-set earlier 0
+set later_setup [expr {[dict get $neighbour_insertion slow] - $planned_mean}]
+set later_hold $later_setup
+set earlier_setup 0
+set earlier_hold 0
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set later 0
+    set offsets {}
     set scenes [sta::scenes]
     foreach scene $scenes {
         set corner [expr {[llength [info commands $scene]] ? [$scene name] : $scene}]
@@ -69,11 +71,25 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         } else {
             error "corner $corner has no role (slow, typical or fast) to compare the neighbours' clock insertion at"
         }
-        set later [expr {max($later, $offset)}]
-        set earlier [expr {max($earlier, -$offset)}]
+        dict set offsets $role $offset
     }
+
+    # With one corner loaded its offset serves both checks. With several, setup takes the slow corner's offset
+    # and hold the fast corner's, because a layout session loads both and applies one delay to each. The largest
+    # offset at hold would buffer the outputs for the slow corner's 90 ps at the fast corner, where 55 ps is due,
+    # and those buffers cost twice at the slow corner's setup.
+    set setup_role [expr {[dict exists $offsets slow] ? "slow" : [lindex [dict keys $offsets] 0]}]
+    set hold_role [expr {[dict exists $offsets fast] ? "fast" : [lindex [dict keys $offsets] 0]}]
+    if {[dict size $offsets] > 1 && (![dict exists $offsets slow] || ![dict exists $offsets fast])} {
+        error "a session of several corners needs a slow and a fast one, not [dict keys $offsets]"
+    }
+    set later_setup [expr {max(0, [dict get $offsets $setup_role])}]
+    set earlier_setup [expr {max(0, -[dict get $offsets $setup_role])}]
+    set later_hold [expr {max(0, [dict get $offsets $hold_role])}]
+    set earlier_hold [expr {max(0, -[dict get $offsets $hold_role])}]
 }
-puts "port budgets: neighbours clocked $later ps later, $earlier ps earlier than the mean"
+puts "port budgets: neighbours clocked $later_setup ps later, $earlier_setup ps earlier than the mean at setup,\
+    $later_hold ps later, $earlier_hold ps earlier at hold"
 
 foreach {ports input output} $top_budgets {
     set inputs [get_ports -quiet -filter "direction == input" $ports]
@@ -81,18 +97,22 @@ foreach {ports input output} $top_budgets {
     if {![llength $inputs] && ![llength $outputs]} {
         error "top budget $ports matches no port"
     }
-    set extra_late 0
-    set extra_early 0
+    set input_extra 0
+    set output_extra 0
+    set input_min_extra 0
+    set output_min_extra 0
     if {$ports in $neighbour_groups} {
-        set extra_late $later
-        set extra_early $earlier
+        set input_extra $later_setup
+        set output_extra $earlier_setup
+        set input_min_extra $earlier_hold
+        set output_min_extra $later_hold
     }
     if {[llength $inputs]} {
-        set_input_delay {*}$outside -max [expr {$input + $extra_late}] $inputs
-        set_input_delay {*}$outside -min [expr {$top_budget_min - $extra_early}] $inputs
+        set_input_delay {*}$outside -max [expr {$input + $input_extra}] $inputs
+        set_input_delay {*}$outside -min [expr {$top_budget_min - $input_min_extra}] $inputs
     }
     if {[llength $outputs]} {
-        set_output_delay {*}$outside -max [expr {$output + $extra_early}] $outputs
-        set_output_delay {*}$outside -min [expr {$top_budget_min - $extra_late}] $outputs
+        set_output_delay {*}$outside -max [expr {$output + $output_extra}] $outputs
+        set_output_delay {*}$outside -min [expr {$top_budget_min - $output_min_extra}] $outputs
     }
 }

@@ -238,8 +238,13 @@ easier than the limits.
 After the tree, the offset at each corner is the neighbours' insertion at that corner
 less the top's measured mean there. Should the mean come out later than the
 neighbours' insertion, the negative offset is applied to the input min and the output
-max instead. With several corners loaded in one session, the largest offset of each
-sign is used.
+max instead. A layout session loads the slow and fast corners together and applies one
+delay to each check, so it takes the slow corner's offset for setup (input max, output
+max) and the fast corner's for hold (input min, output min). The largest offset at hold
+would ask the outputs to be held by the slow corner's figure (about 90 ps) at the fast
+corner, where about 55 ps is due, and each picosecond of hold buffering at the fast
+corner costs about two at the slow corner's setup. A session of one corner, as sign-off
+and flat timing run, uses that corner's offset for both checks.
 
 Only the slow-corner figure of 590 ps is given for the neighbours. The typical and fast
 figures assume that their trees scale with the corner as this block's routed tree does,

@@ -34,9 +34,16 @@ export CTS_MAX_SKEW = 40
 export GDS_ALLOW_EMPTY = fakeram.*|fakeregfile.*|billow_slice
 
 # Delay the tree at its root, because the spine's own tree reaches its registers at about 335 ps at the slow
-# corner. Stages 145 um apart bring the latest sink of both levels to about 586 ps with the late derate, just
-# under the 590 ps cap, so that the mean lies as near the neighbours' 590 ps as the cap allows, which narrows the
-# hold that the blender and fabric ports need. 135 um gave 548 ps, 150 um 596 ps and 175 um 630 ps.
+# corner. Five stages 145 um apart bring the mean of both levels to about 535 ps and the latest sink to about
+# 550 ps with the late derate, under the 590 ps cap, so that the mean lies near the neighbours' 590 ps, which
+# narrows the hold that the blender and fabric ports need. The tree builder's trunk below these stages moves the
+# latest sink by tens of picoseconds between layouts (runs 5 and 6 gave 539 and 570 ps), so keep that margin.
 export CLOCK_DELAY_STAGES = 5
 export CLOCK_DELAY_SPACING = 145
 export CLOCK_DELAY_CELL = BUFx12f_ASAP7_75t_L
+
+# Repair margins above the shared ones, because flat timing of both levels counts the port budgets from the mean
+# clock arrival over both levels, which lies about 11 ps earlier at the slow corner and 12 ps earlier at the fast
+# one than the spine's own mean that this level is timed from
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 15
