@@ -4,6 +4,11 @@ Runs
 Each row is one run of the flow on the commit named. Slack is at SS
 (0.63 V, 100 C) with 5% OCV and the SDC's uncertainty, one corner a session; placed timing has ideal clocks. Overflow is at the end of global route, DRC is the router's count after detailed route.
 A record beside this table explains each run that decided something.
+Areas are of three kinds: die (the outline), cells (standard cells as placed and
+repaired) and line stores (the slice's SRAMs), each from that run's floorplan log or
+sign-off report. From run 2 on, the top's outline is 266.112 × 374.490 um, as each
+run's floorplan log states, where earlier versions of this table gave 81,906 um2 in
+error.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +33,7 @@ A record beside this table explains each run that decided something.
      - not run
      - not run
      - not run
-     - 17,963 cells
+     - die 17,006.1, cell area not recorded (17,963 cells placed)
      - trial-placement
    * - 1
      - 2722d5a, RTL not yet committed
@@ -39,7 +44,7 @@ A record beside this table explains each run that decided something.
      - not run
      - not run
      - not run
-     - 16,547 cells
+     - die 97,067.8, cell area not recorded (16,547 cells placed)
      - trial-placement
    * - 2
      - dbceab6
@@ -50,7 +55,7 @@ A record beside this table explains each run that decided something.
      - not run
      - not run
      - not run
-     - 3,746.5 cells, 5,617.9 macros
+     - die 17,636.0, cells 3,746.5, line stores 5,617.9
      - trial-placement
    * - 2
      - dbceab6
@@ -61,7 +66,7 @@ A record beside this table explains each run that decided something.
      - not run
      - not run
      - not run
-     - 2,714.2 cells, 81,358 die
+     - die 99,656.3, cells 2,714.2
      - trial-placement
    * - 3
      - f544149
@@ -72,7 +77,7 @@ A record beside this table explains each run that decided something.
      - +34.0 SS, +10.3 FF
      - 0
      - 0
-     - 3,915.9 cells
+     - die 17,636.0, cells 3,915.9
      - first-route
    * - 3
      - f544149
@@ -83,7 +88,7 @@ A record beside this table explains each run that decided something.
      - +27.0 SS, +4.1 FF
      - 0
      - 0
-     - 3,300.9 cells, 81,906 die
+     - die 99,656.3, cells 3,300.9
      - first-route
    * - 4
      - e321399
@@ -94,8 +99,8 @@ A record beside this table explains each run that decided something.
      - +33.5 SS, +11.1 FF
      - 0
      - 0
-     - 9,584 with macros
-     - final-route
+     - die 17,636.0, cells and line stores 9,584
+     - clock-root
    * - 4
      - e321399
      - billow_top
@@ -105,8 +110,8 @@ A record beside this table explains each run that decided something.
      - +28.1 SS, +8.8 FF
      - 0
      - 0
-     - 81,906 die
-     - final-route
+     - die 99,656.3, cells not recorded
+     - clock-root
    * - 5
      - 434da33
      - billow_top
@@ -116,7 +121,7 @@ A record beside this table explains each run that decided something.
      - +29.8 SS, +9.5 FF
      - 0
      - 0
-     - 81,906 die
+     - die 99,656.3, cells not recorded
      - clock-root
    * - 6
      - bad0662
@@ -127,7 +132,7 @@ A record beside this table explains each run that decided something.
      - +33.4 SS, +10.5 FF
      - 0
      - 0
-     - 3,906.7 cells, 17,636 die
+     - die 17,636.0, cells 3,906.7
      - signoff
    * - 6
      - bad0662
@@ -138,5 +143,5 @@ A record beside this table explains each run that decided something.
      - +36.1 SS, +9.5 FF (flat +5.6 FF)
      - 0
      - 0
-     - 81,906 die
+     - die 99,656.3, cells 3,215.8 (after the ECO)
      - signoff, clock-root
