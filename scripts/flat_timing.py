@@ -61,6 +61,24 @@ def failing_by_place(flat, session, label, slices):
     return places
 
 
+def read_groups(flat, session):
+    path = os.path.join(flat, session, "port_groups.tsv")
+    if not os.path.isfile(path):
+        raise Failure(f"{path} is missing: the {session} session wrote no port groups")
+    rows = {}
+    with open(path) as handle:
+        reader = csv.DictReader(handle, delimiter="\t")
+        for row in reader:
+            key = (row["group"], row["direction"])
+            if row["check"] == ("setup" if session.endswith("_SS") else "hold"):
+                if row["slack"] == "-":
+                    raise Failure(f"{path}: no {row['check']} path for {row['group']} {row['direction']}")
+                rows[key] = (row["slack"], row["start"], row["end"])
+    if not rows:
+        raise Failure(f"{path} holds no port group")
+    return rows
+
+
 def check(args):
     lines = []
 
@@ -94,11 +112,28 @@ def check(args):
                 places = failing_by_place(args.flat, session, label, slices)
                 spread = ", ".join(f"{place} {number} (worst {worst:.1f})"
                                    for place, (number, worst) in sorted(places.items()))
+                margin = args.setup_margin if label == "setup" else args.hold_margin
                 if judged and wns < 0:
                     failed.append(f"{session} {label}: WNS {wns:.2f} ps over {count} endpoints")
-                verdict = ("FAIL" if wns < 0 else "pass") if judged else "info"
+                elif judged and wns < margin:
+                    failed.append(f"{session} {label}: WNS {wns:.2f} ps, under the margin of {margin:g} ps")
+                verdict = ("FAIL" if wns < margin else "pass") if judged else "info"
                 say(f"{mode:<6}{corner:<7}{label:<7}{wns:>10.2f}{tns:>12.2f}{count:>9}  {verdict:<6}  {spread}")
     say()
+    say(f"Margins judged: setup at SS at least {args.setup_margin:g} ps, hold at least {args.hold_margin:g} ps")
+    say()
+    say("Least margin of each port group (ps)")
+    say()
+    for mode in MODES:
+        setup = read_groups(args.flat, f"{mode}_SS")
+        hold = read_groups(args.flat, f"{mode}_FF")
+        say(f"{'mode':<6}{'ports':<8}{'direction':<11}{'setup SS':>10}{'hold FF':>10}  worst setup path")
+        for key, (slack, start, end) in setup.items():
+            if key not in hold:
+                raise Failure(f"{mode}_FF has no hold row for {key[0]} {key[1]}")
+            group, direction = key
+            say(f"{mode:<6}{group:<8}{direction:<11}{slack:>10}{hold[key][0]:>10}  {start} -> {end}")
+        say()
     if failed:
         for text in failed:
             say(f"FAIL: {text}")
@@ -313,6 +348,8 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     judged = commands.add_parser("check", help="judge setup and hold of every mode and corner")
     judged.add_argument("--report")
+    judged.add_argument("--setup-margin", type=float, default=0.0, help="least setup WNS at SS (ps)")
+    judged.add_argument("--hold-margin", type=float, default=0.0, help="least hold WNS at SS and FF (ps)")
     proposal = commands.add_parser("budgets", help="propose slice port budgets from the flat times")
     proposal.add_argument("--budgets", required=True, help="the slice's present budgets file")
     proposal.add_argument("--proposal", required=True)

@@ -235,6 +235,29 @@ foreach slice $flat(slices) {
 }
 close $ports
 
+# Least margin of each port group, from the ports or to them
+proc worst_path {kind args} {
+  set path [lindex [find_timing_paths -path_delay $kind {*}$args] 0]
+  if {$path eq ""} {
+    return [list - - -]
+  }
+  list [format %.2f [get_property $path slack]] [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]]
+}
+set groups [open $flat(out)/port_groups.tsv w]
+puts $groups "group\tdirection\tcheck\tslack\tstart\tend"
+foreach group {bl_* fab_* rst_n scan_*} {
+  foreach direction {input output} {
+    set ports [get_ports -quiet -filter "direction == $direction" $group]
+    if {![llength $ports]} { continue }
+    set side [expr {$direction eq "input" ? "-from" : "-to"}]
+    foreach {kind label} {max setup min hold} {
+      puts $groups [join [list $group $direction $label {*}[worst_path $kind $side $ports]] \t]
+    }
+  }
+}
+close $groups
+
 puts $summary "seconds\t[expr {[clock seconds] - $flat(started)}]"
 close $summary
 file rename -force $flat(out)/summary.tsv.part $flat(out)/summary.tsv

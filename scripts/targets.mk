@@ -78,8 +78,12 @@ endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
 
 # Setup and hold of every mode, setup at the slow corner and hold at both
+# Margins over both levels, so that a layout that differs by a buffer still meets timing
+FLAT_SETUP_MARGIN ?= 10
+FLAT_HOLD_MARGIN ?= 5
 flat-timing: $(FLAT_SUMMARIES)
-	$(PYTHON) $(FLOW_ROOT)/scripts/flat_timing.py check --flat $(FLAT_DIR) --report $(FLAT_DIR)/flat_timing.rpt
+	$(PYTHON) $(FLOW_ROOT)/scripts/flat_timing.py check --flat $(FLAT_DIR) --report $(FLAT_DIR)/flat_timing.rpt \
+	  --setup-margin $(FLAT_SETUP_MARGIN) --hold-margin $(FLAT_HOLD_MARGIN)
 
 # Insertion and skew at every flip-flop and memory of both levels, at the slow corner in function mode
 CLOCK_INSERTION_MAX ?= 590
