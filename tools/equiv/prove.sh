@@ -39,7 +39,9 @@ grep -vE '^(wire|memory|module|file) ' in/ref.findings || true
 # Copy the netlist without those outputs, and change one gate where a fault is wanted
 python3 "$tools_dir/equiv/candidate.py" "$EQUIV_NETLIST" in/net.v "${port_options[@]}"
 if [[ $expect == different ]]; then
-  python3 "$tools_dir/equiv/mutate.py" in/net.v
+  [[ -n ${EQUIV_FAULT_PORT:-} ]] || { echo "FAIL: no output named for the planted fault"; exit 1; }
+  python3 "$tools_dir/equiv/mutate.py" in/net.v "${lib_options[@]}" --port "$EQUIV_FAULT_PORT" ||
+    { echo "FAIL: no gate could be changed behind $EQUIV_FAULT_PORT"; exit 1; }
 fi
 
 # Fill in the job
@@ -53,6 +55,8 @@ start=$SECONDS
 status=0
 ${EQUIV_EXE:-eqcheck} --config job.yaml > out/eqcheck.txt 2>&1 || status=$?
 grep -hE "Verdict|Found difference" out/eqcheck.txt || tail -20 out/eqcheck.txt
+python3 -c 'import json, sys; why = json.load(open(sys.argv[1])).get("why"); why and print("reason:", why)' \
+  out/report.json 2>/dev/null || true
 echo "eqcheck exit $status after $((SECONDS - start)) s"
 
 # Only exit 0 passes, and a planted fault must end as exit 1, not as no answer
