@@ -10,6 +10,7 @@ SIGNOFF_JOBS ?= 8
 include $(ROOT)/flow/flow.mk
 include $(ROOT)/scripts/checks.mk
 include $(ROOT)/scripts/targets.mk
+include $(ROOT)/scripts/handoff.mk
 
 .PHONY: help cases test-model bench-slice bench-top ci-function early-slice early-top equiv-slice ci
 
@@ -19,6 +20,7 @@ help:
 	@echo "make test-model  the reference model's own tests"
 	@echo "make final       both levels to GDS; make eco-top, the top's timing ECO"
 	@echo "make signoff     every level from a clean build, the sign-off command and the own checks"
+	@echo "make handoff     the views for chip integration and their manifest, in build/handoff"
 
 # Regenerate the bench's case files from the reference model
 cases:

@@ -1,0 +1,614 @@
+#!/usr/bin/env python3
+"""Hand-off folder for chip integration."""
+
+import argparse
+import csv
+import hashlib
+import math
+import os
+import re
+import shutil
+import subprocess
+import sys
+import textwrap
+import tomllib
+
+# Copied views: name, path in the folder, content, stage
+COPIES = (
+    ("top_gds", "gds/billow_top.gds",
+     "GDS of the top after its ECO, with the slice merged at its four placements",
+     "7_eco of billow_top, assembled with 6_final of billow_slice"),
+    ("slice_gds", "gds/billow_slice.gds", "GDS of the slice", "6_final of billow_slice"),
+    ("top_netlist", "netlist/billow_top.v",
+     "routed netlist of the top after its ECO, with its scan flops and chains", "7_eco of billow_top"),
+    ("slice_netlist", "netlist/billow_slice.v",
+     "routed netlist of the slice, with its scan flops and chains", "6_final of billow_slice"),
+    ("slice_lef", "lef/billow_slice.lef", "abstract of the slice",
+     "6_abstract of billow_slice, SS session"),
+    ("slice_lib_ss", "lib/billow_slice_ss.lib", "timing view of the slice at SS",
+     "6_abstract of billow_slice, SS session"),
+    ("slice_lib_tt", "lib/billow_slice_tt.lib", "timing view of the slice at TT",
+     "6_abstract of billow_slice, TT session"),
+    ("slice_lib_ff", "lib/billow_slice_ff.lib", "timing view of the slice at FF",
+     "6_abstract of billow_slice, FF session"),
+    ("top_spef", "spef/billow_top.spef",
+     "extracted parasitics of the top after its ECO, one extraction for every corner", "7_eco of billow_top"),
+    ("slice_spef", "spef/billow_slice.spef",
+     "extracted parasitics of the slice, one extraction for every corner", "6_final of billow_slice"),
+    ("slice_func_sdc", "constraints/billow_slice.func.sdc",
+     "constraints of the slice in function mode, unchanged as sign-off reads them", "constraints/ of the commit"),
+    ("slice_shift_sdc", "constraints/billow_slice.shift.sdc",
+     "constraints of the slice in shift mode, unchanged as sign-off reads them", "constraints/ of the commit"),
+    ("slice_budgets_tcl", "constraints/billow_slice.budgets.tcl",
+     "port budgets of the slice by group, sourced by both slice constraint files", "constraints/ of the commit"),
+    ("top_func_sdc", "constraints/billow_top.func.sdc",
+     "constraints of the top in function mode, unchanged as sign-off reads them", "constraints/ of the commit"),
+    ("top_shift_sdc", "constraints/billow_top.shift.sdc",
+     "constraints of the top in shift mode, unchanged as sign-off reads them", "constraints/ of the commit"),
+    ("top_budgets_tcl", "constraints/billow_top.budgets.tcl",
+     "port budgets of the top and the neighbours' clock insertion, sourced by both top constraint files",
+     "constraints/ of the commit"),
+)
+
+BUDGETS = "budgets/billow_slice.port_budgets.csv"
+PINS = "pins/billow_slice.pin_order.csv"
+POWER = "power/sram_power.csv"
+README = "README.rst"
+MANIFEST = "manifest.csv"
+
+MODES = ("func", "shift")
+ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
+MIRRORED_SIDE = {"east": "west", "west": "east", "north": "north", "south": "south"}
+EDGE_ORDER = ("north", "east", "south", "west")
+
+
+class Failure(Exception):
+    pass
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def number(value):
+    text = f"{value:.3f}"
+    return "0.000" if text == "-0.000" else text
+
+
+def pairs(items, what):
+    found = {}
+    for item in items or ():
+        name, separator, value = item.partition("=")
+        if not separator or not value:
+            raise Failure(f"{what} {item} is not NAME=VALUE")
+        found[name] = value
+    return found
+
+
+def merge(into, other, where):
+    for key, value in other.items():
+        if key not in into:
+            into[key] = value
+        elif isinstance(into[key], dict) and isinstance(value, dict):
+            merge(into[key], value, f"{where}.{key}")
+        elif isinstance(into[key], list) and isinstance(value, list):
+            into[key] = into[key] + value
+        else:
+            raise Failure(f"{where}.{key} is set twice in the sign-off configuration")
+
+
+def load_config(root, path):
+    """A sign-off configuration with its included files, as one table."""
+    full = os.path.join(root, path)
+    try:
+        with open(full, "rb") as handle:
+            data = tomllib.load(handle)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise Failure(f"can't read the sign-off configuration {path}: {error}")
+    included = data.pop("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        merge(data, load_config(root, name), name)
+    return data
+
+
+def checkout(root):
+    """The commit and the paths that differ from it."""
+    try:
+        git = ["git", "--no-optional-locks", "-C", root]
+        head = subprocess.run(git + ["rev-parse", "HEAD"], check=True, capture_output=True, text=True).stdout.strip()
+        status = subprocess.run(git + ["status", "--porcelain"], check=True, capture_output=True, text=True).stdout
+    except (OSError, subprocess.CalledProcessError) as error:
+        raise Failure(f"can't read the commit of {root}: {error}")
+    if not re.fullmatch(r"[0-9a-f]{40}", head):
+        raise Failure(f"git gave no commit for {root}: {head!r}")
+    return head, [line for line in status.splitlines() if line.strip()]
+
+
+def check_sources(sources):
+    problems = []
+    for name, _, _, _ in COPIES:
+        path = sources.get(name)
+        if path is None:
+            problems.append(f"no source given for {name}")
+        elif not os.path.isfile(path):
+            problems.append(f"{name}: {path} is missing")
+        elif os.path.getsize(path) == 0:
+            problems.append(f"{name}: {path} is empty")
+    if problems:
+        raise Failure("views missing:\n  " + "\n  ".join(problems))
+
+
+def signed_off_paths(configs):
+    """The views that the sign-off configurations name, by view name."""
+    slice_config, top_config = configs["billow_slice"], configs["billow_top"]
+    macros = [macro for macro in top_config.get("macro", []) if macro.get("name") == "billow_slice"]
+    if len(macros) != 1:
+        raise Failure("the top's sign-off configuration has no single [[macro]] billow_slice")
+    macro = macros[0]
+    try:
+        paths = {
+            "top_gds": top_config["files"]["gds"],
+            "slice_gds": slice_config["files"]["gds"],
+            "slice_lef": macro["lef"],
+            "slice_lib_ss": macro["lib"]["slow"],
+            "slice_lib_tt": macro["lib"]["typical"],
+            "slice_lib_ff": macro["lib"]["fast"],
+        }
+    except (KeyError, TypeError) as error:
+        raise Failure(f"the sign-off configurations name no view for {error}")
+    for level, config in (("slice", slice_config), ("top", top_config)):
+        for mode in config.get("mode", []):
+            files = mode.get("sdc", [])
+            if len(files) != 1:
+                raise Failure(f"{level} mode {mode.get('name')} reads {len(files)} constraint files, "
+                              "where one is handed")
+            paths[f"{level}_{mode['name']}_sdc"] = files[0]
+    return paths
+
+
+def check_signed_off(root, sources, configs):
+    for name, path in signed_off_paths(configs).items():
+        read = os.path.join(root, path)
+        if not os.path.isfile(read):
+            raise Failure(f"sign-off reads {path} for {name}, which is missing")
+        if sha256(read) != sha256(sources[name]):
+            raise Failure(f"{name}: {sources[name]} differs from {path}, which sign-off reads")
+        print(f"== {name} is the file that sign-off reads ({path})")
+
+
+def read_lef(path, macro):
+    """Size and pins of one macro: name, direction, use and shapes (layer, x0, y0, x1, y1)."""
+    size = None
+    pins = {}
+    pin = None
+    layer = None
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            key = words[0]
+            if key == "MACRO":
+                inside = words[1] == macro
+                continue
+            if not inside:
+                continue
+            if key == "SIZE":
+                size = (float(words[1]), float(words[3]))
+            elif key == "PIN":
+                pin = {"name": words[1], "direction": "", "use": "signal", "shapes": []}
+                pins[words[1]] = pin
+            elif key == "OBS":
+                pin = None
+            elif key == "END" and len(words) > 1 and words[1] == macro:
+                inside = False
+            elif key == "END" and pin is not None and len(words) > 1 and words[1] == pin["name"]:
+                pin = None
+            elif pin is None:
+                continue
+            elif key == "DIRECTION":
+                pin["direction"] = words[1].lower()
+            elif key == "USE":
+                pin["use"] = words[1].lower()
+            elif key == "LAYER":
+                layer = words[1]
+            elif key == "RECT":
+                pin["shapes"].append((layer, *map(float, words[1:5])))
+    if size is None or not pins:
+        raise Failure(f"{path} holds no macro {macro} with pins")
+    return size, pins
+
+
+def side_of(shape, width, height):
+    _, x0, y0, x1, y1 = shape
+    for side, edge, at in (("east", x1, width), ("west", x0, 0.0), ("north", y1, height), ("south", y0, 0.0)):
+        if math.isclose(edge, at, abs_tol=1e-6):
+            return side
+    return ""
+
+
+def placed_pins(size, pins):
+    """Signal pins in order along the edges, with their place as drawn and mirrored."""
+    width, height = size
+    rows = []
+    for pin in pins.values():
+        if pin["use"] in ("power", "ground"):
+            continue
+        if not pin["shapes"]:
+            raise Failure(f"pin {pin['name']} of the slice has no shape")
+        layer, x0, y0, x1, y1 = pin["shapes"][0]
+        side = side_of(pin["shapes"][0], width, height)
+        if not side:
+            raise Failure(f"pin {pin['name']} of the slice is not on its boundary")
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        along = y if side in ("east", "west") else x
+        rows.append({
+            "name": pin["name"], "direction": pin["direction"], "layer": layer, "side": side,
+            "x": x, "y": y, "offset": along,
+            "my_side": MIRRORED_SIDE[side], "my_x": width - x, "my_y": y,
+            "my_offset": along if side in ("east", "west") else width - x,
+        })
+    # North to south along the side edges, west to east along the others
+    rows.sort(key=lambda row: (EDGE_ORDER.index(row["side"]),
+                               -row["offset"] if row["side"] in ("east", "west") else row["offset"]))
+    return rows
+
+
+def read_delays(path):
+    """Clocks, and the outside delay of every port by side (min, max) from an SDC written by the timer."""
+    clocks = {}
+    delays = {}
+    pattern = re.compile(r"^set_(input|output)_delay\s+(\S+)\s+(.*?)\s*\[get_ports \{([^}]*)\}\]\s*$")
+    with open(path) as handle:
+        for line in handle:
+            clock = re.match(r"^create_clock -name (\S+) -period (\S+) \[get_ports \{(\S+)\}\]", line)
+            if clock:
+                clocks[clock.group(1)] = (float(clock.group(2)), clock.group(3))
+                continue
+            match = pattern.match(line)
+            if not match:
+                continue
+            kind, value, options, ports = match.groups()
+            flags = options.split()
+            if "-clock_fall" in flags:
+                raise Failure(f"{path}: a budget counts from the falling edge: {line.strip()}")
+            sides = [side for side in ("min", "max") if f"-{side}" in flags] or ["min", "max"]
+            edges = [edge for edge in ("rise", "fall") if f"-{edge}" in flags] or ["rise", "fall"]
+            for port in ports.split():
+                for side in sides:
+                    for edge in edges:
+                        delays.setdefault(port, {"kind": kind})[(side, edge)] = float(value)
+    for port, found in delays.items():
+        for side in ("min", "max"):
+            if found.get((side, "rise")) != found.get((side, "fall")):
+                raise Failure(f"{path}: {port} has a different {side} budget for rise and fall")
+    return clocks, delays
+
+
+def clock_period_ps(config, mode):
+    for clock in config.get("timing", {}).get("clock", []):
+        if mode in clock.get("modes", [mode]) and "period_ns" in clock:
+            return clock["period_ns"] * 1000.0
+    raise Failure(f"the slice's sign-off configuration gives no clock period in {mode} mode")
+
+
+def write_budgets(out, pins, sessions, groups, config):
+    """One row a port of the slice: direction, group and its budgets in each mode."""
+    delays = {}
+    clock_name = None
+    for mode in MODES:
+        clocks, delays[mode] = read_delays(sessions[mode])
+        if len(clocks) != 1:
+            raise Failure(f"{sessions[mode]} defines {len(clocks)} clocks, where the slice has one")
+        clock_name, (period, source) = next(iter(clocks.items()))
+        expected = clock_period_ps(config, mode)
+        if abs(period - expected) > 1e-3:
+            raise Failure(f"{sessions[mode]} gives a period of {period} where sign-off has {expected} ps, "
+                          "so its delays are not in ps")
+    ports = {}
+    for pin in pins:
+        match = re.fullmatch(r"(.+)\[(\d+)\]", pin["name"])
+        port = match.group(1) if match else pin["name"]
+        ports.setdefault(port, []).append(pin)
+    rows = []
+    for port, bits in ports.items():
+        directions = {bit["direction"] for bit in bits}
+        if len(directions) != 1:
+            raise Failure(f"the bits of {port} have different directions")
+        direction = directions.pop()
+        if bits[0]["name"] == source:
+            rows.append([port, len(bits), direction, "clock", "", "", "", "", f"clock {clock_name}"])
+            continue
+        figures = []
+        for mode in MODES:
+            found = {}
+            for bit in bits:
+                delay = delays[mode].get(bit["name"])
+                if delay is None:
+                    raise Failure(f"{bit['name']} has no budget in {mode} mode")
+                if delay["kind"] != direction:
+                    raise Failure(f"{bit['name']} is an {direction} in the LEF and has an {delay['kind']} delay")
+                if ("max", "rise") not in delay or ("min", "rise") not in delay:
+                    raise Failure(f"{bit['name']} lacks a min or a max budget in {mode} mode")
+                found.setdefault((delay[("max", "rise")], delay[("min", "rise")]), []).append(bit["name"])
+            if len(found) != 1:
+                raise Failure(f"the bits of {port} have different budgets in {mode} mode: {sorted(found)}")
+            figures.extend(next(iter(found)))
+        names = {groups.get(bit["name"], "") for bit in bits}
+        group = names.pop() if len(names) == 1 else "mixed"
+        rows.append([port, len(bits), direction, group, *(f"{value:g}" for value in figures),
+                     f"mean arrival of {clock_name} at the slice's registers"])
+    with open(out, "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["port", "bits", "direction", "group", "func_max_ps", "func_min_ps", "shift_max_ps",
+                         "shift_min_ps", "counted_from"])
+        writer.writerows(rows)
+    print(f"== {len(rows)} ports of the slice with their budgets in {out}")
+    return clock_name, source
+
+
+def write_pins(out, pins, groups, source):
+    with open(out, "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["order", "pin", "direction", "group", "layer", "r0_side", "r0_offset_um", "r0_x_um",
+                         "r0_y_um", "my_side", "my_offset_um", "my_x_um", "my_y_um"])
+        for order, pin in enumerate(pins, 1):
+            group = "clock" if pin["name"] == source else groups.get(pin["name"], "")
+            writer.writerow([order, pin["name"], pin["direction"], group, pin["layer"], pin["side"],
+                             number(pin["offset"]), number(pin["x"]), number(pin["y"]), pin["my_side"],
+                             number(pin["my_offset"]), number(pin["my_x"]), number(pin["my_y"])])
+    print(f"== {len(pins)} slice pins in order in {out}")
+
+
+def count_instances(netlist, cell):
+    pattern = re.compile(rf"^\s*{re.escape(cell)}\s+\S+\s*\(")
+    with open(netlist) as handle:
+        return sum(1 for line in handle if pattern.match(line))
+
+
+def write_power(out, configs, netlists):
+    """The memories' power figures that sign-off adds for the IR drop, with their instances at each level."""
+    rows = []
+    for level in ("billow_slice", "billow_top"):
+        power = configs[level].get("power", {})
+        figures = power.get("macro_mw", {})
+        if not figures:
+            raise Failure(f"the sign-off configuration of {level} gives no memory power")
+        corner = power.get("corner", "typical")
+        for memory, milliwatts in figures.items():
+            size = re.search(r"(\d+)x(\d+)$", memory)
+            if not size:
+                raise Failure(f"the size of {memory} is not in its name")
+            count = count_instances(netlists[level], memory)
+            if count == 0:
+                raise Failure(f"{netlists[level]} has no instance of {memory}")
+            rows.append([level, memory, size.group(1), size.group(2), count, f"{milliwatts:g}",
+                         f"{milliwatts * count:g}", corner, "specification's estimate"])
+    with open(out, "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["level", "memory", "words", "bits", "instances", "mw_each", "mw_level", "corner",
+                         "status"])
+        writer.writerows(rows)
+    print(f"== memory power figures in {out}")
+    return rows
+
+
+def slice_placements(path):
+    """Instance, location in um and orientation of every slice in the top's DEF."""
+    units = None
+    found = []
+    placement = re.compile(r"^\s*-\s+(\S+)\s+billow_slice\s.*?\+\s+(?:FIXED|PLACED)"
+                           r"\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
+    with open(path) as handle:
+        for line in handle:
+            if units is None:
+                match = re.match(r"^UNITS DISTANCE MICRONS (\d+)", line)
+                if match:
+                    units = int(match.group(1))
+            match = placement.match(line)
+            if match:
+                name, x, y, orientation = match.groups()
+                found.append((name, int(x) / units, int(y) / units, ORIENTATIONS.get(orientation, orientation)))
+            if line.startswith("END COMPONENTS"):
+                break
+    if not found:
+        raise Failure(f"{path} places no billow_slice")
+    for name, _, _, orientation in found:
+        if orientation not in ("R0", "MY"):
+            raise Failure(f"{name} is placed {orientation}, which the pin order does not cover")
+    return found
+
+
+def table(header, rows):
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines.extend(f"     - {cell}" for cell in row[1:])
+    return lines
+
+
+def paragraph(text):
+    return textwrap.wrap(text, width=90) + [""]
+
+
+def write_readme(out, head, changes, placements, power, supplies, clock_name):
+    views = [[f"``{path}``", what] for _, path, what, _ in COPIES]
+    views += [[f"``{BUDGETS}``", "port budgets of the slice, one row a port"],
+              [f"``{PINS}``", "pins of the slice in order along its edge, drawn (R0) and mirrored (MY)"],
+              [f"``{POWER}``", "memory power figures for the IR drop"],
+              [f"``{MANIFEST}``", "every file with its stage, commit and SHA-256"]]
+    commit = paragraph(f"Every database was built, or found up to date by the digests of its inputs, at commit "
+                       f"``{head}``.")
+    if changes:
+        words = {"M": "modified", "A": "added", "D": "deleted", "R": "renamed", "??": "untracked"}
+        commit += ["The checkout had uncommitted changes when the folder was written:", ""]
+        for line in changes:
+            code, path = line[:2].strip(), line[3:]
+            commit.append(f"- ``{path}`` ({words.get(code[:1] if code != '??' else code, code)})")
+        commit.append("")
+    else:
+        commit += paragraph("The checkout was clean when the folder was written.")
+    lines = [
+        "Billow-RFC hand-off",
+        "===================",
+        "",
+        *paragraph("Billow-RFC is built in ASAP7 as four copies of the hardened slice ``billow_slice`` around the "
+                   "spine ``billow_top``, and runs at 1.1 GHz. This folder holds the views that you need to "
+                   "integrate it. They were collected by ``make handoff`` from the signed-off databases of both "
+                   "levels, and ``manifest.csv`` lists every file with the stage it came from, the commit and its "
+                   "SHA-256."),
+        "Views",
+        "-----",
+        "",
+        *table(["file", "content"], views),
+        "",
+        *paragraph("The parasitics come from one extraction, which stands for every corner because the kit has "
+                   "one set of extraction rules. Sign-off extracts again on its own."),
+        "Commit",
+        "------",
+        "",
+        *commit,
+        "Constraints",
+        "-----------",
+        "",
+        *paragraph("The constraint files are the ones that sign-off reads, unchanged, because they are exact only "
+                   "in that form. Their port budgets count from the mean clock arrival at the level's own "
+                   "registers, which the helper measures at each corner on the layout that the file is read on. "
+                   "An SDC written out after reading them would hold the figures of one corner and one "
+                   "extraction, so none is included."),
+        *paragraph("Each file sources the budgets file beside it and ``/opt/signoff/sdc.tcl``, the SDC helper "
+                   "that is installed with the sign-off command, which measures the mean arrival. It is not "
+                   "part of this hand-off. To read a file as sign-off does, load the routed database and its "
+                   "parasitics, set the Tcl variable ``clock_tree_built`` to 1, source the file and set the clocks "
+                   "propagated. Leave ``scan_en_free`` and ``port_drivers`` unset."),
+        "Slice",
+        "-----",
+        "",
+        "The slice is placed at the top as follows (locations in um, lower-left corner):",
+        "",
+        *table(["instance", "x", "y", "orientation"],
+               [[name, number(x), number(y), orientation] for name, x, y, orientation in placements]),
+        "",
+        *paragraph(f"``{PINS}`` takes every signal pin from the slice's LEF, in order along its edge from north to "
+                   "south. Offsets run along the edge from its southern end, and x and y are the centre of the pin "
+                   "from the instance's lower-left corner, in um. The group is the budget group of the slice's "
+                   f"budgets file. The supply pins are {supplies}."),
+        *paragraph(f"``{BUDGETS}`` gives each port's outside delay in ps, before the pin for an input and after "
+                   "it for an output, as the timer reads the slice's constraint files. Every figure counts "
+                   f"from the mean arrival of ``{clock_name}`` at the slice's own registers. After the tree this is "
+                   "the register nearest the mean at each corner, before it the clock edge."),
+        "Memory power",
+        "------------",
+        "",
+        *paragraph("The memory power figures are the specification's estimates. Sign-off adds each figure to "
+                   "the power of every instance of its memory at the corner given when it computes the static IR "
+                   "drop, and the layout flow does not read them. At the top, each slice counts with the power of "
+                   "its own sign-off run."),
+        *table(["level", "memory", "instances", "mW each", "mW at the level", "corner"],
+               [[row[0], f"``{row[1]}``", row[4], row[5], row[6], row[7]] for row in power]),
+        "",
+    ]
+    with open(os.path.join(out, README), "w") as handle:
+        handle.write("\n".join(lines))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--root", required=True, help="the project's root")
+    parser.add_argument("--out", required=True, help="folder to write")
+    parser.add_argument("--source", action="append", metavar="VIEW=PATH", help="a view to copy")
+    parser.add_argument("--signoff", action="append", metavar="LEVEL=CONFIG", help="sign-off configuration")
+    parser.add_argument("--budget-sdc", action="append", metavar="MODE=SDC",
+                        help="the slice's constraints of a mode as written by the timer")
+    parser.add_argument("--budget-groups", required=True, help="the slice's ports by budget group")
+    parser.add_argument("--top-def", required=True, help="the top's routed DEF, for the slices' placements")
+    args = parser.parse_args()
+
+    try:
+        sources = pairs(args.source, "--source")
+        sessions = pairs(args.budget_sdc, "--budget-sdc")
+        config_paths = pairs(args.signoff, "--signoff")
+        for level in ("billow_slice", "billow_top"):
+            if level not in config_paths:
+                raise Failure(f"no sign-off configuration given for {level}")
+        for mode in MODES:
+            if not os.path.isfile(sessions.get(mode, "")):
+                raise Failure(f"the slice's {mode} constraints as read by the timer are missing")
+        for path in (args.budget_groups, args.top_def):
+            if not os.path.isfile(path) or os.path.getsize(path) == 0:
+                raise Failure(f"{path} is missing or empty")
+
+        # Check every view and that it is the one sign-off reads
+        check_sources(sources)
+        configs = {level: load_config(args.root, path) for level, path in config_paths.items()}
+        check_signed_off(args.root, sources, configs)
+        head, changes = checkout(args.root)
+        print(f"== commit {head}{' with uncommitted changes' if changes else ''}")
+
+        # Copy the views
+        os.makedirs(args.out, exist_ok=True)
+        entries = []
+        for name, path, what, stage in COPIES:
+            target = os.path.join(args.out, path)
+            os.makedirs(os.path.dirname(target), exist_ok=True)
+            shutil.copyfile(sources[name], target)
+            if sha256(target) != sha256(sources[name]):
+                raise Failure(f"{target} differs from {sources[name]} after copying")
+            entries.append((path, what, stage))
+            print(f"== {path} from {sources[name]}")
+
+        # Write the slice's pins, budgets and the memory power
+        groups = {}
+        with open(args.budget_groups) as handle:
+            for line in handle:
+                if line.strip():
+                    port, pattern = line.rstrip("\n").split("\t")
+                    groups[port] = pattern
+        size, lef_pins = read_lef(sources["slice_lef"], "billow_slice")
+        pins = placed_pins(size, lef_pins)
+        for directory in (BUDGETS, PINS, POWER):
+            os.makedirs(os.path.join(args.out, os.path.dirname(directory)), exist_ok=True)
+        clock_name, source = write_budgets(os.path.join(args.out, BUDGETS), pins, sessions, groups,
+                                           configs["billow_slice"])
+        write_pins(os.path.join(args.out, PINS), pins, groups, source)
+        power = write_power(os.path.join(args.out, POWER), configs,
+                            {"billow_slice": sources["slice_netlist"], "billow_top": sources["top_netlist"]})
+        entries += [
+            (BUDGETS, "port budgets of the slice, one row a port",
+             "constraints/billow_slice.{func,shift}.sdc read by the timer on 6_final of billow_slice"),
+            (PINS, "pin order of the slice with side, layer and offset, drawn (R0) and mirrored (MY)",
+             "LEF from 6_abstract of billow_slice"),
+            (POWER, "memory power figures for the IR drop, the specification's estimates",
+             "[power] of the sign-off configurations; instances from 6_final of billow_slice and 7_eco of billow_top"),
+        ]
+
+        supply_pins = [pin for pin in lef_pins.values() if pin["use"] in ("power", "ground")]
+        supplies = " and ".join(
+            f"{pin['name']} ({len(pin['shapes'])} {'/'.join(sorted({shape[0] for shape in pin['shapes']}))} stripes)"
+            for pin in supply_pins) or "not in the LEF"
+        write_readme(args.out, head, changes, slice_placements(args.top_def), power, supplies, clock_name)
+        entries.append((README, "how to use this folder", "written by make handoff"))
+
+        # List every file, and fail on any that is missing or empty
+        with open(os.path.join(args.out, MANIFEST), "w", newline="") as handle:
+            writer = csv.writer(handle)
+            writer.writerow(["path", "view", "stage", "commit", "checkout", "sha256"])
+            for path, what, stage in entries:
+                full = os.path.join(args.out, path)
+                if not os.path.isfile(full) or os.path.getsize(full) == 0:
+                    raise Failure(f"{path} is missing or empty in {args.out}")
+                writer.writerow([path, what, stage, head, "dirty" if changes else "clean", sha256(full)])
+        print(f"== {len(entries)} files listed in {os.path.join(args.out, MANIFEST)}")
+    except Failure as failure:
+        print(f"FAIL: {failure}", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
