@@ -1,0 +1,590 @@
+Billow-RFC integration guide
+============================
+
+``billow_top`` is a hard block of 266.112 × 374.490 µm. Four copies of the hardened
+slice stand two on each side of a spine, the blender's pixel streams enter and leave on
+the north edge, and the AXI4 master to the memory fabric sits on the south edge. The
+block has one clock, ``clk``, one synchronous reset, ``rst_n``, and 20 scan chains, and
+it takes its supplies on vertical M9 stripes that run over its whole height. The ports
+and the packet are defined in the Billow-RFC interface document, and the constraints
+that the block was closed with are explained in the Billow-RFC timing constraints.
+
+Measured figures are those of run 6 in the run table (commit bad0662), the layout that
+passed sign-off, and every table of them names that run. The views of the hand-off are
+listed in the project README, section Hand-off. None of them is a LEF abstract or a
+Liberty model of ``billow_top``.
+
+Outline
+-------
+
+.. list-table:: Outline, run 6
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - die
+     - 266.112 × 374.490 µm (99,656 µm²), origin at the lower left corner
+   * - core
+     - inset 1.728 µm from the west and east edges and 2.160 µm from the north and
+       south edges
+   * - slices
+     - 96.768 × 182.250 µm each, ``u_slice0`` north-west and ``u_slice1`` south-west as
+       drawn, ``u_slice2`` north-east and ``u_slice3`` south-east mirrored about the
+       vertical axis, so that every slice has its pins towards the spine
+   * - spine
+     - 69.12 µm wide, from x = 98.496 to 167.616 µm
+   * - channel between the north and south slices
+     - 5.670 µm
+
+The spine holds the two tile index SRAMs at mid-height and the four staging buffers at
+its south end, next to the fabric pins. Inside the block no row lies within 1.08 µm
+beside or 2.97 µm above and below a macro, so the channel between the slices holds
+wires and power straps but no cells.
+
+Pins
+~~~~
+
+Every signal pin lies on M5 at the die edge, over the spine less 2 µm at each side, and
+neighbouring pins are at least two M5 tracks (0.096 µm) apart. The flow fixes each
+group's edge and span and allows M5 and M7. The pin placer chooses the order within the
+span, which can change from one run to the next, so you should take the positions from
+the layout of the release that you integrate.
+
+.. list-table:: Pins, run 6
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - x (µm)
+   * - north
+     - ``clk``
+     - 1
+     - 133.068, on the spine's axis
+   * - north
+     - ``bl_in_*``
+     - 68
+     - 137.292 to 149.292
+   * - north
+     - ``bl_out_*``
+     - 68
+     - 101.292 to 164.844
+   * - north
+     - ``bl_stat_*``
+     - 16
+     - 109.740 to 144.396
+   * - north
+     - ``rst_n``, ``scan_en``
+     - 2
+     - 146.412, 137.196
+   * - north
+     - ``scan_in``, ``scan_out`` bits 0 to 3 (``u_slice0``)
+     - 8
+     - 100.524 to 101.196
+   * - north
+     - ``scan_in``, ``scan_out`` bits 8 to 11 (``u_slice2``)
+     - 8
+     - 164.940 to 165.612
+   * - north
+     - ``scan_in``, ``scan_out`` bits 16 to 19 (spine)
+     - 8
+     - 109.260 to 162.060
+   * - south
+     - ``fab_*``
+     - 388
+     - 114.732 to 157.644
+   * - south
+     - ``scan_in``, ``scan_out`` bits 4 to 7 (``u_slice1``)
+     - 8
+     - 100.524 to 101.196
+   * - south
+     - ``scan_in``, ``scan_out`` bits 12 to 15 (``u_slice3``)
+     - 8
+     - 164.940 to 165.612
+
+Layers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal routing
+     - power
+   * - ``billow_slice``
+     - M2 to M6, with the whole slice obstructed on M1 to M6
+     - rails on M1 and M2, straps on M5 and M6, the M6 straps being the slice's supply
+       pins
+   * - ``billow_top``
+     - M2 to M7, clock nets on M5 and above
+     - rails on M1 and M2, straps on M5 to M7, a mesh on M8 and M9
+
+M1 carries only the cell rails at both levels. M8 and M9 carry nothing but power.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are pins on M9 only. Each is a set of vertical stripes 1.6 µm wide
+from y = 2.151 to 372.339 µm, one of each rail every 21.6 µm.
+
+.. list-table:: Supply pins, run 6
+   :header-rows: 1
+
+   * - rail
+     - stripes
+     - x of the stripes (µm)
+   * - ``VDD``
+     - 12
+     - 6.328, then every 21.6 up to 243.928
+   * - ``VSS``
+     - 13
+     - 3.728, then every 21.6 up to 262.928
+
+The grid of the top is built as follows. Widths, spacings and pitches are in µm, and
+the pitch is that of each rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - spacing to the other rail
+     - pitch
+     - extent
+   * - M1, M2
+     - horizontal, on the rows
+     - 0.018
+     -
+     - 0.54
+     - spine
+   * - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 2.7
+     - spine and the channel between the slices
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 2.7
+     - spine and the channel between the slices
+   * - M7
+     - vertical
+     - 0.544
+     - 0.192
+     - 5.4
+     - whole die, joined to the slices' M6 supply pins where it crosses them
+   * - M8
+     - horizontal
+     - 1.6
+     - 1.0
+     - 21.6
+     - whole die
+   * - M9
+     - vertical
+     - 1.6
+     - 1.0
+     - 21.6
+     - whole die, the supply pins
+
+Inside each slice, the M5 and M6 straps have the same widths at a pitch of 5.4 µm.
+
+Bumps
+~~~~~
+
+The IR drop figures assume that the chip feeds the M9 stripes at bumps in the pattern
+below, which the project's bump script derives from the final layout. A pad covers 16 µm
+of its stripe and is fed at nine points 2 µm apart along it. Pads stand 43.2 µm apart
+across and along each rail, and the VSS rows lie half a pitch (21.6 µm) above the VDD
+rows.
+
+.. list-table:: Bump pattern for IR drop, run 6
+   :header-rows: 1
+
+   * - rail
+     - stripes with pads
+     - pad centres along each stripe
+     - pads
+   * - ``VDD``
+     - every other stripe, x = 6.328 to 222.328 µm (6 stripes)
+     - y = 10.151 µm, then every 43.2 µm (9 pads)
+     - 54
+   * - ``VSS``
+     - every other stripe, x = 3.728 to 262.928 µm (7 stripes)
+     - y = 31.751 µm, then every 43.2 µm (8 pads)
+     - 56
+
+.. list-table:: IR drop and power, run 6
+   :header-rows: 1
+
+   * - figure
+     - measured
+     - limit
+   * - static IR drop in the top, ``VDD``
+     - 2.22% (14.0 mV), at a read staging buffer
+     - 2.4%
+   * - static IR drop in the top, ``VSS``
+     - 2.20% (13.8 mV), at a write staging buffer
+     - 2.4%
+   * - static IR drop in the slice
+     - 0.36%
+     - 0.6%
+   * - power at SS on the bench's ``test=workload``
+     - 182.6 mW, of which 31.7 mW in each slice
+     -
+
+IR drop is analysed at SS (0.63 V, 100 C) with ideal supplies at the feed points.
+
+Clock
+-----
+
+``clk`` drives one buffer. It is the first of five stages, laid back and forth between
+the pin and a point 145 µm inside, that delay the whole tree at its root, so that this
+block's registers are clocked close to the neighbours' insertion. The insertion from the
+``clk`` pin must be at most 590 ps at the latest sink at SS, with the late derate, and
+the skew over both levels at most 100 ps.
+
+.. list-table:: Clock arrival from the clk pin, flat over both levels, run 6
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - earliest sink
+     - 533.1 ps
+     - 343.9 ps
+   * - mean of all sinks
+     - 542.5 ps
+     - 357.5 ps
+   * - latest sink
+     - 570.0 ps
+     - 370.9 ps
+   * - skew
+     - 36.9 ps
+     - 27.0 ps
+   * - mean register arrival, from which the port budgets count
+     - 505.7 ps
+     - 334.2 ps
+
+The first four rows are late arrivals with the late derate at every flip-flop and
+memory clock pin of both levels (27,521 sinks). The last row is the mean over the
+27,499 flip-flops of the arrival midway between early and late, which is how the
+constraints measure it.
+
+Clocking the blender and the fabric bridge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block was closed on the assumption that the blender's and the fabric bridge's
+registers at these ports are clocked later than its own, by the insertion below, counted
+from the edge at this block's ``clk`` pin. The chip's clock tree must deliver that
+insertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion of the blender's and the fabric bridge's registers
+   * - SS
+     - 590 ps
+   * - TT
+     - 460 ps
+   * - FF
+     - 389 ps
+
+The specification gives only the slow-corner figure. The typical and fast figures
+scale it by the ratios of this block's routed tree (0.78 and 0.66), on the grounds that
+the neighbours' trees are built of the same cells and wires (the Billow-RFC timing
+constraints, section Neighbours' clock insertion). The two mean register arrivals of
+run 6 keep that fast ratio. Treat the fast-corner figure as a requirement on the chip,
+not as a measured property of the neighbours.
+
+Their insertion enters the port margins one for one (see Port timing). At SS, every
+picosecond by which they are clocked later than 590 ps comes off the input setup
+margins of ``bl_*`` and ``fab_*``. At FF, every picosecond later than 389 ps comes off
+their output hold margins. Clocking them earlier costs nothing until their insertion
+falls below this block's mean register arrival at that corner, and from there the
+difference comes off the output setup margins at SS and the input hold margins at FF.
+
+The flat hold margin at FF, the ``fab_*`` input hold in the margin table under Port
+timing, is of the second kind. It lies on ``fab_rdata`` into the read master, is counted
+from the port limits' minimum of 0, and does not move while the neighbours' fast-corner
+insertion stays above this block's fast-corner mean register arrival. The hold margin
+that depends on the fast-corner figure is the output hold at FF in the same table. The
+neighbours' fast-corner insertion can therefore exceed its required figure by no more
+than the ``fab_*`` output hold margin before the fabric outputs fail hold.
+
+Port timing
+-----------
+
+A budget is the delay outside the block, counted from this block's mean register
+arrival at each corner (the Billow-RFC timing constraints, section Port budgets). The
+port limits give the blender and fabric ports their figures as if the neighbours were
+clocked with that mean. Because they are clocked later, the top widens the budgets by
+d, the neighbours' insertion less this block's mean register arrival, where that makes
+them tighter.
+
+.. list-table:: Budgets, function mode
+   :header-rows: 1
+
+   * - ports
+     - input max
+     - input min
+     - output max
+     - output min
+   * - ``bl_*``
+     - 360 ps + d
+     - 0
+     - 360 ps
+     - -d
+   * - ``fab_*``
+     - 455 ps + d
+     - 0
+     - 455 ps
+     - -d
+   * - ``rst_n``, ``scan_in``
+     - 545 ps
+     - 0
+     -
+     -
+   * - ``scan_out``
+     -
+     -
+     - 545 ps
+     - 0
+
+``scan_en`` is held at 0 in function mode and is not timed there. Should d come out
+negative, it goes to the input min and the output max instead. Before the clock tree was
+built, d was 90 ps against a planned mean of 500 ps. In shift mode every port has 6,000
+ps as its maximum and 0 as its minimum, and d is not applied.
+
+.. list-table:: Budgets as applied, flat over both levels, run 6
+   :header-rows: 1
+
+   * - corner
+     - d
+     - ``bl_*`` input max
+     - ``fab_*`` input max
+     - ``bl_*`` and ``fab_*`` output min
+   * - SS
+     - 84 ps
+     - 444 ps
+     - 539 ps
+     - -84 ps
+   * - FF
+     - 55 ps
+     - 415 ps
+     - 510 ps
+     - -55 ps
+
+Read as a requirement on the chip, the limits are the neighbours' share of each path,
+counted from their own clock edge. The blender's clock-to-output and wire into a
+``bl_in_*`` pin, and its wire and setup from a ``bl_out_*`` pin, must fit in 360 ps, and
+the fabric bridge's in 455 ps. The input minimum of 0 is met by any neighbour that is
+clocked no earlier than this block's mean register arrival. The output minimum of 0
+means that the neighbours' wire from an output pin must at least cover their register's
+hold time. The block was closed with every input driven by ``BUFx4_ASAP7_75t_R`` and
+every output loaded with 5 fF, so you should keep the chip's drivers and loads within
+those.
+
+.. list-table:: Least margin of each port group, flat over both levels, function mode, run 6
+   :header-rows: 1
+
+   * - ports
+     - input setup, SS
+     - input hold, FF
+     - output setup, SS
+     - output hold, FF
+   * - ``bl_*``
+     - 12.5 ps
+     - 22.2 ps
+     - 55.5 ps
+     - 72.5 ps
+   * - ``fab_*``
+     - 16.4 ps
+     - 5.6 ps
+     - 0.06 ps
+     - 52.6 ps
+   * - ``rst_n``
+     - 41.8 ps
+     - 27.7 ps
+     -
+     -
+   * - ``scan_in``, ``scan_out``
+     - 34.4 ps
+     - 13.2 ps
+     - 53.3 ps
+     - 26.1 ps
+
+Setup is least at SS and hold at FF for every group. Every figure on a path through a
+memory is an estimate (see Estimates and open items).
+
+The blender
+-----------
+
+The blender drives four input streams and takes four output streams, one for each
+stripe of 2,048 columns, at one pixel per cycle each way. It must do the following:
+
+- Start every frame on stream 0 with the configuration packet, 266 words at this
+  build's 64 noise segments. Word 0 is the sync word 0x2D4B with ``bl_in_sof`` set, and
+  ``bl_in_sof`` is 0 on every other word of the packet. The last word makes the sum of
+  all packet words 0 modulo 2\ :sup:`14` (the interface document, section
+  Configuration packet).
+- Start every frame on streams 1 to 3 with one header word, sent with ``bl_in_sof`` set,
+  that holds the frame number of that frame's packet.
+- Follow the packet or the header with exactly ``2048 × height`` pixels on each stream,
+  in raster order.
+- Take ``bl_stat_valid`` in every cycle, because it has no ready. It pulses once for
+  each applied packet, with ``bl_stat_frame`` holding the packet's frame number and
+  ``bl_stat_ref`` telling whether reference pixels follow. The block forces
+  ``bl_stat_ref`` to 0 for the first frame after reset and after a height change, so
+  the blender must go by ``bl_stat_ref`` and not by the flag it sent.
+- When ``bl_stat_ref`` is 1, take ``2048 × height`` reference pixels on each output
+  stream, the first with ``bl_out_sof`` set. The first can leave before the block has
+  taken the first input pixel.
+- Drive each stream independently of the others. The block holds any stream's ready
+  low while another stream moves (stream 1 during stream 0's packet, for example), so
+  a blender that waits for one stream before serving another can deadlock.
+
+A packet that fails a check is dropped whole, and the block searches stream 0 for the
+next one. The blender can send the next packet at any time, and it waits with ready low
+until the running frame has ended. The whole sequence is in the interface document,
+section Frame sequence.
+
+The memory fabric
+-----------------
+
+The fabric side is one AXI4 master with 2-bit IDs, 40-bit byte addresses and 128-bit
+data. The fabric bridge ties AxSIZE to 4 and AxBURST to 1 (INCR), and BRESP and RRESP
+have no ports. The fabric must accept the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - what the block does
+   * - IDs
+     - AWID and ARID are the slice number. Read data of different IDs may return
+       interleaved, and read data of one ID must return in address order.
+   * - address windows
+     - Two buffers of 44,040,192 bytes lie at the bases of packet words 5 to 8, each 4 KB
+       aligned and ending at or below 2\ :sup:`40`. Slice s uses the region from
+       base + s × 11,010,048. No address lies outside the two buffers.
+   * - write bursts
+     - 8 beats, aligned to 128 bytes, and one shorter burst at the frame's end. WSTRB
+       is 0xFFFF except on the last beat of an odd number of words (0x00FF). Write data
+       follows the order of the write addresses, without interleaving.
+   * - read bursts
+     - 4 beats, aligned to 64 bytes, and one shorter burst at the frame's end
+   * - 4 KB boundaries
+     - no burst crosses one
+   * - address rate
+     - at most one address every other cycle on each of AW and AR
+   * - outstanding reads
+     - a slice issues a burst only when its 64 words of read staging have room for
+       every beat, so at most 8 four-beat reads per slice are in flight
+   * - responses
+     - ``fab_bready`` and ``fab_rready`` are high in every cycle outside reset. Error
+       responses are not acted on.
+   * - load
+     - 0.5 beats a cycle on average each way
+
+Every write response and every read beat must arrive. A frame ends, and the next packet
+is searched for, only once every slice has had all its write responses and read bursts
+back, so a response that is never sent stops the block. The output runs at full rate
+with a read latency (AR handshake to first R beat) of up to 190 cycles while the fabric
+accepts one address and one data beat a cycle. The memory image and the effect of a
+damaged word are in the interface document, sections Memory image and Errors.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous to ``clk``. The chip must drive it in step with
+``clk``, within its budget under Port timing, and hold it low for at least 4 cycles. The
+fabric bridge takes the same ``rst_n`` as its ARESETn, and outstanding bursts are
+abandoned on both sides.
+
+``rst_n`` empties the staging buffers, forgets the recorded word counts, sends stream 0
+back to the packet search and streams 1 to 3 back to the header search, so the first
+frame after reset has no reference. The memories' contents, the tile index's included,
+are not reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - while ``rst_n`` is low and two cycles after it rises
+     - afterwards
+   * - valid and ready outputs (``bl_in_ready``, ``bl_out_valid``, ``bl_stat_valid``,
+       ``fab_*valid``, ``fab_bready``, ``fab_rready``)
+     - low from the first edge at which ``rst_n`` is sampled low, so no transfer
+       happens
+     - every input stream can take a word in the first cycle, and ``fab_bready`` and
+       ``fab_rready`` stay high
+   * - payload outputs (``bl_out_data``, ``bl_stat_ref``, ``bl_stat_frame``, and the
+       ``fab_*`` addresses, IDs, lengths, data, strobes and ``fab_wlast``)
+     - undefined
+     - defined whenever their valid is high
+
+A reset of the block alone, with the blender running on, cancels the running frame and
+the reference pixels still owed on the output streams. The blender sees ``bl_out_valid``
+fall and must treat the reference frame as ended. The details are in the interface
+document, section Reset.
+
+Scan
+----
+
+The block has 20 mux-D scan chains, each with its own bit of ``scan_in`` and
+``scan_out``. ``scan_en`` selects shift and is also the test enable of every clock gate.
+In shift mode ``clk`` runs at 100 MHz, and in function mode ``scan_en`` must be held at
+0.
+
+.. list-table:: Scan chains, run 6
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - chain
+     - flip-flops
+   * - 4s, 4s + 1, 4s + 2 (s = 0 to 3)
+     - ``u_slice<s>`` chains 0 to 2
+     - 1,490 each
+   * - 4s + 3
+     - ``u_slice<s>`` chain 3
+     - 1,491
+   * - 16
+     - spine
+     - 913
+   * - 17 to 19
+     - spine
+     - 914 each
+
+The scan flip-flops have an inverting output only, so a chain's polarity depends on its
+length and on the inverters along it. The project's scan check measures each chain's
+polarity.
+
+Each mode holds ``scan_en`` at one value (0 in function mode, 1 in shift mode), so no
+timing check covers its change between shift and capture. In shift mode, flat timing
+over both levels has 3,506 ps of setup margin at SS, and the hold margins equal those of
+function mode.
+
+Estimates and open items
+------------------------
+
+Every SRAM of both levels has a typical timing view only. Its delays are derated by 10%
+early and late at every corner, against 5% for the cells, and every figure on a path
+through a memory is an estimate. The power and IR drop figures use the specification's
+estimates of the SRAM power (3 mW per 256 × 128, 4 mW per 2,048 × 39 and 2.5 mW per
+128 × 64 at SS), so they are estimates too.
+
+The open items of the project README that concern integration are these:
+
+- The least margins of the block are flat setup at SS on the fabric outputs and flat
+  hold at FF on the fabric read data (see Port timing). The fabric outputs are tight
+  because they must also be held for neighbours clocked later than this block.
+- The neighbours' fast-corner insertion is scaled from this block's routed tree, since
+  only the slow-corner figure is given. It stands as a requirement on the chip until the
+  blender's and the fabric bridge's own trees are known.
+
+The other open items concern verification only (the project README, section Open
+items).
