@@ -20,8 +20,10 @@ neighbours' 590 ps narrows that hold window, within the cap of 590 ps on the lat
 sink with the late derate.
 
 The root delay of five ``BUFx12f`` stages going back and forth from the clock pin was
-changed in stage count and spacing. The tree builder's own trunk varies from run to run,
-so the latest sink does not follow the spacing smoothly:
+changed in stage count and spacing. The tree builder rebuilds its trunk below the root
+for each spacing, so the latest sink does not follow the spacing smoothly. The same
+inputs give the same tree: two clean builds of one commit are identical (the
+repeatable-build record).
 
 .. list-table::
    :header-rows: 1
