@@ -258,6 +258,12 @@ compared. The pixels after a matching header belong to the frame.
 Each input stream takes exactly ``2048 × height`` pixels of the frame and then holds
 ``bl_in_ready`` low until the next frame starts, except stream 0 during packet search.
 
+When the blender offers the first pixel of a frame on all four streams before the block
+has taken any of them, the block takes the four within two cycles of one another. In a
+frame with reference this holds because every slice sends its reads of tile row 0 in the
+same cycles, and each tile index SRAM serves its two slices in turn (see Where requests
+meet).
+
 Frame end and the interlock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

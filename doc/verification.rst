@@ -169,6 +169,9 @@ The monitors run in every test. They fail on:
 - a gap in a checked frame's input, other than the pauses of ``test=height``, or in its
   output at a read latency of 190 cycles or less, in a run without random traffic or stall windows;
 - a repeated write ID among the four write addresses after a stall;
+- a frame whose four first pixels were all offered before the block took one, and were
+  then taken more than two cycles apart, and, in a run without random traffic or stall
+  windows, no such frame at all;
 - a stall of the workload: the watchdog ends any run that makes no progress for 20,000
   cycles.
 
@@ -176,25 +179,46 @@ Surviving mutants
 -----------------
 
 The sign-off command's mutant run on ``billow_slice`` catches 30 of 30 mutants over all
-modules and 20 of 20 in control logic. On ``billow_top`` it catches 30 of 30 and 17 of
-20. The three that survive change nothing that the
-ports show, so no top-level test can catch them:
+modules and 20 of 20 in control logic. On ``billow_top`` it catches 30 of 30 and 18 of
+20.
+
+The east tile index's grant stuck on slice 2 (control mutant 101) is caught by the check
+on a frame's first pixels, which the bench runs at the end of every run: when all four
+first pixels were offered before the block took one, they must be taken within two
+cycles of one another (interface document, section Frame sequence). The mutant lets
+slice 2 finish its 16 reads of tile row 0 before slice 3 gets one, so stream 2 takes its
+first pixel of a frame with reference about 15 cycles ahead of the others. Every run
+with a checked frame with reference fails on it.
+
+The two that survive change nothing that a test at the ports can judge:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - why no port shows it
-   * - the decoder's word intake while idle (``cw_ready`` with ``run`` stuck at 1)
-     - a decoder's last segment uses up its final word, so at most three words remain
-       when it ends, and they leave the buffer at the next edge either way
-   * - the west tile index's spare request reload
-     - it matters only when a slice offers a third request while the spare is held for a
-       second cycle; a slice sends three requests back to back only at the start of a
-       frame, when no write-back is in flight
-   * - the east tile index's grant stuck on slice 2
-     - each slice still gets its responses in order and no later than under round-robin;
-       only a bench at the tile index could see it
+     - what the logic does
+     - why no test catches it
+   * - control 90: ``cw_ready`` with ``run`` stuck at 1 in ``!run``, in the decoder of
+       slice 3
+     - It holds the word buffer's ready high while the decoder is idle, so that words
+       left after the last pixel, and bursts still in flight, are taken and dropped.
+     - The buffer's pointers are held at zero while ``run`` is low, so the ready is high
+       from the second idle cycle on with or without the term. The mutant differs only in
+       the first cycle after the last pixel, and only when four unread words are
+       buffered. With intact data the decoder has used every recorded word by then and
+       the read master sends only zero words, so no port changes. With damaged data that
+       ends the decoder early, it can delay or drop one of slice 3's discarded read
+       bursts, which the interface document allows (section Errors).
+   * - control 94: the west tile index's spare request for slice 0 reloaded in every
+       cycle
+     - The spare register holds a request that arrives while the hold register waits.
+       It loads only while empty, so that it keeps its request if the hold register
+       waits a second cycle.
+     - The spare stays full for a second cycle only if slice 1 sends two writes in
+       consecutive cycles, or slice 0 sends three requests within a few cycles. During a
+       frame a slice sends at most one read and one write per segment of 128 pixels, and
+       at frame start the reads of tile row 0 are the only requests in the bank. The
+       spare is never full for two cycles, so the reloaded value is never used.
 
 Scan and reset checks
 ---------------------

@@ -28,6 +28,9 @@ package billow_bench_pkg;
   longint output_first [RECORDS * STREAMS];
   longint output_last [RECORDS * STREAMS];
 
+  // Edge at which each stream first offered the record's first pixel
+  longint input_offered [RECORDS * STREAMS];
+
   function automatic void fail(string reason);
     $display("BENCH FAIL: %s", reason);
     $fatal(1, "BENCH FAIL");
@@ -238,6 +241,7 @@ package billow_bench_pkg;
     foreach (input_first[i]) begin
       input_first[i] = -1;
       input_last[i] = -1;
+      input_offered[i] = -1;
       output_first[i] = -1;
       output_last[i] = -1;
     end

@@ -12,6 +12,7 @@ module billow_tb;
   localparam int QUIET_CYCLES = 2_000;
   localparam int REFUSED_CYCLES = 200;
   localparam int FULL_RATE_LATENCY = 190;
+  localparam int FIRST_PIXEL_SPREAD = 2;
   localparam longint CYCLE_LIMIT = 64'd50_000_000;
 
   // Run settings
@@ -456,6 +457,7 @@ module billow_tb;
           fail($sformatf("input stream %0d never searched for a header after a frame start", i));
       $display("header searches checked on streams 1 to 3: %0d %0d %0d", searches[1],
                searches[2], searches[3]);
+      check_first_pixels();
       if (rate_check)
         check_rates();
       if (figures)
@@ -508,6 +510,48 @@ module billow_tb;
     if (frames == 0)
       fail("no checked frame for the rate check");
     $display("%0d frames moved every stream's pixels at one per cycle", frames);
+  endfunction
+
+  // Check that each frame's first pixels are taken together. Only frames whose four first
+  // pixels all waited at the ports are judged, so that the blender adds no spread.
+  function automatic void check_first_pixels();
+    int frames;
+    int slot;
+    longint earliest;
+    longint latest;
+    longint offered;
+
+    frames = 0;
+    for (int r = 0; r < record_count; r++) begin
+      if (!accepted(r) || !checked(r))
+        continue;
+      earliest = -1;
+      latest = -1;
+      offered = -1;
+      for (int i = 0; i < STREAMS; i++) begin
+        slot = r * STREAMS + i;
+        if (input_first[slot] < 0)
+          fail($sformatf("record %0d input stream %0d took no pixel", r, i));
+        if (earliest < 0 || input_first[slot] < earliest)
+          earliest = input_first[slot];
+        if (input_first[slot] > latest)
+          latest = input_first[slot];
+        if (input_offered[slot] > offered)
+          offered = input_offered[slot];
+      end
+      if (offered >= earliest)
+        continue;
+      if (latest - earliest > FIRST_PIXEL_SPREAD)
+        fail($sformatf("record %0d took its first pixels at cycles %0d %0d %0d %0d, more than %0d cycles apart",
+                       r, input_first[r * STREAMS], input_first[r * STREAMS + 1],
+                       input_first[r * STREAMS + 2], input_first[r * STREAMS + 3],
+                       FIRST_PIXEL_SPREAD));
+      frames++;
+    end
+    if (rate_check && frames == 0)
+      fail("no checked frame offered all four first pixels before the block took one");
+    $display("%0d frames took their first pixels within %0d cycles of one another", frames,
+             FIRST_PIXEL_SPREAD);
   endfunction
 
   // Pixels over the longest stream span of a frame, in Mpixel/s

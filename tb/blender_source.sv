@@ -184,6 +184,9 @@ module blender_source
         sof <= word[14];
         data <= word[13:0];
         offers_pixel <= position >= head_length;
+        slot = record * STREAMS + STREAM;
+        if (position == head_length && input_offered[slot] < 0)
+          input_offered[slot] = edge_cycle;
       end
     end
   end
