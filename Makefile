@@ -6,6 +6,8 @@ BUILD_DIR ?= $(ROOT)/build
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
+# --release for the release run, which also requires that nothing is pending
+SIGNOFF_FLAGS ?=
 
 include $(ROOT)/flow/flow.mk
 include $(ROOT)/scripts/checks.mk
@@ -58,8 +60,8 @@ ECO_NETLIST = $(TOP_RESULTS)/7_eco.v
 ECO_SPEF = $(TOP_RESULTS)/7_eco.spef
 .PHONY: signoff
 signoff: final eco-top
-	$(SIGNOFF) run signoff/billow_slice.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/billow_top.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/billow_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/billow_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) level-checks FLAT_FROM=flow FLAT_TOP_NETLIST=$(ECO_NETLIST) flat_top_spef=$(ECO_SPEF)
 	$(MAKE) scan-check-slice scan-check-top xcheck-slice xcheck-top \
 	  CHECK_SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v CHECK_TOP_STAGE=7_eco

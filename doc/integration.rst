@@ -9,7 +9,7 @@ it takes its supplies on vertical M9 stripes that run over its whole height. The
 and the packet are defined in the Billow-RFC interface document, and the constraints
 that the block was closed with are explained in the Billow-RFC timing constraints.
 
-Measured figures are those of run 6 in the run table (commit bad0662), the layout that
+Measured figures are those of run 7 in the run table (commit 7f80072), the layout that
 passed sign-off, and every table of them names that run. The views of the hand-off are
 listed in the project README, section Hand-off. None of them is a LEF abstract or a
 Liberty model of ``billow_top``.
@@ -17,7 +17,7 @@ Liberty model of ``billow_top``.
 Outline
 -------
 
-.. list-table:: Outline, run 6
+.. list-table:: Outline, run 7
    :header-rows: 1
 
    * - item
@@ -50,7 +50,7 @@ group's edge and span and allows M5 and M7. The pin placer chooses the order wit
 span, which can change from one run to the next, so you should take the positions from
 the layout of the release that you integrate.
 
-.. list-table:: Pins, run 6
+.. list-table:: Pins, run 7
    :header-rows: 1
 
    * - edge
@@ -64,7 +64,7 @@ the layout of the release that you integrate.
    * - north
      - ``bl_in_*``
      - 68
-     - 137.292 to 149.292
+     - 139.692 to 151.980
    * - north
      - ``bl_out_*``
      - 68
@@ -72,11 +72,11 @@ the layout of the release that you integrate.
    * - north
      - ``bl_stat_*``
      - 16
-     - 109.740 to 144.396
+     - 138.156 to 159.084
    * - north
      - ``rst_n``, ``scan_en``
      - 2
-     - 146.412, 137.196
+     - 142.668, 138.348
    * - north
      - ``scan_in``, ``scan_out`` bits 0 to 3 (``u_slice0``)
      - 8
@@ -88,11 +88,11 @@ the layout of the release that you integrate.
    * - north
      - ``scan_in``, ``scan_out`` bits 16 to 19 (spine)
      - 8
-     - 109.260 to 162.060
+     - 102.060 to 161.292
    * - south
      - ``fab_*``
      - 388
-     - 114.732 to 157.644
+     - 114.156 to 157.356
    * - south
      - ``scan_in``, ``scan_out`` bits 4 to 7 (``u_slice1``)
      - 8
@@ -127,7 +127,7 @@ Power
 ``VDD`` and ``VSS`` are pins on M9 only. Each is a set of vertical stripes 1.6 µm wide
 from y = 2.151 to 372.339 µm, one of each rail every 21.6 µm.
 
-.. list-table:: Supply pins, run 6
+.. list-table:: Supply pins, run 7
    :header-rows: 1
 
    * - rail
@@ -200,7 +200,7 @@ of its stripe and is fed at nine points 2 µm apart along it. Pads stand 43.2 µ
 across and along each rail, and the VSS rows lie half a pitch (21.6 µm) above the VDD
 rows.
 
-.. list-table:: Bump pattern for IR drop, run 6
+.. list-table:: Bump pattern for IR drop, run 7
    :header-rows: 1
 
    * - rail
@@ -216,20 +216,20 @@ rows.
      - y = 31.751 µm, then every 43.2 µm (8 pads)
      - 56
 
-.. list-table:: IR drop and power, run 6
+.. list-table:: IR drop and power, run 7
    :header-rows: 1
 
    * - figure
      - measured
      - limit
    * - static IR drop in the top, ``VDD``
-     - 2.22% (14.0 mV), at a read staging buffer
+     - 2.21% (14.0 mV), at a read staging buffer
      - 2.4%
    * - static IR drop in the top, ``VSS``
-     - 2.20% (13.8 mV), at a write staging buffer
+     - 2.19% (13.8 mV), at a write staging buffer
      - 2.4%
    * - static IR drop in the slice
-     - 0.36%
+     - 0.36% (VSS), 0.31% (VDD)
      - 0.6%
    * - power at SS on the bench's ``test=workload``
      - 182.6 mW, of which 31.7 mW in each slice
@@ -246,27 +246,27 @@ block's registers are clocked close to the neighbours' insertion. The insertion 
 ``clk`` pin must be at most 590 ps at the latest sink at SS, with the late derate, and
 the skew over both levels at most 100 ps.
 
-.. list-table:: Clock arrival from the clk pin, flat over both levels, run 6
+.. list-table:: Clock arrival from the clk pin, flat over both levels, run 7
    :header-rows: 1
 
    * - figure
      - SS
      - FF
    * - earliest sink
-     - 533.1 ps
-     - 343.9 ps
+     - 518.8 ps
+     - 339.1 ps
    * - mean of all sinks
-     - 542.5 ps
-     - 357.5 ps
+     - 535.2 ps
+     - 356.3 ps
    * - latest sink
-     - 570.0 ps
-     - 370.9 ps
+     - 550.9 ps
+     - 374.2 ps
    * - skew
-     - 36.9 ps
-     - 27.0 ps
+     - 32.1 ps
+     - 35.2 ps
    * - mean register arrival, from which the port budgets count
-     - 505.7 ps
-     - 334.2 ps
+     - 498 ps
+     - 333 ps
 
 The first four rows are late arrivals with the late derate at every flip-flop and
 memory clock pin of both levels (27,521 sinks). The last row is the mean over the
@@ -297,7 +297,7 @@ The specification gives only the slow-corner figure. The typical and fast figure
 scale it by the ratios of this block's routed tree (0.78 and 0.66), on the grounds that
 the neighbours' trees are built of the same cells and wires (the Billow-RFC timing
 constraints, section Neighbours' clock insertion). The two mean register arrivals of
-run 6 keep that fast ratio. Treat the fast-corner figure as a requirement on the chip,
+run 7 keep that fast ratio. Treat the fast-corner figure as a requirement on the chip,
 not as a measured property of the neighbours.
 
 Their insertion enters the port margins one for one (see Port timing). At SS, every
@@ -359,7 +359,7 @@ negative, it goes to the input min and the output max instead. Before the clock 
 built, d was 90 ps against a planned mean of 500 ps. In shift mode every port has 6,000
 ps as its maximum and 0 as its minimum, and d is not applied.
 
-.. list-table:: Budgets as applied, flat over both levels, run 6
+.. list-table:: Budgets as applied, flat over both levels, run 7
    :header-rows: 1
 
    * - corner
@@ -368,15 +368,15 @@ ps as its maximum and 0 as its minimum, and d is not applied.
      - ``fab_*`` input max
      - ``bl_*`` and ``fab_*`` output min
    * - SS
-     - 84 ps
-     - 444 ps
-     - 539 ps
-     - -84 ps
+     - 92 ps
+     - 452 ps
+     - 547 ps
+     - -92 ps
    * - FF
-     - 55 ps
-     - 415 ps
-     - 510 ps
-     - -55 ps
+     - 56 ps
+     - 416 ps
+     - 511 ps
+     - -56 ps
 
 Read as a requirement on the chip, the limits are the neighbours' share of each path,
 counted from their own clock edge. The blender's clock-to-output and wire into a
@@ -388,7 +388,7 @@ hold time. The block was closed with every input driven by ``BUFx4_ASAP7_75t_R``
 every output loaded with 5 fF, so you should keep the chip's drivers and loads within
 those.
 
-.. list-table:: Least margin of each port group, flat over both levels, function mode, run 6
+.. list-table:: Least margin of each port group, flat over both levels, function mode, run 7
    :header-rows: 1
 
    * - ports
@@ -397,25 +397,25 @@ those.
      - output setup, SS
      - output hold, FF
    * - ``bl_*``
-     - 12.5 ps
-     - 22.2 ps
-     - 55.5 ps
-     - 72.5 ps
+     - 36.6 ps
+     - 23.8 ps
+     - 129.5 ps
+     - 45.8 ps
    * - ``fab_*``
-     - 16.4 ps
-     - 5.6 ps
-     - 0.06 ps
-     - 52.6 ps
+     - 33.3 ps
+     - 8.6 ps
+     - 68.5 ps
+     - 32.0 ps
    * - ``rst_n``
-     - 41.8 ps
-     - 27.7 ps
+     - 32.9 ps
+     - 23.0 ps
      -
      -
    * - ``scan_in``, ``scan_out``
-     - 34.4 ps
-     - 13.2 ps
-     - 53.3 ps
-     - 26.1 ps
+     - 19.5 ps
+     - 17.1 ps
+     - 63.4 ps
+     - 27.5 ps
 
 Setup is least at SS and hold at FF for every group. Every figure on a path through a
 memory is an estimate (see Estimates and open items).
@@ -540,7 +540,7 @@ The block has 20 mux-D scan chains, each with its own bit of ``scan_in`` and
 In shift mode ``clk`` runs at 100 MHz, and in function mode ``scan_en`` must be held at
 0.
 
-.. list-table:: Scan chains, run 6
+.. list-table:: Scan chains, run 7
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bits
@@ -565,7 +565,7 @@ polarity.
 
 Each mode holds ``scan_en`` at one value (0 in function mode, 1 in shift mode), so no
 timing check covers its change between shift and capture. In shift mode, flat timing
-over both levels has 3,506 ps of setup margin at SS, and the hold margins equal those of
+over both levels has 3,580 ps of setup margin at SS, and the hold margins equal those of
 function mode.
 
 Estimates and open items
@@ -579,9 +579,9 @@ estimates of the SRAM power (3 mW per 256 × 128, 4 mW per 2,048 × 39 and 2.5 m
 
 The open items of the project README that concern integration are these:
 
-- The least margins of the block are flat setup at SS on the fabric outputs and flat
-  hold at FF on the fabric read data (see Port timing). The fabric outputs are tight
-  because they must also be held for neighbours clocked later than this block.
+- The least flat margins of the block are hold at FF on the fabric inputs and setup at
+  SS from ``scan_in`` into a slice (see Port timing). Both are above the project's
+  margins of 5 ps and 10 ps.
 - The neighbours' fast-corner insertion is scaled from this block's routed tree, since
   only the slow-corner figure is given. It stands as a requirement on the chip until the
   blender's and the fabric bridge's own trees are known.

@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the flow on the commit named. Slack is at SS
-(0.63 V, 100 C) with 5% OCV and the SDC's uncertainty, one corner a session; placed timing has ideal clocks. Overflow is at the end of global route, DRC is the router's count after detailed route.
+(0.63 V, 100 C) with 5% OCV and the SDC's uncertainty, one corner a session; placed timing has ideal clocks. Overflow is at the end of global route, DRC is the router's count after detailed route. From run 7 on, slack and area come from the sign-off command's own run on that layout and flat figures from the project's flat timing.
 A record beside this table explains each run that decided something.
 Areas are of three kinds: die (the outline), cells (standard cells as placed and
 repaired) and line stores (the slice's SRAMs), each from that run's floorplan log or
@@ -145,3 +145,25 @@ error.
      - 0
      - die 99,656.3, cells 3,215.8 (after the ECO)
      - signoff, clock-root
+   * - 7
+     - 7f80072, two clean builds
+     - billow_slice
+     - GDS, identical in both builds
+     - +19.5
+     - 0
+     - +33.4 SS, +10.5 FF
+     - 1 track before the router's repair passes
+     - 0
+     - die 17,636.0, cells 3,906.7
+     - repeatable-build
+   * - 7
+     - 7f80072, two clean builds
+     - billow_top
+     - GDS, assembled; the ECO changed nothing
+     - +22.5 (flat +19.5)
+     - 0 (flat 0)
+     - +32.0 SS, +4.9 FF (flat +8.6 FF)
+     - 3 tracks before the router's repair passes
+     - 0
+     - die 99,656.3, cells 3,187.5
+     - port-margins, repeatable-build

@@ -17,15 +17,15 @@ billow_slice,wire_length_um,127992
 billow_top,bench_cycles,396317
 billow_top,bench_mpixel_s_in,4400.4
 billow_top,bench_mpixel_s_out,4400.4
-billow_top,cell_area_um2,3215.82
+billow_top,cell_area_um2,3187.48
 billow_top,core_area_um2,24786.6
 billow_top,die_area_um2,99656.3
 billow_top,excepted_endpoints,0
 billow_top,exceptions,2
-billow_top,hold_slack_ns,0.005054
+billow_top,hold_slack_ns,0.004905
 billow_top,period_ns,0.909
-billow_top,power_mw,182.592
-billow_top,setup_slack_ns,0.026877
+billow_top,power_mw,182.634
+billow_top,setup_slack_ns,0.022484
 billow_top,synth_cells,14817
 billow_top,timed_endpoints,17272
-billow_top,wire_length_um,270616
+billow_top,wire_length_um,268791
