@@ -68,7 +68,7 @@ until it passes.
      - The latest derated sink is budgeted: a mean of about 500 ps, every sink within
        50 ps of the mean, LVT clock buffers, clock nets on M5 and above, and the top's
        tree balanced to the routed slice.
-     - the flat clock-insertion report: latest sink 570 ps, skew 37 ps (runs, Sign-off of both levels)
+     - the flat clock-insertion report: latest sink 550.9 ps, skew 35.2 ps (runs, release 1.0)
    * - R7
      - The IR drop split gave the top 2.0%, where its grid needs 2.4%.
      - serious
@@ -124,7 +124,9 @@ until it passes.
        the fabric bridge, and their data reached the inputs later than budgeted.
      - serious
      - The top's ``bl_*`` and ``fab_*`` budgets are tightened by the difference at each
-       corner (Billow-RFC timing constraints, section Neighbours' clock insertion).
+       corner (Billow-RFC timing constraints, section Neighbours' clock insertion). A
+       layout session of two corners takes the slow corner's difference for setup and
+       the fast corner's for hold (runs, port margins).
      - sign-off timing at the slow and fast corners, and flat timing of both levels
    * - C1
      - Function mode holds ``scan_en`` at 0, so a flow that reads only those

@@ -9,15 +9,15 @@ it takes its supplies on vertical M9 stripes that run over its whole height. The
 and the packet are defined in the Billow-RFC interface document, and the constraints
 that the block was closed with are explained in the Billow-RFC timing constraints.
 
-Measured figures are those of run 7 in the run table (commit 7f80072), the layout that
-passed sign-off, and every table of them names that run. The views of the hand-off are
+Measured figures are those of release 1.0 (commit c0737d9, run 8 in the run table), the
+layout that passed sign-off, and every table of them names that run. The views of the hand-off are
 listed in the project README, section Hand-off. None of them is a LEF abstract or a
 Liberty model of ``billow_top``.
 
 Outline
 -------
 
-.. list-table:: Outline, run 7
+.. list-table:: Outline, release 1.0
    :header-rows: 1
 
    * - item
@@ -50,7 +50,7 @@ group's edge and span and allows M5 and M7. The pin placer chooses the order wit
 span, which can change from one run to the next, so you should take the positions from
 the layout of the release that you integrate.
 
-.. list-table:: Pins, run 7
+.. list-table:: Pins, release 1.0
    :header-rows: 1
 
    * - edge
@@ -127,7 +127,7 @@ Power
 ``VDD`` and ``VSS`` are pins on M9 only. Each is a set of vertical stripes 1.6 µm wide
 from y = 2.151 to 372.339 µm, one of each rail every 21.6 µm.
 
-.. list-table:: Supply pins, run 7
+.. list-table:: Supply pins, release 1.0
    :header-rows: 1
 
    * - rail
@@ -200,7 +200,7 @@ of its stripe and is fed at nine points 2 µm apart along it. Pads stand 43.2 µ
 across and along each rail, and the VSS rows lie half a pitch (21.6 µm) above the VDD
 rows.
 
-.. list-table:: Bump pattern for IR drop, run 7
+.. list-table:: Bump pattern for IR drop, release 1.0
    :header-rows: 1
 
    * - rail
@@ -216,7 +216,7 @@ rows.
      - y = 31.751 µm, then every 43.2 µm (8 pads)
      - 56
 
-.. list-table:: IR drop and power, run 7
+.. list-table:: IR drop and power, release 1.0
    :header-rows: 1
 
    * - figure
@@ -246,7 +246,7 @@ block's registers are clocked close to the neighbours' insertion. The insertion 
 ``clk`` pin must be at most 590 ps at the latest sink at SS, with the late derate, and
 the skew over both levels at most 100 ps.
 
-.. list-table:: Clock arrival from the clk pin, flat over both levels, run 7
+.. list-table:: Clock arrival from the clk pin, flat over both levels, release 1.0
    :header-rows: 1
 
    * - figure
@@ -297,7 +297,7 @@ The specification gives only the slow-corner figure. The typical and fast figure
 scale it by the ratios of this block's routed tree (0.78 and 0.66), on the grounds that
 the neighbours' trees are built of the same cells and wires (the Billow-RFC timing
 constraints, section Neighbours' clock insertion). The two mean register arrivals of
-run 7 keep that fast ratio. Treat the fast-corner figure as a requirement on the chip,
+release 1.0 keep that fast ratio. Treat the fast-corner figure as a requirement on the chip,
 not as a measured property of the neighbours.
 
 Their insertion enters the port margins one for one (see Port timing). At SS, every
@@ -359,7 +359,7 @@ negative, it goes to the input min and the output max instead. Before the clock 
 built, d was 90 ps against a planned mean of 500 ps. In shift mode every port has 6,000
 ps as its maximum and 0 as its minimum, and d is not applied.
 
-.. list-table:: Budgets as applied, flat over both levels, run 7
+.. list-table:: Budgets as applied, flat over both levels, release 1.0
    :header-rows: 1
 
    * - corner
@@ -388,7 +388,7 @@ hold time. The block was closed with every input driven by ``BUFx4_ASAP7_75t_R``
 every output loaded with 5 fF, so you should keep the chip's drivers and loads within
 those.
 
-.. list-table:: Least margin of each port group, flat over both levels, function mode, run 7
+.. list-table:: Least margin of each port group, flat over both levels, function mode, release 1.0
    :header-rows: 1
 
    * - ports
@@ -540,7 +540,7 @@ The block has 20 mux-D scan chains, each with its own bit of ``scan_in`` and
 In shift mode ``clk`` runs at 100 MHz, and in function mode ``scan_en`` must be held at
 0.
 
-.. list-table:: Scan chains, run 7
+.. list-table:: Scan chains, release 1.0
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bits

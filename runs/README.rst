@@ -167,3 +167,25 @@ error.
      - 0
      - die 99,656.3, cells 3,187.5
      - port-margins, repeatable-build
+   * - 8
+     - c0737d9, release 1.0
+     - billow_slice
+     - GDS, SIGNOFF PASS with --release, identical to run 7
+     - +19.5
+     - 0
+     - +33.4 SS, +10.5 FF
+     - 1 track before the router's repair passes
+     - 0
+     - die 17,636.0, cells 3,906.7
+     - release-1.0
+   * - 8
+     - c0737d9, release 1.0
+     - billow_top
+     - GDS, assembled, SIGNOFF PASS with --release, identical to run 7
+     - +22.5 (flat +19.5)
+     - 0 (flat 0)
+     - +32.0 SS, +4.9 FF (flat +8.6 FF)
+     - 3 tracks before the router's repair passes
+     - 0
+     - die 99,656.3, cells 3,187.5
+     - release-1.0
