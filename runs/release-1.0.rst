@@ -22,6 +22,22 @@ Verdicts
    SIGNOFF PASS billow_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS billow_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
+Items of the two reports:
+
+.. code-block:: text
+
+   billow_slice slack setup/func/SS   0.019497 ns, scan_in[2] to response_q[3]$_DFF_P_/SI
+   billow_slice slack hold/func/FF    0.010542 ns, u_encoder.header6[0]$_DFF_P_/QN to u_pixel_in.spare_data[4]$_DFFE_PP_/SI
+   billow_slice ir    drop/VSS        0.35841 % (at most 0.6)
+   billow_slice goals die_area_um2    17636 (at most 17650)
+   billow_slice lvs   opens           0 of 24722 nets open
+   billow_top   slack setup/func/SS   0.022484 ns, scan_in[6] to u_slice1/scan_in[2]
+   billow_top   slack output_setup/func/SS 0.084472 ns, u_axi_write.fab_wdata[15]$_DFFE_PP_/QN to fab_wdata[15]
+   billow_top   slack hold/func/FF    0.004905 ns, fab_wready to u_axi_write.fab_wdata[11]$_DFFE_PP_/D
+   billow_top   ir    drop/VDD        2.2148 % (at most 2.4)
+   billow_top   goals die_area_um2    99656 (at most 99700)
+   billow_top   lvs   opens           0 of 25608 nets open
+
 The project's own checks:
 
 .. code-block:: text
