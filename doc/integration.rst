@@ -308,7 +308,7 @@ falls below this block's mean register arrival at that corner, and from there th
 difference comes off the output setup margins at SS and the input hold margins at FF.
 
 The flat hold margin at FF, the ``fab_*`` input hold in the margin table under Port
-timing, is of the second kind. It lies on ``fab_rdata`` into the read master, is counted
+timing, is of the second kind. It lies on ``fab_wready`` into the write data registers, is counted
 from the port limits' minimum of 0, and does not move while the neighbours' fast-corner
 insertion stays above this block's fast-corner mean register arrival. The hold margin
 that depends on the fast-corner figure is the output hold at FF in the same table. The
