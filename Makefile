@@ -9,6 +9,8 @@ SIGNOFF_JOBS ?= 8
 # --release for the release run, which also requires that nothing is pending
 SIGNOFF_FLAGS ?=
 
+.DEFAULT_GOAL := help
+
 include $(ROOT)/flow/flow.mk
 include $(ROOT)/scripts/checks.mk
 include $(ROOT)/scripts/targets.mk
