@@ -15,6 +15,7 @@ include $(ROOT)/flow/flow.mk
 include $(ROOT)/scripts/checks.mk
 include $(ROOT)/scripts/targets.mk
 include $(ROOT)/scripts/handoff.mk
+include $(ROOT)/scripts/eco.mk
 
 .PHONY: help cases test-model bench-slice bench-top ci-function early-slice early-top equiv-slice ci
 

@@ -124,6 +124,12 @@ Blender output streams (north edge)
      - out
      - 14
      - with ``bl_stat_valid``: the frame number of the applied packet
+   * - ``bl_stat_err``
+     - out
+     - 2
+     - release 1.1 only: sticky error status, a level that is also valid with
+       ``bl_stat_valid`` (see Errors). Bit 0: a write response was an error. Bit 1: a
+       read response was an error.
 
 During frame *n*, the output streams carry the reconstruction of frame *n-1*, in
 raster order, when ``bl_stat_ref`` was 1 for frame *n*. When it was 0, no output
@@ -135,9 +141,9 @@ Fabric (south edge)
 
 The fabric ports are an AXI4 master with 2-bit IDs, 40-bit byte addresses and 128-bit
 data. Every burst is INCR with 16-byte beats, so AxSIZE = 4 and AxBURST = 1 are
-constants that the fabric bridge ties, and the block has no ports for them. The block
-does not read BRESP or RRESP (see Errors), so they have no ports either. ARESETn is
-``rst_n``.
+constants that the fabric bridge ties, and the block has no ports for them. Release 1.0
+does not read BRESP or RRESP, so it has no ports for them. Release 1.1 has both (see
+Errors). ARESETn is ``rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -170,6 +176,10 @@ does not read BRESP or RRESP (see Errors), so they have no ports either. ARESETn
      - in, out
      - 1, 1
      - write response handshake
+   * - ``fab_bresp``
+     - in
+     - 2
+     - release 1.1 only: write response (BRESP), with ``fab_bvalid``
    * - ``fab_arid``, ``fab_araddr``, ``fab_arlen``
      - out
      - 2, 40, 8
@@ -186,6 +196,10 @@ does not read BRESP or RRESP (see Errors), so they have no ports either. ARESETn
      - in, out
      - 1, 1
      - read data handshake
+   * - ``fab_rresp``
+     - in
+     - 2
+     - release 1.1 only: read response (RRESP), with ``fab_rvalid`` on every beat
 
 Configuration packet
 --------------------
@@ -372,12 +386,77 @@ every input stream can take a word.
 Errors
 ------
 
-AXI error responses are not acted on. A damaged word can corrupt the rest of that
-slice's output frame. The decoder always ends its frame: when it has used up the
-recorded word count before its last pixel, it is fed zero words, and words left over
-after its last pixel, including bursts still in flight, are discarded. A decoder that
-has ended early stops its slice's reads, so fewer words than recorded may be read. The
-next frame starts again at its region's base.
+Release 1.1 acts on the fabric's error responses. Every response other than OKAY
+(``00``) is an error: SLVERR and DECERR are the fabric's refusals, and EXOKAY is a
+protocol error here, because the block makes no exclusive access. A write response
+counts when ``fab_bvalid`` and ``fab_bready`` are high, and a read response on every
+beat with ``fab_rvalid`` and ``fab_rready`` high, whichever slice its ID names.
+
+Error status
+~~~~~~~~~~~~
+
+``bl_stat_err`` holds two sticky bits, bit 0 for write errors and bit 1 for read
+errors. When an error response is transferred at rising edge *t*, its bit is 1 from
+edge *t* + 2 on: the blender samples it high at edge *t* + 2 and at every later edge
+until it is cleared. At edge *t* + 1 the bit shows only earlier errors. The latency is
+the same for every slice and every response kind.
+
+A bit is cleared at the edge after the one at which ``bl_stat_valid`` is sampled high,
+so the status of an applied packet carries every error since the previous status. An
+error whose bit would rise at that same edge wins over the clear: the bit stays 1 and
+is reported with the next status.
+
+Every response of frame *n* arrives before frame *n* ends, and packet *n+1* is applied
+only after that. The status of frame *n+1* therefore carries exactly the errors of
+frame *n*: the write errors of frame *n*'s compressed image, and the read errors of
+frame *n-1*'s image, whose reconstruction was sent during frame *n*. Because the bits
+stay up until the next status, an error of the last frame before the blender stops is
+still visible at the port.
+
+What the block does
+~~~~~~~~~~~~~~~~~~~
+
+A write error in frame *n* leaves frame *n*'s image unusable as a reference. The next
+applied packet (*n+1*) is applied with ``bl_stat_ref`` = 0 whatever its reference
+flag, as after reset: no output pixel is sent for frame *n+1*, and its rate controller
+starts every tile at the packet's start level. Frame *n+2* uses frame *n+1*'s image by
+the usual rules. A packet that fails its checks is not applied, so it changes neither
+the bits nor the forced-off reference.
+
+A read error changes nothing else. The beat is used as it came, and the decoder ends
+its frame by the rules below for damaged data. The block still waits for every
+response, so the frame interlock and the tile index work as without errors.
+
+The blender should treat the reference pixels of frame *n* as suspect when the status
+of frame *n+1* has bit 1 set, and the reference of frame *n+1* as missing when that
+status has bit 0 set, which ``bl_stat_ref`` = 0 also tells it.
+
+Errors and reset
+~~~~~~~~~~~~~~~~
+
+A reset clears both bits, and with them the forced-off reference, at the first rising
+edge at which ``rst_n`` is sampled low, like every handshake register at a port. No
+response is transferred during reset. The report of the frame in progress is lost with
+that frame, which a reset abandons anyway: the first status after a reset shows ``00``
+even when the frame before the reset had errors, and the first frame after reset has no
+reference in any case.
+
+Damaged read data
+~~~~~~~~~~~~~~~~~
+
+In both releases, a damaged word can corrupt the rest of that slice's output frame.
+The decoder always ends its frame: when it has used up the recorded word count before
+its last pixel, it is fed zero words, and words left over after its last pixel,
+including bursts still in flight, are discarded. A decoder that has ended early stops
+its slice's reads, so fewer words than recorded may be read. The next frame starts
+again at its region's base.
+
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 has no ``fab_bresp``, ``fab_rresp`` or ``bl_stat_err`` and does not act
+on error responses. A frame whose writes were refused is used as a reference as if it
+were intact.
 
 Slice ports
 -----------
