@@ -6,7 +6,7 @@ ECO_DIR = $(BUILD_DIR)/billow_top_eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_DIGESTS = $(ECO_DIR)/digests
 ECO_PATCHES = $(sort $(wildcard $(ROOT)/eco/*.patch))
-ECO_COPIED = rtl tb model constraints
+ECO_COPIED = rtl tb model tests constraints
 
 $(ECO_DIGESTS)/src.sha256: DIGEST_INPUTS = $(ECO_PATCHES) \
   $(sort $(shell cd $(ROOT) && find $(ECO_COPIED) -type f -not -name '*.pyc' -not -path '*/__pycache__/*'))
