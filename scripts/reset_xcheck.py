@@ -26,6 +26,7 @@ def main():
                         help="an RTL file to take in place of the design's file of the same name")
     parser.add_argument("--netlist", nargs="*", help="gate-level netlists in place of the RTL, the level's first")
     parser.add_argument("--work", required=True, help="folder for the bench's files")
+    parser.add_argument("--sources", default=ROOT, help="root of the package and the bench (a release's copy)")
     parser.add_argument("--strict", action="store_true",
                         help="hold sideband fields (sof, last, id, len, write, stat_ref) known without their valid")
     parser.add_argument("--seed", type=int, default=1)
@@ -41,7 +42,7 @@ def main():
         if netlists[0].name != args.level:
             fail(f"FAIL: {args.netlist[0]} holds {netlists[0].name}, not {args.level}")
         sources = write_cell_models(netlists, args.work) + [netlist.path for netlist in netlists]
-        sources.insert(0, os.path.join(ROOT, "rtl/billow_pkg.sv"))
+        sources.insert(0, os.path.join(args.sources, "rtl/billow_pkg.sv"))
         kind = "netlist"
     else:
         with open(args.design or os.path.join(ROOT, "designs", f"{args.level}.json")) as handle:
@@ -60,7 +61,7 @@ def main():
         fail(f"FAIL: missing sources {missing[:3]}")
     files_path = os.path.join(args.work, "files.f")
     with open(files_path, "w") as handle:
-        handle.write("\n".join(sources + [os.path.join(ROOT, bench)]) + "\n")
+        handle.write("\n".join(sources + [os.path.join(args.sources, bench)]) + "\n")
 
     # Simulate from all-X
     log_path = os.path.join(args.work, "sim.log")

@@ -41,6 +41,9 @@ flat_libs = $(foreach vt,$(FLAT_VT), \
   $(foreach macro,$(MACRO_NAMES),$(LIB_NLDM)/$(macro).lib)
 FLAT_LEFS = $(TECH_LEF_FILE) $(CELL_LEFS) $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 
+# Constraints of both levels, release 1.0's unless a release's copy is named
+FLAT_CONSTRAINTS ?= $(FLOW_ROOT)/constraints
+
 FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 FLAT_SUMMARIES = $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/summary.tsv)
 
@@ -60,16 +63,16 @@ $(FLAT_LIB_DIR)/%.lib: $(LIB_NLDM)/%.lib
 define flat_session
 $(FLAT_DIR)/$(1)_$(2)/summary.tsv: $(FLOW_ROOT)/scripts/flat_timing.tcl $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) \
   $(call flat_top_spef,$(2)) $(call flat_slice_spef,$(2)) $(call flat_libs,$(2)) \
-  $(FLOW_ROOT)/constraints/billow_top.$(1).sdc $(FLOW_ROOT)/constraints/billow_top.budgets.tcl \
-  $(FLOW_ROOT)/constraints/billow_slice.$(1).sdc
+  $(FLAT_CONSTRAINTS)/billow_top.$(1).sdc $(FLAT_CONSTRAINTS)/billow_top.budgets.tcl \
+  $(FLAT_CONSTRAINTS)/billow_slice.$(1).sdc
 	rm -rf $(FLAT_DIR)/$(1)_$(2)
 	mkdir -p $(FLAT_DIR)/$(1)_$(2)
 	env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_ROLE=$(call flat_role,$(2)) FLAT_OUT=$(FLAT_DIR)/$(1)_$(2) \
 	  FLAT_SLICES="$(FLAT_SLICES)" FLAT_LEFS="$(strip $(FLAT_LEFS))" FLAT_LIBS="$(strip $(call flat_libs,$(2)))" \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
 	  FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) FLAT_SLICE_SPEF=$(call flat_slice_spef,$(2)) \
-	  FLAT_TOP_SDC=$(FLOW_ROOT)/constraints/billow_top.$(1).sdc \
-	  FLAT_SLICE_SDC=$(FLOW_ROOT)/constraints/billow_slice.$(1).sdc \
+	  FLAT_TOP_SDC=$(FLAT_CONSTRAINTS)/billow_top.$(1).sdc \
+	  FLAT_SLICE_SDC=$(FLAT_CONSTRAINTS)/billow_slice.$(1).sdc \
 	  $(PNR_EXE) -exit -no_init -no_splash -threads $(FLAT_THREADS) $(FLOW_ROOT)/scripts/flat_timing.tcl \
 	  > $(FLAT_DIR)/$(1)_$(2).log 2>&1 || { tail -20 $(FLAT_DIR)/$(1)_$(2).log; exit 1; }
 	grep -E '^(setup|hold|clock sinks|== flat)' $(FLAT_DIR)/$(1)_$(2).log

@@ -72,3 +72,38 @@ reason = "slices write q of 0 to 14 only, and a frame reads the index only after
 what = "constant_output"
 names = ["fab_wstrb[0]", "fab_wstrb[1]", "fab_wstrb[2]", "fab_wstrb[3]", "fab_wstrb[4]", "fab_wstrb[5]", "fab_wstrb[6]", "fab_wstrb[7]"]
 reason = "a write beat always carries the even word of its pair in bits 63:0 (interface document, Memory image), so WSTRB bits 7:0 are tied high"
+
+# The ECO starts from release 1.0's routed top
+[frozen]
+start = "build/billow_top/results/asap7/billow_top/base/7_eco.def"
+keep = ["placement", "outline", "pins", "pin_order", "clock_tree"]
+reason = "release 1.1 is an ECO of release 1.0's routed top, whose cells, outline, pins and clock tree stay; the ECO's change list names what it removes from them or adds to them"
+except = [
+  # The old next-state logic of u_parser.cfg_ref, which its new cone replaces and which has no other load
+  "_26082_", "_26083_", "_26084_", "_26085_", "_26086_", "_26087_",
+  "_26088_", "_26089_", "_26090_", "_26091_", "_26092_", "_26093_",
+  # The error response inputs and the error status output
+  "fab_bresp[0]", "fab_bresp[1]", "fab_rresp[0]", "fab_rresp[1]",
+  "bl_stat_err[0]", "bl_stat_err[1]",
+  # The new registers, which join leaf nets of the tree as it stands
+  "u_axi_read.read_error$_SDFF_PP0_", "u_axi_write.write_error$_SDFF_PP0_",
+  "u_dist.bl_stat_err[0]$_SDFF_PP0_", "u_dist.bl_stat_err[1]$_SDFF_PP0_",
+]
+
+# The ECO's own targets (architecture, Release 1.1): no cell of release 1.0 moves, at most 150 cells are added and
+# 50 removed, and at most 2% of release 1.0's 25,606 nets are routed anew
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_removed"
+max = 50
+
+[[goal]]
+figure = "nets_rerouted"
+max = 512
