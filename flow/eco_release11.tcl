@@ -25,6 +25,13 @@ proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+proc output_iterm_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} { return $iterm }
+  }
+  return NULL
+}
+
 proc output_iterm {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "OUTPUT"} { return $iterm }
@@ -332,13 +339,61 @@ foreach inst $new_registers {
     [expr {$best_distance / double($dbu)}]]
 }
 
-# Insert each new register into the top chain ahead of the nearest register of release 1.0
+# Label every register of release 1.0 with its chain. Each scan input is traced back through buffers to the
+# register or scan port ahead of it, and each chain is then followed from its port.
+proc scan_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver [output_iterm $net]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} { return [$inst getName] }
+    if {![regexp {^(BUF|HB|INV)} $master]} { return "" }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+set follower {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]] || ![dict exists $old_status [$inst getName]]} { continue }
+  set source [scan_source [$inst findITerm SI]]
+  if {$source ne ""} { dict set follower $source [$inst getName] }
+}
+set chain_of {}
+set chain_length {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> bit]} { continue }
+  set length 0
+  set name [$bterm getName]
+  while {[dict exists $follower $name]} {
+    set name [dict get $follower $name]
+    dict set chain_of $name $bit
+    incr length
+  }
+  if {$length} { dict set chain_length $bit $length }
+}
+puts "top chains: $chain_length"
+
+# Give each chain its share of the new registers, so that the chains stay as even as the stitcher left them, and
+# insert each new register ahead of the nearest register of a chain that still takes one
+set chains [lsort -integer [dict keys $chain_length]]
+set total [expr {[tcl::mathop::+ {*}[dict values $chain_length]] + [llength $new_registers]}]
+set wanted {}
+set index 0
+foreach bit $chains {
+  set count [llength $chains]
+  dict set wanted $bit [expr {($index + 1) * $total / $count - $index * $total / $count - [dict get $chain_length $bit]}]
+  incr index
+}
+puts "new registers wanted by chain: $wanted"
 foreach inst $new_registers {
   lassign [centre [$inst getBBox]] x y
   set best ""
   foreach other [$block getInsts] {
-    if {![string match SDF* [[$other getMaster] getName]] || ![dict exists $old_status [$other getName]]} { continue }
-    if {[[$other findITerm SI] getNet] eq "NULL"} { continue }
+    set other_name [$other getName]
+    if {![dict exists $chain_of $other_name] || [dict get $wanted [dict get $chain_of $other_name]] <= 0} { continue }
     lassign [centre [$other getBBox]] other_x other_y
     set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -346,13 +401,17 @@ foreach inst $new_registers {
       set best_distance $distance
     }
   }
+  if {$best eq ""} { utl::error FLW 996 "No chain takes register [$inst getName]." }
+  set bit [dict get $chain_of [$best getName]]
+  dict incr wanted $bit -1
   set next_si [$best findITerm SI]
   set chain_net [$next_si getNet]
   $next_si disconnect
   [$inst findITerm SI] connect $chain_net
   $next_si connect [[$inst findITerm QN] getNet]
   [$inst findITerm SE] connect [[$best findITerm SE] getNet]
-  puts "register [$inst getName] joins the chain ahead of [$best getName]"
+  puts [format "register %s joins chain %d ahead of %s, %.1f um away" [$inst getName] $bit [$best getName] \
+    [expr {$best_distance / double($dbu)}]]
 }
 
 # Take the wires off every release 1.0 net whose pins changed, so that the router joins its pins again
