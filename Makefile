@@ -17,14 +17,15 @@ include $(ROOT)/scripts/targets.mk
 include $(ROOT)/scripts/handoff.mk
 include $(ROOT)/scripts/eco.mk
 
-.PHONY: help cases test-model bench-slice bench-top ci-function early-slice early-top equiv-slice ci
+.PHONY: help cases test-model bench-slice bench-top early-slice early-top early-eco equiv-slice ci
 
 help:
 	@echo "make ci          what continuous integration runs"
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make test-model  the reference model's own tests"
 	@echo "make final       both levels to GDS; make eco-top, the top's timing ECO"
-	@echo "make signoff     every level from a clean build, the sign-off command and the own checks"
+	@echo "make eco-release11  the release 1.1 ECO of the routed top; make eco-checks, its own checks"
+	@echo "make signoff     every level from a clean build, both releases, the sign-off command and the own checks"
 	@echo "make handoff     the views for chip integration and their manifest, in build/handoff"
 
 # Regenerate the bench's case files from the reference model
@@ -35,12 +36,26 @@ cases:
 test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
-# Run the function checks of each level, each into its own folder
-ci-function:
-	$(SIGNOFF) run signoff/billow_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
-	  --out $(BUILD_DIR)/signoff/ci_slice_function
-	$(SIGNOFF) run signoff/billow_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
-	  --out $(BUILD_DIR)/signoff/ci_top_function
+# Run the function checks of each level and of the release 1.1 copy, each into its own folder. The three runs
+# share no file, so ci runs them side by side.
+CI_FUNCTION_JOBS ?= 5
+.PHONY: ci-function ci-function-slice ci-function-top ci-function-eco
+ci-function: ci-function-slice ci-function-top ci-function-eco
+
+ci-function-slice:
+	$(SIGNOFF) run signoff/billow_slice.toml -j $(CI_FUNCTION_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD_DIR)/signoff/ci_slice_function > $(BUILD_DIR)/signoff/ci_slice_function.log 2>&1; \
+	  status=$$?; cat $(BUILD_DIR)/signoff/ci_slice_function.log; exit $$status
+
+ci-function-top:
+	$(SIGNOFF) run signoff/billow_top.toml -j $(CI_FUNCTION_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD_DIR)/signoff/ci_top_function > $(BUILD_DIR)/signoff/ci_top_function.log 2>&1; \
+	  status=$$?; cat $(BUILD_DIR)/signoff/ci_top_function.log; exit $$status
+
+ci-function-eco: $(ECO_SRC)/applied
+	$(SIGNOFF) run signoff/billow_top_eco.toml -j $(CI_FUNCTION_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD_DIR)/signoff/ci_eco_function > $(BUILD_DIR)/signoff/ci_eco_function.log 2>&1; \
+	  status=$$?; cat $(BUILD_DIR)/signoff/ci_eco_function.log; exit $$status
 
 # Judge the constraints before routing: the slice on its placed DEF, the top on its netlist
 early-slice: gp-slice
@@ -51,20 +66,30 @@ early-top: synth-top
 	$(SIGNOFF) run signoff/billow_top.toml -j $(SIGNOFF_JOBS) \
 	  --early $(TOP_DIR)/synth/billow_top.v --out $(BUILD_DIR)/signoff/early_top
 
-ci: test-model xcheck-slice-rtl xcheck-top-rtl ci-function ci-slice equiv-slice scan-check-slice early-slice early-top
+early-eco: synth-eco
+	$(SIGNOFF) run signoff/billow_top_eco.toml -j $(SIGNOFF_JOBS) \
+	  --early $(ECO_SYNTH) --out $(BUILD_DIR)/signoff/early_eco
+
+ci: test-model xcheck-slice-rtl xcheck-top-rtl eco-src
+	mkdir -p $(BUILD_DIR)/signoff
+	$(MAKE) -j3 ci-function
+	$(MAKE) ci-slice equiv-slice scan-check-slice early-slice early-top early-eco
 	@echo "== continuous integration passed"
 
 # Write the top's bump feed points for the sign-off configuration from its final layout
 bumps: $(TOP_RESULTS)/6_final.def
 	$(PYTHON) scripts/bump_sources.py --def $< --out signoff/billow_top.bumps.toml
 
-# Build every level to GDS, the top's ECO included, and run the sign-off command and the project's own checks
+# Build every level to GDS, the top's timing ECO and the release 1.1 ECO included, and run the sign-off command and
+# the project's own checks on release 1.0 and on the release 1.1 ECO
 ECO_NETLIST = $(TOP_RESULTS)/7_eco.v
 ECO_SPEF = $(TOP_RESULTS)/7_eco.spef
 .PHONY: signoff
-signoff: final eco-top
+signoff: final eco-top eco-release11
 	$(SIGNOFF) run signoff/billow_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/billow_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) level-checks FLAT_FROM=flow FLAT_TOP_NETLIST=$(ECO_NETLIST) flat_top_spef=$(ECO_SPEF)
 	$(MAKE) scan-check-slice scan-check-top xcheck-slice xcheck-top \
 	  CHECK_SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v CHECK_TOP_STAGE=7_eco
+	$(SIGNOFF) run signoff/billow_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) eco-checks

@@ -212,6 +212,41 @@ The parser forces the reference flag off for the first frame after reset and whe
 height differs from that of the last completed frame. Frame n is written to buffer
 n mod 2, counting frames applied since reset.
 
+Error responses
+---------------
+
+Release 1.0 does not read BRESP or RRESP. Release 1.1 does, by the rule in the
+interface document, section Errors, and changes nothing else in the frame protocol.
+
+The write and read masters each flag an error response in a register next to their
+pins: ``u_axi_write.write_error`` is set when a write response other than OKAY is
+transferred, and ``u_axi_read.read_error`` for each such read beat. Both are cleared by
+``rst_n`` directly, like the handshake registers at the ports. The status register
+``u_dist.bl_stat_err`` beside the north pins takes each flag in the next cycle and
+holds it:
+
+.. code-block:: text
+
+   bl_stat_err <= {read_error, write_error} | (bl_stat_err & ~{2{bl_stat_valid}})
+
+so a bit rises two cycles after the error response at the pins, whichever slice it
+belongs to, falls in the cycle after the status that carried it, and a set in that cycle
+wins. The path from the south registers to the north one runs about 370 um along the
+spine and meets the clock without a pipeline stage.
+
+The parser reads ``bl_stat_err[0]`` when it checks a packet, and gates the D input of
+its existing reference register with it:
+
+.. code-block:: text
+
+   cfg_ref <= reference_request && completed && cfg_height == last_height && !bl_stat_err[0]
+
+Every write response of frame *n* arrives before the slices are done with frame *n*,
+hundreds of cycles before packet *n+1* can be checked, so the bit is settled by then.
+It is still 1 at that check, because it falls only after the status of packet *n+1*.
+A forced-off reference therefore needs no register of its own, and a reset, which
+clears the bit, also cancels it.
+
 Pipelines and fixed latencies
 -----------------------------
 
@@ -316,6 +351,10 @@ Sizes and margins
    * - spine cells, measured
      - 13,847 (first synthesis), 14,817 at the freeze
      - likewise
+   * - spine cells, release 1.1
+     - 14,917 synthesized (14,817 in release 1.0); the ECO adds 85 cells to the
+       routed top and removes 12
+     - synthesis of the patched copy at SS; the ECO's change list
    * - size ceiling
      - 42,000 a slice, 28,000 for the spine
      - the limits' ``cells`` figures, about twice the planned size, because synthesis
@@ -341,3 +380,13 @@ finding or a failing test, and it is listed with that reason in the run records.
      - every assertion takes its two-cycle reset history in its antecedent, not in its
        disable condition
      - the four-state simulator infers no clock for ``$past`` in a disable condition
+
+Release 1.1
+-----------
+
+The RTL of release 1.1 is release 1.0's, frozen as above, with the patch
+``eco/rtl.patch`` applied to a copy (``make eco-src``). The patch changes
+``axi_write``, ``axi_read``, ``stripe_dist``, ``config_parser`` and ``billow_top``
+as the section Error responses gives, and nothing in ``billow_slice``. The frozen
+sources are never edited, so a checkout still rebuilds and signs off release 1.0.
+
