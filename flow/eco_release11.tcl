@@ -134,7 +134,9 @@ foreach {name master pins} $eco_registers {
   if {![regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} $master -> edge drive vt]} {
     utl::error FLW 991 "Register $name is a $master, which has no scan twin."
   }
-  set inst [odb::dbInst_create $block [$db findMaster "SDF${edge}x${drive}_ASAP7_75t_${vt}"] $name]
+  # Escape the brackets as the netlist reader does for every register, so that no reader takes them for a bus
+  set inst [odb::dbInst_create $block [$db findMaster "SDF${edge}x${drive}_ASAP7_75t_${vt}"] \
+    [string map {[ \\[ ] \\]} $name]]
   lappend new_registers $inst
 }
 set new_cells {}
@@ -171,7 +173,7 @@ proc patch_reference {ref} {
 }
 
 foreach {name master pins} [concat $eco_registers $eco_cells] {
-  set inst [$block findInst $name]
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
   foreach {pin ref} $pins {
     set net [patch_reference $ref]
     if {[catch {[$inst findITerm $pin] connect $net} message]} {
