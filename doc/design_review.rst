@@ -3,7 +3,9 @@ Billow-RFC design review
 
 The plan was reviewed twice before the RTL was written. The first review raised
 findings R1 to R9. The second found five more cases by reading alone, with nothing run
-(S1 to S5). Writing the timing constraints brought up C1 to C5.
+(S1 to S5). Writing the timing constraints brought up C1 to C5. The release 1.1 change,
+which acts on the fabric's error responses as an ECO of the routed top, was reviewed
+once by reading alone, before its patch was written (E1 to E7).
 
 A case is serious when it can hang the block, write outside the buffers, corrupt the
 reference frame or fail timing on silicon, and minor otherwise. Bench runs are named as
@@ -170,3 +172,61 @@ until it passes.
      - The tree's target for registers on port paths is 45 ps from the mean. The other
        sinks keep the 50 ps of R6.
      - sign-off timing and clock checks at both levels, which pass
+   * - E1
+     - The patch adds the status and response registers and gates the parser's
+       reference decision with the pending write error. Resynthesis gives the reference
+       register a new cone of gates, and the new nets need repeaters and hold buffers.
+       A frozen table that excepts only new ports and flip-flops fails a correct ECO,
+       and an old cone left in place is dead logic.
+     - medium
+     - The ECO script writes its change list, and the frozen table's except list names
+       exactly what it removes from the placement, the pins and the clock tree. No
+       release 1.0 cell moves, the new flip-flops join leaf nets of the tree as it
+       stands, and the old cone of ``u_parser.cfg_ref``, left without a load, is
+       removed (12 cells).
+     - ``make eco-changes``, which holds the except list to the change list; the
+       frozen check of ``billow_top_eco``
+   * - E2
+     - A read beat of slice 1 returns SLVERR in tile row 3, ``bl_stat_err[1]`` rises
+       and the blender blends the damaged stripe. A reset of the block alone at row
+       3,000 clears the bit, so no status ever reports the error.
+     - low
+     - The bits and the forced-off reference are cleared at the first edge at which
+       ``rst_n`` is low, and the interface document (Errors, Errors and reset) states
+       that the report of the frame in progress is lost with that frame.
+     - ``test=errors``, a read error and then a reset in mid-frame
+   * - E3
+     - With only SLVERR and DECERR as errors, bit 0 of each response input has no load,
+       so synthesis removes its register and two inputs are left unread.
+     - minor
+     - Every response other than OKAY is an error, EXOKAY included, because the block
+       makes no exclusive access.
+     - ``test=errors``, each of EXOKAY, SLVERR and DECERR on writes and on reads
+   * - E4
+     - The status latency was not given as a number, so no test could check it.
+     - minor
+     - ``bl_stat_err`` rises two cycles after the error response at the pins
+       (interface document, Error status).
+     - ``test=errors``, the bench's cycle model of ``bl_stat_err``
+   * - E5
+     - The ECO had no targets of its own.
+     - minor
+     - No release 1.0 cell moves, at most 150 cells are added and 50 removed, at most 2%
+       of the top's nets are routed anew, the slice's GDS and abstract equal release
+       1.0's, and every limit and own margin of release 1.0 holds.
+     - the goals of ``billow_top_eco``; ``make eco-slice-identity`` and
+       ``make eco-checks``
+   * - E6
+     - A set of a sticky bit in the cycle of its clear could be lost.
+     - minor
+     - A set in the clearing cycle wins.
+     - ``test=errors``, an assertion on the bits around ``bl_stat_valid``
+   * - E7
+     - The model, the test cases and the constraints were not under the patch rule, so
+       a release 1.1 change could alter a release 1.0 file.
+     - minor
+     - Every change that would alter a release 1.0 file (RTL, bench, model, cases,
+       constraints) is a patch in ``eco/`` that make applies to a copy.
+     - the lock check, which compares the release 1.0 RTL and bench with the locked
+       copies
+

@@ -255,3 +255,167 @@ spare register is full, because its ready is registered low then, and a stored l
 is not reached: a tile that starts at level 14 and still uses more than seven eighths of
 its budget. It needs five or more segments whose every group holds a residual of +1 at
 level 14, which none of the four image styles produces.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the fabric's error responses and the ``bl_stat_err`` status
+(interface document, section Errors). Its testbench, model and case generator are the
+release 1.0 files with ``eco/tb.patch`` and ``eco/model.patch`` applied, which
+``make eco-src`` does in the copy under ``build/billow_top_eco/src``. The eleven runs of
+release 1.0 keep their case files and pass unchanged on the release 1.1 RTL. The fabric
+answers OKAY throughout them, and ``bl_stat_err`` must stay 00.
+
+Fabric responses
+~~~~~~~~~~~~~~~~
+
+The fabric model drives ``fab_bresp`` with every write response and ``fab_rresp`` with
+every read beat. A case file can name any write response or read beat of a slice that
+gets EXOKAY, SLVERR or DECERR instead of OKAY. Write response k of a slice answers its
+burst k of the frame, and read beat k is the beat at byte offset 16k of the slice's
+region, both counted from 0. The fabric stores none of the data of a burst whose
+response is an error, so a frame used as a reference after a refused write would show
+wrong pixels.
+
+Error words
+~~~~~~~~~~~
+
+A release 1.1 case file starts with 0xB1110002 instead of 0xB1110001, and its comment
+line says that the release 1.1 generator wrote it. Each frame record ends with error
+words after the words of release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - content
+   * - 22+P
+     - ``bl_stat_err`` expected with the packet's status (0 for a rejected packet)
+   * - 23+P
+     - number K of error responses in the frame
+   * - 24+P to 23+P+K
+     - error responses
+
+An error response word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - 1:0
+     - response: 1 EXOKAY, 2 SLVERR, 3 DECERR
+   * - 2
+     - 0 for a write response, 1 for a read beat
+   * - 5:4
+     - slice
+   * - 31:8
+     - index k of the slice's write response or read beat in the frame
+
+The release 1.1 model writes ``tests/cases/errors.hex`` with
+``python3 build/billow_top_eco/src/model/gen_cases.py --run errors --out tests/cases``
+after ``make eco-src``.
+
+Run ``test=errors``
+~~~~~~~~~~~~~~~~~~~
+
+The run sends nine frames of 32 rows, numbered from 0xC00, at the fabric latencies of
+release 1.0. It takes about 530,000 cycles and 3 s. Record 3 has a packet with a wrong
+check word and 1 row, and the block is reset when record 7 has sent 20,000 pixels on
+stream 0. The last response or beat is the frame's last one of that slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - write responses
+     - read beats
+     - status expected
+     - reference
+   * - 0
+     - OKAY
+     - none read
+     - 00
+     - 0, first frame after reset
+   * - 1
+     - OKAY
+     - slice 1 beat 0 EXOKAY, slice 2 last SLVERR, slice 3 beat 500 DECERR
+     - 00
+     - 1
+   * - 2
+     - slice 0 response 0 EXOKAY, slice 3 last DECERR
+     - slice 1 beat 700 SLVERR
+     - 10
+     - 1
+   * - 3
+     - none
+     - none
+     - none
+     - packet rejected
+   * - 4
+     - OKAY
+     - none read
+     - 11
+     - 0, forced off
+   * - 5
+     - slice 2 responses 50 and 51 SLVERR
+     - OKAY
+     - 00
+     - 1
+   * - 6
+     - OKAY
+     - none read
+     - 01
+     - 0, forced off
+   * - 7
+     - slice 2 response 2 SLVERR
+     - slice 1 beat 3 EXOKAY
+     - 00
+     - 1, frame cut by the reset
+   * - 8
+     - slice 0 response 100 DECERR, slice 1 last EXOKAY
+     - none read
+     - 00
+     - 0, first frame after reset
+
+Every packet from record 1 on asks for a reference. Records 4 and 6 therefore show the
+forced-off reference, and records 5 and 7 show that the next frame reads its reference
+again. The run ends with ``bl_stat_err`` at 01 from record 8.
+
+Checks
+~~~~~~
+
+The release 1.1 monitors run in every test, those of release 1.0 included. They fail on:
+
+- a ``bl_stat_err`` at ``bl_stat_valid`` that differs from the status expected in the
+  case file (00 in a release 1.0 case file);
+- a ``bl_stat_err`` that differs from its cycle model at any edge after the first edge
+  of reset;
+- an error that should show at the edge where a status clears the bits, and is lost to
+  the clear.
+
+In the cycle model, an error response transferred at edge t sets its bit from edge t+2.
+A status sampled at edge v clears both bits from edge v+1, except a bit that an error
+transferred at edge v-1 sets at that edge. An edge with ``rst_n`` low clears both bits
+and drops every error not yet shown. No run reaches a set and a clear at one edge,
+because every response of a frame arrives before the frame ends and the next status
+comes at least a packet later. Each run prints how often it happened.
+
+With error words, the fabric also fails the run when an error response of the case was
+never transferred before its frame was closed by the next packet, a reset or the end of
+the run, and ``test=errors`` fails when its case file holds none.
+
+The forced-off reference needs no check of its own. A frame applied with another
+``bl_stat_ref`` than the case file gives, or an output pixel in a frame without
+reference, fails every run.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+The twelve runs take about 24 s together. They reach 100% of the release 1.1 RTL's
+lines (1,238) and 99.84% of its branches (636 of 637), and the branch not reached is the
+one of release 1.0. The sign-off command's mutant run catches 30 of 30 mutants over all
+modules and 18 of 20 in control logic. The survivors are control mutants 90 and 94 of
+release 1.0 (section Surviving mutants), and no drawn mutant lies in the error logic. A
+mutant that lets the clear win over a new error would survive every run, because no run
+reaches a set and a clear at one edge (section Checks).

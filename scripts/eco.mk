@@ -32,9 +32,13 @@ ECO_SOURCES = $(addprefix $(ECO_SRC)/rtl/,$(notdir $(RTL_FILES)))
 ECO_SDC = $(ECO_SRC)/constraints/billow_top.func.sdc
 ECO_SYNTH = $(ECO_DIR)/synth/billow_top.v
 
-$(ECO_DIGESTS)/synth.sha256: DIGEST_INPUTS = $(ECO_DIGESTS)/src.sha256 $(TOOLS_DIR)/synth.tcl
+# Synthesis and layout wait on the copy's RTL and constraints alone, so that a change of the bench or the model
+# redoes neither
+ECO_CONSTRAINTS = $(addprefix $(ECO_SRC)/constraints/,billow_top.func.sdc billow_top.shift.sdc billow_top.budgets.tcl)
+$(ECO_DIGESTS)/synth.sha256: DIGEST_INPUTS = $(ECO_SOURCES) $(ECO_CONSTRAINTS) $(TOOLS_DIR)/synth.tcl
+$(ECO_DIGESTS)/synth.sha256 $(ECO_DIGESTS)/layout.sha256: | $(ECO_SRC)/applied
 
-$(ECO_SYNTH): $(ECO_SRC)/applied $(ECO_DIGESTS)/synth.sha256 $(SLICE_VIEWS)
+$(ECO_SYNTH): $(ECO_DIGESTS)/synth.sha256 $(SLICE_VIEWS)
 	mkdir -p $(dir $@)
 	@echo "== synthesis of the release 1.1 top"
 	env SYNTH_TOP=billow_top SYNTH_OUT=$@ SYNTH_THREADS=$(FLOW_THREADS) \
@@ -81,7 +85,7 @@ orfs_top_eco11 = $(orfs_top_routed) FLOW_VARIANT=$(ECO11_VARIANT) NUM_CORES=$(EC
 ECO_PIN_COMPANIONS = fab_bresp fab_bvalid fab_rresp fab_rvalid bl_stat_err bl_stat_valid
 
 $(ECO_DIGESTS)/layout.sha256: DIGEST_INPUTS = $(ROOT)/flow/eco_release11.tcl $(FINAL_SCRIPTS_COMMON) \
-  $(ROOT)/flow/read_budgets.tcl $(ECO_DIGESTS)/src.sha256
+  $(ROOT)/flow/read_budgets.tcl $(ECO_CONSTRAINTS)
 
 $(ECO_FINAL_FILES) &: $(addprefix $(TOP_RESULTS)/7_eco.,odb sdc) $(ECO_PATCH_TCL) $(ECO_DIGESTS)/layout.sha256
 	@echo "== release 1.1 ECO of the routed top"
@@ -159,3 +163,18 @@ eco-xcheck: $(ECO_SYNTH) $(SYNTH_SLICE_NETLIST)
 # Every own check of the ECO database
 .PHONY: eco-checks
 eco-checks: eco-changes eco-slice-identity eco-level-checks eco-scan-check eco-xcheck
+
+# Picture of the changed area, with the added cells highlighted
+ECO_IMAGE ?= $(ROOT)/doc/images/billow_top_eco.png
+.PHONY: eco-image
+eco-image: $(ECO_FINAL)/billow_top.def
+	rm -f $(ECO_IMAGE)
+	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_OUT=$(ECO_IMAGE) IMAGE_WIDTH=600 IMAGE_CHANGES=$(ECO_CHANGES) \
+	  IMAGE_LEFS="$(TECH_LEF_FILE) $(CELL_LEFS) $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef) $(SLICE_ABSTRACT)/billow_slice.lef" \
+	  $(IMAGE_EXE) -gui -no_splash $(ROOT)/flow/save_eco_image.tcl
+	test -s $(ECO_IMAGE) || { echo "no picture of the ECO written"; exit 1; }
+
+# Write the release 1.1 case file from the release 1.1 model into tests/cases
+.PHONY: eco-cases
+eco-cases: $(ECO_SRC)/applied
+	$(PYTHON) $(ECO_SRC)/model/gen_cases.py --run errors --out $(ROOT)/tests/cases

@@ -13,45 +13,50 @@ import sys
 import textwrap
 import tomllib
 
+TOP_DEF = "def/billow_top.def"
+TOP_STAGE = "8_eco (release 1.1 ECO) of billow_top"
+SLICE_FINAL = "6_final (release 1.0) of billow_slice"
+SLICE_ABSTRACT = "6_abstract (release 1.0) of billow_slice"
+SLICE_CONSTRAINTS = "constraints/ of the commit (release 1.0)"
+TOP_CONSTRAINTS = "constraints/ of the commit with the release 1.1 patches of eco/ (make eco-src)"
+
 # Copied views: name, path in the folder, content, stage
 COPIES = (
     ("top_gds", "gds/billow_top.gds",
-     "GDS of the top after its ECO, with the slice merged at its four placements",
-     "7_eco of billow_top, assembled with 6_final of billow_slice"),
-    ("slice_gds", "gds/billow_slice.gds", "GDS of the slice", "6_final of billow_slice"),
+     "GDS of the top with the release 1.1 ECO, with the slice merged at its four placements",
+     f"{TOP_STAGE}, assembled with {SLICE_FINAL}"),
+    ("slice_gds", "gds/billow_slice.gds", "GDS of the slice", SLICE_FINAL),
     ("top_netlist", "netlist/billow_top.v",
-     "routed netlist of the top after its ECO, with its scan flops and chains", "7_eco of billow_top"),
+     "routed netlist of the top with the release 1.1 ECO, with its scan flops and chains", TOP_STAGE),
     ("slice_netlist", "netlist/billow_slice.v",
-     "routed netlist of the slice, with its scan flops and chains", "6_final of billow_slice"),
-    ("slice_lef", "lef/billow_slice.lef", "abstract of the slice",
-     "6_abstract of billow_slice, SS session"),
-    ("slice_lib_ss", "lib/billow_slice_ss.lib", "timing view of the slice at SS",
-     "6_abstract of billow_slice, SS session"),
-    ("slice_lib_tt", "lib/billow_slice_tt.lib", "timing view of the slice at TT",
-     "6_abstract of billow_slice, TT session"),
-    ("slice_lib_ff", "lib/billow_slice_ff.lib", "timing view of the slice at FF",
-     "6_abstract of billow_slice, FF session"),
+     "routed netlist of the slice, with its scan flops and chains", SLICE_FINAL),
+    ("top_def", TOP_DEF, "routed DEF of the top with the release 1.1 ECO", TOP_STAGE),
+    ("slice_lef", "lef/billow_slice.lef", "abstract of the slice", f"{SLICE_ABSTRACT}, SS session"),
+    ("slice_lib_ss", "lib/billow_slice_ss.lib", "timing view of the slice at SS", f"{SLICE_ABSTRACT}, SS session"),
+    ("slice_lib_tt", "lib/billow_slice_tt.lib", "timing view of the slice at TT", f"{SLICE_ABSTRACT}, TT session"),
+    ("slice_lib_ff", "lib/billow_slice_ff.lib", "timing view of the slice at FF", f"{SLICE_ABSTRACT}, FF session"),
     ("top_spef", "spef/billow_top.spef",
-     "extracted parasitics of the top after its ECO, one extraction for every corner", "7_eco of billow_top"),
+     "extracted parasitics of the top with the release 1.1 ECO, one extraction for every corner", TOP_STAGE),
     ("slice_spef", "spef/billow_slice.spef",
-     "extracted parasitics of the slice, one extraction for every corner", "6_final of billow_slice"),
+     "extracted parasitics of the slice, one extraction for every corner", SLICE_FINAL),
     ("slice_func_sdc", "constraints/billow_slice.func.sdc",
-     "constraints of the slice in function mode, unchanged as sign-off reads them", "constraints/ of the commit"),
+     "constraints of the slice in function mode, unchanged as sign-off reads them", SLICE_CONSTRAINTS),
     ("slice_shift_sdc", "constraints/billow_slice.shift.sdc",
-     "constraints of the slice in shift mode, unchanged as sign-off reads them", "constraints/ of the commit"),
+     "constraints of the slice in shift mode, unchanged as sign-off reads them", SLICE_CONSTRAINTS),
     ("slice_budgets_tcl", "constraints/billow_slice.budgets.tcl",
-     "port budgets of the slice by group, sourced by both slice constraint files", "constraints/ of the commit"),
+     "port budgets of the slice by group, sourced by both slice constraint files", SLICE_CONSTRAINTS),
     ("top_func_sdc", "constraints/billow_top.func.sdc",
-     "constraints of the top in function mode, unchanged as sign-off reads them", "constraints/ of the commit"),
+     "constraints of the top in function mode, unchanged as sign-off reads them", TOP_CONSTRAINTS),
     ("top_shift_sdc", "constraints/billow_top.shift.sdc",
-     "constraints of the top in shift mode, unchanged as sign-off reads them", "constraints/ of the commit"),
+     "constraints of the top in shift mode, unchanged as sign-off reads them", TOP_CONSTRAINTS),
     ("top_budgets_tcl", "constraints/billow_top.budgets.tcl",
      "port budgets of the top and the neighbours' clock insertion, sourced by both top constraint files",
-     "constraints/ of the commit"),
+     TOP_CONSTRAINTS),
 )
 
 BUDGETS = "budgets/billow_slice.port_budgets.csv"
 PINS = "pins/billow_slice.pin_order.csv"
+TOP_PINS = "pins/billow_top.pins.csv"
 POWER = "power/sram_power.csv"
 README = "README.rst"
 MANIFEST = "manifest.csv"
@@ -60,6 +65,10 @@ MODES = ("func", "shift")
 ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
 MIRRORED_SIDE = {"east": "west", "west": "east", "north": "north", "south": "south"}
 EDGE_ORDER = ("north", "east", "south", "west")
+# DEF orientation as (a, b, c, d), with x' = a x + b y and y' = c x + d y
+TRANSFORMS = {"N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "W": (0, -1, 1, 0), "E": (0, 1, -1, 0),
+              "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1), "FW": (0, 1, 1, 0), "FE": (0, -1, -1, 0)}
+SPEF_DIRECTIONS = {"I": "input", "O": "output", "B": "inout"}
 
 
 class Failure(Exception):
@@ -152,6 +161,7 @@ def signed_off_paths(configs):
     try:
         paths = {
             "top_gds": top_config["files"]["gds"],
+            "top_def": top_config["files"]["def"],
             "slice_gds": slice_config["files"]["gds"],
             "slice_lef": macro["lef"],
             "slice_lib_ss": macro["lib"]["slow"],
@@ -167,6 +177,11 @@ def signed_off_paths(configs):
                 raise Failure(f"{level} mode {mode.get('name')} reads {len(files)} constraint files, "
                               "where one is handed")
             paths[f"{level}_{mode['name']}_sdc"] = files[0]
+        beside = {os.path.join(os.path.dirname(mode["sdc"][0]), f"billow_{level}.budgets.tcl")
+                  for mode in config.get("mode", [])}
+        if len(beside) != 1:
+            raise Failure(f"the {level} constraint files read by sign-off are not in one folder with one budgets file")
+        paths[f"{level}_budgets_tcl"] = beside.pop()
     return paths
 
 
@@ -424,6 +439,210 @@ def slice_placements(path):
     return found
 
 
+def read_def_pins(path):
+    """Units, die box, declared count and pins of a DEF, each with its direction, use and ports."""
+    units = None
+    die = None
+    declared = None
+    collected = []
+    with open(path) as handle:
+        for line in handle:
+            if declared is None:
+                match = re.match(r"^UNITS DISTANCE MICRONS (\d+)", line)
+                if match:
+                    units = int(match.group(1))
+                if line.startswith("DIEAREA"):
+                    values = [int(value) for value in re.findall(r"-?\d+", line)]
+                    die = (min(values[0::2]), min(values[1::2]), max(values[0::2]), max(values[1::2]))
+                match = re.match(r"^PINS (\d+)", line)
+                if match:
+                    declared = int(match.group(1))
+                continue
+            if line.startswith("END PINS"):
+                break
+            collected.append(line)
+        else:
+            raise Failure(f"{path} has no complete PINS section")
+    if units is None or die is None:
+        raise Failure(f"{path} gives no UNITS DISTANCE MICRONS or no DIEAREA before its pins")
+
+    pins = []
+    text = " ".join(collected).replace("(", " ( ").replace(")", " ) ")
+    for statement in text.split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] != "-" or len(words) < 2:
+            raise Failure(f"{path}: can't read the pin statement {' '.join(words[:6])}")
+        pin = {"name": words[1].replace("\\", ""), "direction": "", "use": "signal", "ports": []}
+        port = None
+        try:
+            index = 2
+            while index < len(words):
+                if words[index] != "+":
+                    index += 1
+                    continue
+                key = words[index + 1]
+                if key == "PORT" or (port is None and key in ("LAYER", "PLACED", "FIXED", "COVER")):
+                    port = {"shapes": [], "place": None}
+                    pin["ports"].append(port)
+                    if key == "PORT":
+                        index += 2
+                        continue
+                if key == "DIRECTION":
+                    pin["direction"] = words[index + 2].lower()
+                    index += 3
+                elif key == "USE":
+                    pin["use"] = words[index + 2].lower()
+                    index += 3
+                elif key == "LAYER":
+                    start = words.index("(", index)
+                    x0, y0, x1, y1 = (int(words[start + offset]) for offset in (1, 2, 5, 6))
+                    port["shapes"].append((words[index + 2], x0, y0, x1, y1))
+                    index = start + 8
+                elif key in ("PLACED", "FIXED", "COVER"):
+                    port["place"] = (int(words[index + 3]), int(words[index + 4]), words[index + 6])
+                    index += 7
+                else:
+                    index += 2
+        except (IndexError, ValueError):
+            raise Failure(f"{path}: can't read the shapes of pin {pin['name']}")
+        pins.append(pin)
+    return units, die, declared, pins
+
+
+def top_pins(path):
+    """Signal pins of the top's DEF in order along the die's edges, with supply pins apart."""
+    units, die, declared, pins = read_def_pins(path)
+    if declared != len(pins):
+        raise Failure(f"{path} declares {declared} pins and holds {len(pins)}")
+    rows = []
+    supplies = []
+    for pin in pins:
+        if pin["use"] in ("power", "ground"):
+            supplies.append(pin)
+            continue
+        placed = [port for port in pin["ports"] if port["shapes"] and port["place"]]
+        if not placed:
+            raise Failure(f"pin {pin['name']} of {path} has no placed shape")
+        layer, x0, y0, x1, y1 = placed[0]["shapes"][0]
+        x, y, orientation = placed[0]["place"]
+        if orientation not in TRANSFORMS:
+            raise Failure(f"pin {pin['name']} of {path} has the unknown orientation {orientation}")
+        a, b, c, d = TRANSFORMS[orientation]
+        corners = [(x + a * cx + b * cy, y + c * cx + d * cy) for cx, cy in ((x0, y0), (x1, y1))]
+        xs, ys = [corner[0] for corner in corners], [corner[1] for corner in corners]
+        box = (layer, min(xs) - die[0], min(ys) - die[1], max(xs) - die[0], max(ys) - die[1])
+        edge = side_of(box, die[2] - die[0], die[3] - die[1])
+        if not edge:
+            raise Failure(f"pin {pin['name']} of {path} is not on the die's boundary")
+        centre_x, centre_y = (box[1] + box[3]) / 2 / units, (box[2] + box[4]) / 2 / units
+        rows.append({"port": pin["name"], "direction": pin["direction"], "edge": edge, "layer": layer,
+                     "x": centre_x, "y": centre_y})
+
+    # North to south along the side edges, west to east along the others
+    rows.sort(key=lambda row: (EDGE_ORDER.index(row["edge"]),
+                               -row["y"] if row["edge"] in ("east", "west") else row["x"]))
+    die_size = ((die[2] - die[0]) / units, (die[3] - die[1]) / units)
+    return rows, supplies, die_size
+
+
+def netlist_ports(path, module):
+    """Port bits of one module of a netlist, with their direction."""
+    bits = {}
+    inside = False
+    declaration = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([^;]+);")
+    with open(path) as handle:
+        for line in handle:
+            if not inside:
+                inside = re.match(rf"^\s*module\s+{re.escape(module)}\b", line) is not None
+                continue
+            if re.match(r"^\s*endmodule\b", line):
+                break
+            match = declaration.match(line)
+            if not match:
+                continue
+            direction, first, last, names = match.groups()
+            for name in (name.strip() for name in names.split(",")):
+                if first is None:
+                    bits[name] = direction
+                    continue
+                for bit in range(min(int(first), int(last)), max(int(first), int(last)) + 1):
+                    bits[f"{name}[{bit}]"] = direction
+    if not bits:
+        raise Failure(f"{path} declares no ports of {module}")
+    return bits
+
+
+def spef_ports(path, design):
+    """Ports of a SPEF with their direction, names taken through its name map."""
+    names = {}
+    ports = {}
+    section = None
+    found_design = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*DESIGN "):
+                found_design = line.split(None, 1)[1].strip().strip('"')
+            elif line.startswith("*NAME_MAP"):
+                section = "map"
+            elif line.startswith("*PORTS"):
+                section = "ports"
+            elif line.startswith("*D_NET"):
+                break
+            elif section == "map" and (match := re.match(r"^(\*\d+)\s+(\S+)", line)):
+                names[match.group(1)] = match.group(2).replace("\\", "")
+            elif section == "ports" and (match := re.match(r"^(\S+)\s+([IOB])\b", line)):
+                name = names.get(match.group(1), match.group(1)).replace("\\", "")
+                ports[name] = SPEF_DIRECTIONS[match.group(2)]
+    if found_design != design:
+        raise Failure(f"{path} is the SPEF of {found_design}, where {design} is handed")
+    if not ports:
+        raise Failure(f"{path} lists no ports")
+    return ports
+
+
+def check_top_ports(rows, netlist, spef):
+    """Fail unless the top's netlist and SPEF have exactly the DEF's signal ports, in the same directions."""
+    pins = {row["port"]: row["direction"] for row in rows}
+    for view, ports in (("netlist", netlist_ports(netlist, "billow_top")), ("SPEF", spef_ports(spef, "billow_top"))):
+        missing = sorted(set(pins) - set(ports))
+        extra = sorted(set(ports) - set(pins))
+        turned = sorted(name for name in set(pins) & set(ports) if pins[name] != ports[name])
+        if missing or extra or turned:
+            raise Failure(f"the top's {view} and DEF disagree: not in the {view} {missing[:4]}, "
+                          f"not in the DEF {extra[:4]}, other direction {turned[:4]}")
+        print(f"== the top's {view} has the {len(pins)} signal ports of its DEF")
+
+
+def added_pins(rows, start_def):
+    """The pins that the ECO added, after checking that every pin of its start is where it was."""
+    start_rows, _, _ = top_pins(start_def)
+    now = {row["port"]: row for row in rows}
+    for row in start_rows:
+        kept = now.get(row["port"])
+        if kept is None:
+            raise Failure(f"pin {row['port']} of {start_def} is gone after the ECO")
+        if (kept["edge"], kept["layer"], number(kept["x"]), number(kept["y"])) != \
+                (row["edge"], row["layer"], number(row["x"]), number(row["y"])):
+            raise Failure(f"pin {row['port']} moved in the ECO, from {row['layer']} at "
+                          f"({number(row['x'])}, {number(row['y'])}) to {kept['layer']} at "
+                          f"({number(kept['x'])}, {number(kept['y'])})")
+    print(f"== every one of the {len(start_rows)} pins of {start_def} is in place after the ECO")
+    start_names = {row["port"] for row in start_rows}
+    return [row for row in rows if row["port"] not in start_names]
+
+
+def write_top_pins(out, rows):
+    with open(out, "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["port", "direction", "edge", "layer", "x_um", "y_um"])
+        for row in rows:
+            writer.writerow([row["port"], row["direction"], row["edge"], row["layer"], number(row["x"]),
+                             number(row["y"])])
+    print(f"== {len(rows)} top pins in edge order in {out}")
+
+
 def table(header, rows):
     lines = [".. list-table::", "   :header-rows: 1", ""]
     for row in [header] + rows:
@@ -436,12 +655,12 @@ def paragraph(text):
     return textwrap.wrap(text, width=90) + [""]
 
 
-def write_readme(out, head, changes, placements, power, supplies, clock_name):
-    views = [[f"``{path}``", what] for _, path, what, _ in COPIES]
-    views += [[f"``{BUDGETS}``", "port budgets of the slice, one row a port"],
-              [f"``{PINS}``", "pins of the slice in order along its edge, drawn (R0) and mirrored (MY)"],
-              [f"``{POWER}``", "memory power figures for the IR drop"],
-              [f"``{MANIFEST}``", "every file with its stage, commit and SHA-256"]]
+def write_readme(out, head, changes, entries, placements, power, supplies, clock_name, top_rows, new_pins,
+                 top_supplies, die_size):
+    views = [[f"``{path}``", what, stage] for path, what, stage in entries]
+    views.append([f"``{MANIFEST}``", "every file with its stage, commit and SHA-256", "written by make handoff"])
+    edges = [edge for edge in EDGE_ORDER if any(row["edge"] == edge for row in top_rows)]
+    counts = " and ".join(f"{sum(row['edge'] == edge for row in top_rows)} pins on the {edge} edge" for edge in edges)
     commit = paragraph(f"Every database was built, or found up to date by the digests of its inputs, at commit "
                        f"``{head}``.")
     if changes:
@@ -454,18 +673,20 @@ def write_readme(out, head, changes, placements, power, supplies, clock_name):
     else:
         commit += paragraph("The checkout was clean when the folder was written.")
     lines = [
-        "Billow-RFC hand-off",
-        "===================",
+        "Billow-RFC release 1.1 hand-off",
+        "===============================",
         "",
         *paragraph("Billow-RFC is built in ASAP7 as four copies of the hardened slice ``billow_slice`` around the "
-                   "spine ``billow_top``, and runs at 1.1 GHz. This folder holds the views that you need to "
-                   "integrate it. They were collected by ``make handoff`` from the signed-off databases of both "
-                   "levels, and ``manifest.csv`` lists every file with the stage it came from, the commit and its "
-                   "SHA-256."),
+                   "spine ``billow_top``, and runs at 1.1 GHz. This folder holds the views of release 1.1 that "
+                   "you need to integrate it. The top is release 1.0's routed top with the release 1.1 ECO, which "
+                   "adds the ports listed under Top pins. The slice's views are release 1.0's, unchanged."),
+        *paragraph("The views were collected by ``make handoff`` from the signed-off databases of both levels, "
+                   "and ``manifest.csv`` lists every file with the release and stage it came from, the commit "
+                   "and its SHA-256."),
         "Views",
         "-----",
         "",
-        *table(["file", "content"], views),
+        *table(["file", "content", "stage"], views),
         "",
         *paragraph("The parasitics come from one extraction, which stands for every corner because the kit has "
                    "one set of extraction rules. Sign-off extracts again on its own."),
@@ -477,15 +698,37 @@ def write_readme(out, head, changes, placements, power, supplies, clock_name):
         "-----------",
         "",
         *paragraph("The constraint files are the ones that sign-off reads, unchanged, because they are exact only "
-                   "in that form. Their port budgets count from the mean clock arrival at the level's own "
-                   "registers, which the helper measures at each corner on the layout that the file is read on. "
-                   "An SDC written out after reading them would hold the figures of one corner and one "
-                   "extraction, so none is included."),
+                   "in that form. The top's files are the release 1.1 copies that ``make eco-src`` writes, which "
+                   "are ``constraints/`` with the patches in ``eco/`` applied. Their port budgets count from the "
+                   "mean clock arrival at the level's own registers, which the helper measures at each corner on "
+                   "the layout that the file is read on. An SDC written out after reading them would hold the "
+                   "figures of one corner and one extraction, so none is included."),
         *paragraph("Each file sources the budgets file beside it and ``/opt/signoff/sdc.tcl``, the SDC helper "
                    "that is installed with the sign-off command, which measures the mean arrival. It is not "
                    "part of this hand-off. To read a file as sign-off does, load the routed database and its "
                    "parasitics, set the Tcl variable ``clock_tree_built`` to 1, source the file and set the clocks "
                    "propagated. Leave ``scan_en_free`` and ``port_drivers`` unset."),
+        "Top pins",
+        "--------",
+        "",
+        *paragraph(f"``{TOP_PINS}`` lists every signal pin of the top, one row a port bit, from the PINS section of "
+                   f"``{TOP_DEF}``. Take the pin positions from this table or from the layout. The pin placer "
+                   "chose each position within the span of its group on the edge, so no other file gives them. "
+                   "The release 1.1 ECO kept every pin of release 1.0 in place and added each new pin at the "
+                   "end of its edge's row nearest the valid pin that it travels with, to give no pin of release "
+                   "1.0 a new neighbour. With the pins frozen by the ECO, these positions are now a fixed "
+                   "interface."),
+        *paragraph("The rows follow the edges in the order north, east, south, west, from west to east along "
+                   "the north and south edges and from north to south along the others. x and y are the centre "
+                   "of the pin in um, in the die's coordinates, where the die spans (0, 0) to "
+                   f"({number(die_size[0])}, {number(die_size[1])}). The table holds {counts}. The supply pins are "
+                   f"{top_supplies}, which run across the die and are not in the table."),
+        "The release 1.1 ECO added these pins (x and y in um):",
+        "",
+        *table(["port", "direction", "edge", "layer", "x", "y"],
+               [[f"``{row['port']}``", row["direction"], row["edge"], row["layer"], number(row["x"]),
+                 number(row["y"])] for row in new_pins]),
+        "",
         "Slice",
         "-----",
         "",
@@ -526,7 +769,6 @@ def main():
     parser.add_argument("--budget-sdc", action="append", metavar="MODE=SDC",
                         help="the slice's constraints of a mode as written by the timer")
     parser.add_argument("--budget-groups", required=True, help="the slice's ports by budget group")
-    parser.add_argument("--top-def", required=True, help="the top's routed DEF, for the slices' placements")
     args = parser.parse_args()
 
     try:
@@ -539,9 +781,8 @@ def main():
         for mode in MODES:
             if not os.path.isfile(sessions.get(mode, "")):
                 raise Failure(f"the slice's {mode} constraints as read by the timer are missing")
-        for path in (args.budget_groups, args.top_def):
-            if not os.path.isfile(path) or os.path.getsize(path) == 0:
-                raise Failure(f"{path} is missing or empty")
+        if not os.path.isfile(args.budget_groups) or os.path.getsize(args.budget_groups) == 0:
+            raise Failure(f"{args.budget_groups} is missing or empty")
 
         # Check every view and that it is the one sign-off reads
         check_sources(sources)
@@ -562,6 +803,17 @@ def main():
             entries.append((path, what, stage))
             print(f"== {path} from {sources[name]}")
 
+        # Write the top's pins from the copied DEF, and hold them against its netlist, SPEF and the ECO's start
+        top_def = os.path.join(args.out, TOP_DEF)
+        top_rows, top_supplies, die_size = top_pins(top_def)
+        check_top_ports(top_rows, sources["top_netlist"], sources["top_spef"])
+        start = configs["billow_top"].get("frozen", {}).get("start")
+        if not start:
+            raise Failure("the top's sign-off configuration names no [frozen] start for the ECO")
+        new_pins = added_pins(top_rows, os.path.join(args.root, start))
+        os.makedirs(os.path.join(args.out, os.path.dirname(TOP_PINS)), exist_ok=True)
+        write_top_pins(os.path.join(args.out, TOP_PINS), top_rows)
+
         # Write the slice's pins, budgets and the memory power
         groups = {}
         with open(args.budget_groups) as handle:
@@ -579,19 +831,26 @@ def main():
         power = write_power(os.path.join(args.out, POWER), configs,
                             {"billow_slice": sources["slice_netlist"], "billow_top": sources["top_netlist"]})
         entries += [
+            (TOP_PINS, "pins of the top in edge order, with edge, layer and centre",
+             f"PINS of the DEF from {TOP_STAGE}"),
             (BUDGETS, "port budgets of the slice, one row a port",
-             "constraints/billow_slice.{func,shift}.sdc read by the timer on 6_final of billow_slice"),
+             f"constraints/billow_slice.{{func,shift}}.sdc read by the timer on {SLICE_FINAL}"),
             (PINS, "pin order of the slice with side, layer and offset, drawn (R0) and mirrored (MY)",
-             "LEF from 6_abstract of billow_slice"),
+             f"LEF from {SLICE_ABSTRACT}"),
             (POWER, "memory power figures for the IR drop, the specification's estimates",
-             "[power] of the sign-off configurations; instances from 6_final of billow_slice and 7_eco of billow_top"),
+             f"[power] of the sign-off configurations; instances from {SLICE_FINAL} and {TOP_STAGE}"),
         ]
 
         supply_pins = [pin for pin in lef_pins.values() if pin["use"] in ("power", "ground")]
         supplies = " and ".join(
             f"{pin['name']} ({len(pin['shapes'])} {'/'.join(sorted({shape[0] for shape in pin['shapes']}))} stripes)"
             for pin in supply_pins) or "not in the LEF"
-        write_readme(args.out, head, changes, slice_placements(args.top_def), power, supplies, clock_name)
+        top_supplies = " and ".join(
+            f"{pin['name']} ({sum(len(port['shapes']) for port in pin['ports'])} "
+            f"{'/'.join(sorted({shape[0] for port in pin['ports'] for shape in port['shapes']}))} stripes)"
+            for pin in top_supplies) or "not in the DEF"
+        write_readme(args.out, head, changes, entries, slice_placements(top_def), power, supplies, clock_name,
+                     top_rows, new_pins, top_supplies, die_size)
         entries.append((README, "how to use this folder", "written by make handoff"))
 
         # List every file, and fail on any that is missing or empty
