@@ -9,10 +9,13 @@ it takes its supplies on vertical M9 stripes that run over its whole height. The
 and the packet are defined in the Billow-RFC interface document, and the constraints
 that the block was closed with are explained in the Billow-RFC timing constraints.
 
-Measured figures are those of release 1.0 (commit c0737d9, run 8 in the run table), the
-layout that passed sign-off, and every table of them names that run. The views of the hand-off are
-listed in the project README, section Hand-off. None of them is a LEF abstract or a
-Liberty model of ``billow_top``.
+This guide covers release 1.1, which is release 1.0's routed top with an ECO that acts
+on the fabric's error responses: three port pairs more (``fab_bresp``, ``fab_rresp`` and
+``bl_stat_err``), four registers and their logic. Nothing else of release 1.0 moved, and
+the slices are release 1.0's. Measured figures name their release and run: release 1.0
+is commit c0737d9 (run 8 in the run table), and release 1.1 is given in the project
+README, section Releases. The views of the hand-off are listed in the project README,
+section Hand-off. None of them is a LEF abstract or a Liberty model of ``billow_top``.
 
 Outline
 -------
@@ -46,9 +49,11 @@ Pins
 
 Every signal pin lies on M5 at the die edge, over the spine less 2 µm at each side, and
 neighbouring pins are at least two M5 tracks (0.096 µm) apart. The flow fixes each
-group's edge and span and allows M5 and M7. The pin placer chooses the order within the
-span, which can change from one run to the next, so you should take the positions from
-the layout of the release that you integrate.
+group's edge and span and allows M5 and M7, and the pin placer chose the order within the
+span. Take the positions from the pin table of the hand-off
+(``pins/billow_top.pins.csv``: port, direction, edge, layer, x and y), which is written
+from the handed-off layout. Release 1.1 kept every pin of release 1.0 in its place and
+order, so the positions are now a fixed interface.
 
 .. list-table:: Pins, release 1.0
    :header-rows: 1
@@ -101,6 +106,26 @@ the layout of the release that you integrate.
      - ``scan_in``, ``scan_out`` bits 12 to 15 (``u_slice3``)
      - 8
      - 164.940 to 165.612
+
+Release 1.1 adds six pins after the last pin of each edge, the nearest free tracks that
+give no pin of release 1.0 a new neighbour. Inside the groups the pins stand at the least
+pitch, so no slot was free beside ``fab_bvalid``, ``fab_rvalid`` or ``bl_stat_valid``.
+
+.. list-table:: Pins added in release 1.1
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - x (µm)
+   * - north
+     - ``bl_stat_err[0]``, ``bl_stat_err[1]``
+     - 2
+     - 165.708, 165.804
+   * - south
+     - ``fab_bresp[0]``, ``fab_bresp[1]``, ``fab_rresp[0]``, ``fab_rresp[1]``
+     - 4
+     - 165.708, 165.804, 165.900, 165.996
 
 Layers
 ~~~~~~
@@ -420,6 +445,42 @@ those.
 Setup is least at SS and hold at FF for every group. Every figure on a path through a
 memory is an estimate (see Estimates and open items).
 
+The new ports of release 1.1 keep the budgets of their groups (``fab_*`` 455 ps,
+``bl_*`` 360 ps). On the ECO layout the least margins over both levels are these.
+
+.. list-table:: Least margin of each port group, flat over both levels, function mode, release 1.1
+   :header-rows: 1
+
+   * - ports
+     - input setup, SS
+     - input hold, FF
+     - output setup, SS
+     - output hold, FF
+   * - ``bl_*``
+     - 37.1 ps
+     - 23.8 ps
+     - 130.0 ps
+     - 45.8 ps
+   * - ``fab_*``
+     - 32.6 ps
+     - 8.6 ps
+     - 60.9 ps
+     - 32.0 ps
+   * - ``rst_n``
+     - 28.5 ps
+     - 24.4 ps
+     -
+     -
+   * - ``scan_in``, ``scan_out``
+     - 20.0 ps
+     - 17.1 ps
+     - 63.9 ps
+     - 27.5 ps
+
+The least ``fab_*`` input setup is now on ``fab_rresp[1]`` into
+``u_axi_read.read_error``, and the least ``rst_n`` margin on the pin reset of
+``u_dist.bl_stat_err``.
+
 The blender
 -----------
 
@@ -439,7 +500,16 @@ stripe of 2,048 columns, at one pixel per cycle each way. It must do the followi
   each applied packet, with ``bl_stat_frame`` holding the packet's frame number and
   ``bl_stat_ref`` telling whether reference pixels follow. The block forces
   ``bl_stat_ref`` to 0 for the first frame after reset and after a height change, so
-  the blender must go by ``bl_stat_ref`` and not by the flag it sent.
+  the blender must go by ``bl_stat_ref`` and not by the flag it sent. In release 1.1 it
+  also forces it to 0 for the frame after one whose writes got an error response.
+- In release 1.1, read ``bl_stat_err`` with each ``bl_stat_valid``. Bit 0 set means that
+  a write of the previous frame was refused, so the frame now applied has no reference
+  (``bl_stat_ref`` is 0 as well). Bit 1 set means that a read of the previous frame got
+  an error response, so the reference pixels that the blender took during the previous
+  frame may be wrong, and that frame's output should be treated as suspect. The bits are
+  also a level between statuses: each rises two cycles after the error response at the
+  fabric pins and stays up until the next status has been sent, so an error of the last
+  frame before the blender stops can be read from the port.
 - When ``bl_stat_ref`` is 1, take ``2048 × height`` reference pixels on each output
   stream, the first with ``bl_out_sof`` set. The first can leave before the block has
   taken the first input pixel.
@@ -456,8 +526,9 @@ The memory fabric
 -----------------
 
 The fabric side is one AXI4 master with 2-bit IDs, 40-bit byte addresses and 128-bit
-data. The fabric bridge ties AxSIZE to 4 and AxBURST to 1 (INCR), and BRESP and RRESP
-have no ports. The fabric must accept the following.
+data. The fabric bridge ties AxSIZE to 4 and AxBURST to 1 (INCR). Release 1.1 takes
+BRESP and RRESP on ``fab_bresp`` and ``fab_rresp``, and release 1.0 has no ports for
+them. The fabric must accept the following.
 
 .. list-table::
    :header-rows: 1
@@ -485,8 +556,11 @@ have no ports. The fabric must accept the following.
      - a slice issues a burst only when its 64 words of read staging have room for
        every beat, so at most 8 four-beat reads per slice are in flight
    * - responses
-     - ``fab_bready`` and ``fab_rready`` are high in every cycle outside reset. Error
-       responses are not acted on.
+     - ``fab_bready`` and ``fab_rready`` are high in every cycle outside reset. In
+       release 1.1 every response other than OKAY is an error, EXOKAY included, because
+       the block makes no exclusive access. A write error makes the next frame run
+       without reference, and every error is reported on ``bl_stat_err``. A read beat
+       with an error is used as it came. Release 1.0 ignores the responses.
    * - load
      - 0.5 beats a cycle on average each way
 
@@ -495,7 +569,9 @@ is searched for, only once every slice has had all its write responses and read 
 back, so a response that is never sent stops the block. The output runs at full rate
 with a read latency (AR handshake to first R beat) of up to 190 cycles while the fabric
 accepts one address and one data beat a cycle. The memory image and the effect of a
-damaged word are in the interface document, sections Memory image and Errors.
+damaged word are in the interface document, sections Memory image and Errors. A
+response with an error still counts as the response, so the frame interlock waits for
+it as for any other.
 
 Reset
 -----
@@ -526,11 +602,16 @@ are not reset.
        ``fab_*`` addresses, IDs, lengths, data, strobes and ``fab_wlast``)
      - undefined
      - defined whenever their valid is high
+   * - ``bl_stat_err`` (release 1.1)
+     - 00 from the first edge at which ``rst_n`` is sampled low
+     - 00 until an error response arrives
 
 A reset of the block alone, with the blender running on, cancels the running frame and
 the reference pixels still owed on the output streams. The blender sees ``bl_out_valid``
-fall and must treat the reference frame as ended. The details are in the interface
-document, section Reset.
+fall and must treat the reference frame as ended. In release 1.1 the reset also clears
+``bl_stat_err`` and a pending forced-off reference, so the errors of the frame that the
+reset cut are not reported. The details are in the interface document, sections Reset
+and Errors.
 
 Scan
 ----

@@ -379,6 +379,8 @@ A reset of the block alone, with the blender running on:
   after reset has no reference whatever its packet says (``bl_stat_ref`` = 0);
 - sends the parser back to the packet search on stream 0, and streams 1 to 3 back to the
   header search, so all four stripes restart at the frame of the next applied packet.
+- in release 1.1, clears ``bl_stat_err`` and a pending forced-off reference (see
+  Errors).
 
 The tile index contents are not reset. In the first cycle after the units leave reset,
 every input stream can take a word.
