@@ -73,7 +73,7 @@ early-eco: synth-eco
 ci: test-model xcheck-slice-rtl xcheck-top-rtl eco-src
 	mkdir -p $(BUILD_DIR)/signoff
 	$(MAKE) -j3 ci-function
-	$(MAKE) ci-slice equiv-slice scan-check-slice early-slice early-top early-eco
+	$(MAKE) eco-unit ci-slice equiv-slice scan-check-slice early-slice early-top early-eco
 	@echo "== continuous integration passed"
 
 # Write the top's bump feed points for the sign-off configuration from its final layout

@@ -220,7 +220,10 @@ until it passes.
      - A set of a sticky bit in the cycle of its clear could be lost.
      - minor
      - A set in the clearing cycle wins.
-     - ``test=errors``, an assertion on the bits around ``bl_stat_valid``
+     - ``make eco-unit``, the unit test of the status register, which puts every
+       combination of bits and flags on the clearing cycle. ``test=errors`` checks the
+       bits against a cycle model at every edge, but no legal fabric traffic reaches a
+       set and a clear at one edge there.
    * - E7
      - The model, the test cases and the constraints were not under the patch rule, so
        a release 1.1 change could alter a release 1.0 file.

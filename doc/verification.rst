@@ -418,4 +418,19 @@ one of release 1.0. The sign-off command's mutant run catches 30 of 30 mutants o
 modules and 18 of 20 in control logic. The survivors are control mutants 90 and 94 of
 release 1.0 (section Surviving mutants), and no drawn mutant lies in the error logic. A
 mutant that lets the clear win over a new error would survive every run, because no run
-reaches a set and a clear at one edge (section Checks).
+reaches a set and a clear at one edge (section Checks). The unit test below catches it.
+
+Unit test of the status register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-unit`` builds ``tb/unit/top_status_tb.sv`` (from ``eco/unit.patch``) on the
+copy's ``stripe_dist`` and runs it with three seeds, in about 12 s. The bench drives the
+masters' error flags, the parser's apply pulse and the pin reset directly, and compares
+``bl_stat_valid`` and ``bl_stat_err`` with a cycle model of the interface document's
+rule after every edge. Its directed cases put each of the flags 01, 10 and 11 on the
+clearing cycle from each earlier state of the bits (E6 of the design review), check the
+latency and the stickiness, and hold the flags high through a pin reset. A random run of
+20,000 cycles must meet every kind of collision at least once. A copy in which the clear
+wins over a set failed with ``FAIL flags 01 in the clearing cycle, bits 00 before: set
+wins over the clear``, and one with an extra register on the flags failed with ``FAIL
+bit 0 set by that edge``. Continuous integration runs it.

@@ -178,3 +178,21 @@ eco-image: $(ECO_FINAL)/billow_top.def
 .PHONY: eco-cases
 eco-cases: $(ECO_SRC)/applied
 	$(PYTHON) $(ECO_SRC)/model/gen_cases.py --run errors --out $(ROOT)/tests/cases
+
+# Unit test of the error status register, built and run from the copy
+ECO_UNIT_DIR = $(ECO_DIR)/unit
+.PHONY: eco-unit
+eco-unit: $(ECO_SRC)/applied
+	@echo "== unit test of the release 1.1 error status"
+	mkdir -p $(ECO_UNIT_DIR)
+	rm -f $(ECO_UNIT_DIR)/*.log
+	cd $(ECO_SRC) && verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --top-module tb \
+	  -Mdir $(ECO_UNIT_DIR)/top_status -f tb/unit/top_status.f > $(ECO_UNIT_DIR)/top_status.build.log 2>&1 \
+	  || { tail -20 $(ECO_UNIT_DIR)/top_status.build.log; exit 1; }
+	for seed in 1 2 3; do \
+	  echo "top_status +seed=$$seed"; \
+	  (cd $(ECO_SRC) && $(ECO_UNIT_DIR)/top_status/Vtb +seed=$$seed) > $(ECO_UNIT_DIR)/top_status.$$seed.log 2>&1; \
+	  grep -m 20 "FAIL\|%Error\|passed," $(ECO_UNIT_DIR)/top_status.$$seed.log; \
+	  grep -q "^1 passed, 0 failed" $(ECO_UNIT_DIR)/top_status.$$seed.log \
+	    && ! grep -q "FAIL\|%Error" $(ECO_UNIT_DIR)/top_status.$$seed.log || exit 1; \
+	done
