@@ -29,3 +29,18 @@ billow_top,setup_slack_ns,0.022484
 billow_top,synth_cells,14817
 billow_top,timed_endpoints,17272
 billow_top,wire_length_um,268791
+billow_top_eco,bench_cycles,396317
+billow_top_eco,bench_mpixel_s_in,4400.4
+billow_top_eco,bench_mpixel_s_out,4400.4
+billow_top_eco,cell_area_um2,3194.99
+billow_top_eco,core_area_um2,24786.6
+billow_top_eco,die_area_um2,99656.3
+billow_top_eco,excepted_endpoints,0
+billow_top_eco,exceptions,2
+billow_top_eco,hold_slack_ns,0.00493
+billow_top_eco,period_ns,0.909
+billow_top_eco,power_mw,182.641
+billow_top_eco,setup_slack_ns,0.019776
+billow_top_eco,synth_cells,14917
+billow_top_eco,timed_endpoints,17292
+billow_top_eco,wire_length_um,270621
