@@ -36,6 +36,11 @@ cases:
 test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
+# Test the release 1.1 model in its copy
+.PHONY: test-model-eco
+test-model-eco: $(ECO_SRC)/applied
+	cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests/test_model.py
+
 # Run the function checks of each level and of the release 1.1 copy, each into its own folder. The three runs
 # share no file, so ci runs them side by side.
 CI_FUNCTION_JOBS ?= 5
@@ -70,7 +75,7 @@ early-eco: synth-eco
 	$(SIGNOFF) run signoff/billow_top_eco.toml -j $(SIGNOFF_JOBS) \
 	  --early $(ECO_SYNTH) --out $(BUILD_DIR)/signoff/early_eco
 
-ci: test-model xcheck-slice-rtl xcheck-top-rtl eco-src
+ci: test-model xcheck-slice-rtl xcheck-top-rtl eco-src test-model-eco
 	mkdir -p $(BUILD_DIR)/signoff
 	$(MAKE) -j3 ci-function
 	$(MAKE) eco-unit ci-slice equiv-slice scan-check-slice early-slice early-top early-eco
