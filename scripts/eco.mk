@@ -100,6 +100,8 @@ $(ECO_FINAL_FILES) &: $(addprefix $(TOP_RESULTS)/7_eco.,odb sdc) $(ECO_PATCH_TCL
 	$(call report_corners,$(orfs_top) FLOW_VARIANT=$(ECO11_VARIANT) NUM_CORES=$(ECO11_THREADS) BILLOW_SDC=$(ECO_SDC))
 	mkdir -p $(ECO_FINAL)
 	for suffix in $(ECO_SUFFIXES); do cp $(ECO11_RESULTS)/6_final.$$suffix $(ECO_FINAL)/billow_top.$$suffix || exit 1; done
+	$(PYTHON) $(ROOT)/scripts/eco_changes.py --start $(TOP_RESULTS)/7_eco.def --final $(ECO_FINAL)/billow_top.def \
+	  --out $(ECO_FINAL)/changes.txt
 
 # Assemble the ECO layout with the slice of release 1.0
 ECO_ASSEMBLED_GDS = $(ECO_FINAL)/billow_top_assembled.gds
