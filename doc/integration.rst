@@ -448,7 +448,7 @@ memory is an estimate (see Estimates and open items).
 The new ports of release 1.1 keep the budgets of their groups (``fab_*`` 455 ps,
 ``bl_*`` 360 ps). On the ECO layout the least margins over both levels are these.
 
-.. list-table:: Least margin of each port group, flat over both levels, function mode, release 1.1
+.. list-table:: Least margin of each port group, flat over both levels, function mode, release 1.1 (run 10)
    :header-rows: 1
 
    * - ports

@@ -189,3 +189,49 @@ error.
      - 0
      - die 99,656.3, cells 3,187.5
      - release-1.0
+   * - 9
+     - 63c1869, release 1.1 ECO in development
+     - billow_top (ECO)
+     - GDS, assembled; sign-off without the function group passed, then the whole run with
+       --record gave SIGNOFF PASS
+     - +19.8 (flat +20.0)
+     - 0 (flat 0)
+     - +31.8 SS, +4.9 FF (flat +8.6 FF)
+     - not run (incremental route of the changed nets)
+     - 0
+     - die 99,656.3, cells 3,195.0
+     - release-1.1-eco
+   * - 10
+     - 0bd3a9e, release 1.1
+     - billow_slice
+     - GDS, SIGNOFF PASS with --release, identical to run 8
+     - +19.5
+     - 0
+     - +33.4 SS, +10.5 FF
+     - 1 track before the router's repair passes
+     - 0
+     - die 17,636.0, cells 3,906.7
+     - release-1.1
+   * - 10
+     - 0bd3a9e, release 1.1
+     - billow_top
+     - GDS, assembled, SIGNOFF PASS with --release, identical to run 8
+     - +22.5 (flat +19.5)
+     - 0 (flat 0)
+     - +32.0 SS, +4.9 FF (flat +8.6 FF)
+     - 3 tracks before the router's repair passes
+     - 0
+     - die 99,656.3, cells 3,187.5
+     - release-1.1
+   * - 10
+     - 0bd3a9e, release 1.1
+     - billow_top (ECO)
+     - GDS, assembled, SIGNOFF PASS with --release, identical to run 9
+     - +19.8 (flat +20.0)
+     - 0 (flat 0)
+     - +31.8 SS, +4.9 FF (flat +8.6 FF)
+     - not run (incremental route of the changed nets)
+     - 0
+     - die 99,656.3, cells 3,195.0
+     - release-1.1
+

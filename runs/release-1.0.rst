@@ -1,8 +1,10 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit c0737d9, tagged v1.0. It was cloned into an empty folder under
-``/var/cache``, with an empty build folder, and built and judged by one command:
+Release 1.0 is commit c0737d9. The tag v1.0 was set only in a working copy and is not
+in the landed repository, so the README and this record name the commit. It was cloned
+into an empty folder under ``/var/cache``, with an empty build folder, and built and
+judged by one command:
 
 .. code-block:: text
 
