@@ -224,6 +224,11 @@ ports, with a minimum of 0. ``rst_n`` and the scan ports have no figure there, s
 get 60% of the period, as at the slice. In shift mode every port gets 6,000 ps and a
 minimum of 0.
 
+The budgets name port groups by pattern, so the ports that release 1.1 adds
+(``fab_bresp``, ``fab_rresp`` and ``bl_stat_err``) take the budgets of their groups
+without a change to the constraints. Release 1.1 reads the copy of these files that
+``make eco-src`` writes, which no patch changes.
+
 Neighbours' clock insertion
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
