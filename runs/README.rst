@@ -234,4 +234,15 @@ error.
      - 0
      - die 99,656.3, cells 3,195.0
      - release-1.1
+   * - 11
+     - 88fffc9, release 1.1 confirmed on the last commit before its record
+     - all three
+     - GDS, SIGNOFF PASS with --release on all three, ECO layout identical to run 10
+     - as run 10
+     - as run 10
+     - as run 10
+     - as run 10
+     - as run 10
+     - as run 10
+     - release-1.1
 

@@ -18,6 +18,11 @@ commit 1420e7e at low priority (it passed in 17 minutes 11 seconds). signoff/pen
 was empty. The commits after 0bd3a9e change documents, CI targets and a make rule that
 writes the change list a second time, and nothing that the release run builds.
 
+The same command on a clean checkout of commit 88fffc9, the last commit before this
+record, gave the same three verdicts, the same own checks and an ECO DEF identical to
+this run's, in 58 minutes 54 seconds with the machine to itself (run 11). Continuous
+integration passed on commit 390ab5c in 13 minutes 37 seconds, alone on the machine.
+
 Verdicts
 --------
 
