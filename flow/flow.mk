@@ -29,29 +29,38 @@ MACRO_NAMES = fakeram_256x128 fakeram7_2048x39 fakeregfile_128x64
 SYNTH_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL*
 FLOW_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL*
 
+# Speed grade: empty for the 1,100 MHz grade of releases 1.0 and 1.1, or 1200 for the 1,200 MHz grade of release
+# 1.2 (make GRADE=1200 TARGET). A grade's levels have build folders, settings (flow/LEVEL) and constraints of
+# their own, named by the level and the grade's suffix.
+GRADE ?=
+GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
+SLICE_LEVEL = billow_slice$(GRADE_SUFFIX)
+TOP_LEVEL = billow_top$(GRADE_SUFFIX)
+
 # Constraints of each level, with a clock-only stand-in until the real ones exist
 sdc_for = $(firstword $(wildcard $(FLOW_ROOT)/constraints/$(1).func.sdc) $(BUILD_DIR)/$(1)/standin.sdc)
-SLICE_SDC ?= $(call sdc_for,billow_slice)
-TOP_SDC ?= $(call sdc_for,billow_top)
+SLICE_SDC ?= $(call sdc_for,$(SLICE_LEVEL))
+TOP_SDC ?= $(call sdc_for,$(TOP_LEVEL))
 
 SLICE_SOURCES ?= $(RTL_FILES)
 TOP_SOURCES ?= $(RTL_FILES)
+TOP_INCLUDE_DIRS ?= $(FLOW_ROOT)/rtl
 
-SLICE_DIR = $(BUILD_DIR)/billow_slice
-TOP_DIR = $(BUILD_DIR)/billow_top
+SLICE_DIR = $(BUILD_DIR)/$(SLICE_LEVEL)
+TOP_DIR = $(BUILD_DIR)/$(TOP_LEVEL)
 SLICE_RESULTS = $(SLICE_DIR)/results/asap7/billow_slice/base
 TOP_RESULTS = $(TOP_DIR)/results/asap7/billow_top/base
 SLICE_ABSTRACT = $(SLICE_DIR)/abstract
 
-# Run one target of the stock flow for a level
+# Run one target of the stock flow for a level: its build folder and settings, its constraints, its module
 orfs = cd $(BUILD_DIR)/$(1) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD_DIR)/$(1) \
-  FLOW_ROOT=$(FLOW_ROOT) BILLOW_SDC=$(2) BILLOW_NETLIST=$(BUILD_DIR)/$(1)/synth/$(1).v \
+  FLOW_ROOT=$(FLOW_ROOT) BILLOW_SDC=$(2) BILLOW_NETLIST=$(BUILD_DIR)/$(1)/synth/$(3).v \
   SLICE_ABSTRACT=$(SLICE_ABSTRACT) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS='$(FLOW_DONT_USE_CELLS)'
 
-orfs_slice = $(call orfs,billow_slice,$(SLICE_SDC))
-orfs_top = $(call orfs,billow_top,$(TOP_SDC))
+orfs_slice = $(call orfs,$(SLICE_LEVEL),$(SLICE_SDC),billow_slice)
+orfs_top = $(call orfs,$(TOP_LEVEL),$(TOP_SDC),billow_top)
 
 # From the clock tree on, every stage times and repairs at both corners
 LATE_CORNERS = CORNERS='slow fast'
@@ -82,7 +91,7 @@ TOP_DIGESTS = $(TOP_DIR)/digests
 
 $(SLICE_DIGESTS)/synth.sha256: DIGEST_INPUTS = $(SLICE_SOURCES) $(SLICE_SDC) $(TOOLS_DIR)/synth.tcl
 $(SLICE_DIGESTS)/settings.sha256: DIGEST_INPUTS = $(FLOW_ROOT)/flow/common.mk \
-  $(wildcard $(FLOW_ROOT)/flow/billow_slice/*)
+  $(wildcard $(FLOW_ROOT)/flow/billow_slice/*) $(if $(GRADE),$(wildcard $(FLOW_ROOT)/flow/$(SLICE_LEVEL)/*))
 $(SLICE_DIGESTS)/floorplan.sha256: DIGEST_INPUTS = $(FLOOR_SCRIPTS_COMMON)
 $(SLICE_DIGESTS)/place_gp.sha256: DIGEST_INPUTS = $(PLACE_SCRIPTS_COMMON)
 $(SLICE_DIGESTS)/netlist.sha256: DIGEST_INPUTS = $(FLOW_ROOT)/flow/write_netlist.tcl
@@ -95,7 +104,7 @@ $(SLICE_DIGESTS)/abstract.sha256: DIGEST_INPUTS = $(FLOW_ROOT)/flow/write_abstra
 
 $(TOP_DIGESTS)/synth.sha256: DIGEST_INPUTS = $(TOP_SOURCES) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl
 $(TOP_DIGESTS)/settings.sha256: DIGEST_INPUTS = $(FLOW_ROOT)/flow/common.mk \
-  $(wildcard $(FLOW_ROOT)/flow/billow_top/*)
+  $(wildcard $(FLOW_ROOT)/flow/billow_top/*) $(if $(GRADE),$(wildcard $(FLOW_ROOT)/flow/$(TOP_LEVEL)/*))
 $(TOP_DIGESTS)/floorplan.sha256: DIGEST_INPUTS = $(FLOOR_SCRIPTS_COMMON)
 $(TOP_DIGESTS)/place_gp.sha256: DIGEST_INPUTS = $(PLACE_SCRIPTS_COMMON)
 $(TOP_DIGESTS)/place.sha256: DIGEST_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,report_place.tcl write_def.tcl)
@@ -110,10 +119,11 @@ $(SLICE_DIGESTS)/synth.sha256: $(SLICE_SDC)
 $(TOP_DIGESTS)/synth.sha256: $(TOP_SDC)
 
 # Hash the inputs under their names in the project, so that the digest is the same in every clone
+# Each make writes its own temporary file and renames it into place, so that a digest is never read half written.
 %.sha256: FORCE
 	@mkdir -p $(dir $@)
-	@cd $(FLOW_ROOT) && sha256sum $(patsubst $(FLOW_ROOT)/%,%,$(DIGEST_INPUTS)) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "== new inputs: $(@:$(BUILD_DIR)/%=%)"; fi
+	@new=$$(mktemp $@.new.XXXXXX) && cd $(FLOW_ROOT) && sha256sum $(patsubst $(FLOW_ROOT)/%,%,$(DIGEST_INPUTS)) > $$new && \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "== new inputs: $(@:$(BUILD_DIR)/%=%)"; fi
 
 # Write stand-in constraints: the clock, and ports at 60% of the period
 $(BUILD_DIR)/%/standin.sdc:
@@ -263,7 +273,7 @@ $(TOP_DIR)/synth/billow_top.v: $(TOP_DIGESTS)/synth.sha256 $(SLICE_VIEWS)
 	  SYNTH_LEFS="$(TECH_LEF_FILE) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(SLICE_ABSTRACT)/billow_slice.lef" \
 	  SYNTH_DONT_USE="$(SYNTH_DONT_USE_CELLS)" \
 	  SYNTH_TIE_HIGH="TIEHIx1_ASAP7_75t_R H" SYNTH_TIE_LOW="TIELOx1_ASAP7_75t_R L" \
-	  SYNTH_SOURCES="$(TOP_SOURCES)" SYNTH_INCLUDE_DIRS="$(FLOW_ROOT)/rtl" \
+	  SYNTH_SOURCES="$(TOP_SOURCES)" SYNTH_INCLUDE_DIRS="$(TOP_INCLUDE_DIRS)" \
 	  SYNTH_BLACKBOXES="$(MACRO_NAMES) billow_slice" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIRS="/opt/signoff" \
 	  $(SYNTHESIZE) > $(TOP_DIR)/synth/synth.log 2>&1 || (tail -30 $(TOP_DIR)/synth/synth.log; exit 1)
 	grep -E "FLOW-04|ERROR" $(TOP_DIR)/synth/synth.log || true

@@ -1,0 +1,43 @@
+# The 1,200 MHz grade (release 1.2)
+
+# Its top is release 1.1's: the copy of the sources with every patch in eco/ applied
+ifneq ($(GRADE),)
+# Synthesis may choose super-low threshold cells as well
+SYNTH_VT = R L SL
+TOP_SOURCES = $(ECO_SOURCES)
+TOP_INCLUDE_DIRS = $(ECO_SRC)/rtl
+$(TOP_DIGESTS)/synth.sha256: | $(ECO_SRC)/applied
+# Budgets follow the grade's flat timing, so that a change of any of its constraint files redoes its synthesis
+$(SLICE_DIGESTS)/synth.sha256: DIGEST_INPUTS += $(wildcard $(FLOW_ROOT)/constraints/$(SLICE_LEVEL).*)
+$(TOP_DIGESTS)/synth.sha256: DIGEST_INPUTS += $(wildcard $(FLOW_ROOT)/constraints/$(TOP_LEVEL).*)
+endif
+
+# Any target of the 1,200 MHz grade: make grade-TARGET, such as grade-final
+GRADE_NAME = 1200
+grade-%:
+	$(MAKE) GRADE=$(GRADE_NAME) $*
+
+# The grade's top places its pins from release 1.1's pin table, written from release 1.1's routed top
+GRADE_PIN_TABLE = $(FLOW_ROOT)/flow/billow_top_$(GRADE_NAME)/pins.csv
+.PHONY: pin-table pin-table-check
+pin-table: $(ECO_FINAL)/billow_top.def
+	$(PYTHON) $(FLOW_ROOT)/scripts/pin_table.py --def $< --out $(GRADE_PIN_TABLE)
+
+pin-table-check: $(ECO_FINAL)/billow_top.def
+	$(PYTHON) $(FLOW_ROOT)/scripts/pin_table.py --def $< --check $(GRADE_PIN_TABLE)
+
+# Least margin of each port group and unit at a stage of a level: make GRADE=1200 groups-top GROUPS_STAGE=3_place
+GROUPS_STAGE ?= 3_place
+GROUPS_DIR = $(BUILD_DIR)/groups$(GRADE_SUFFIX)
+.PHONY: groups-slice groups-top
+groups_run = $(1) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_groups.tcl RUN_LOG_NAME_STEM=groups_$(GROUPS_STAGE)_$(2) \
+  CORNER=$(2) SIGNOFF_ROLE=$(if $(filter WC,$(2)),slow,fast) GROUPS_STAGE=$(GROUPS_STAGE) \
+  GROUPS_OUT=$(GROUPS_DIR)/$(3)_$(GROUPS_STAGE)_$(2).tsv NUM_CORES=2 > /dev/null
+groups_both = mkdir -p $(GROUPS_DIR) && rm -f $(GROUPS_DIR)/$(2)_$(GROUPS_STAGE)_*.tsv && \
+  { $(call groups_run,$(1),WC,$(2)) & slow=$$!; $(call groups_run,$(1),BC,$(2)); fast=$$?; wait $$slow && [ $$fast = 0 ]; } && \
+  $(PYTHON) $(FLOW_ROOT)/scripts/join_groups.py $(GROUPS_DIR)/$(2)_$(GROUPS_STAGE)_WC.tsv \
+    $(GROUPS_DIR)/$(2)_$(GROUPS_STAGE)_BC.tsv | tee $(GROUPS_DIR)/$(2)_$(GROUPS_STAGE).txt
+groups-slice:
+	$(call groups_both,$(orfs_slice),billow_slice)
+groups-top:
+	$(call groups_both,$(orfs_top),billow_top)
