@@ -3,50 +3,129 @@
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 HANDOFF_WORK = $(HANDOFF_DIR).work
 HANDOFF_THREADS ?= 2
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = SS TT FF
 
-# Signed-off views of each level: the top of release 1.1, the slice of release 1.0
-HANDOFF_TOP_GDS ?= $(ECO_ASSEMBLED_GDS)
-HANDOFF_TOP_NETLIST ?= $(ECO_FINAL)/billow_top.v
-HANDOFF_TOP_SPEF ?= $(ECO_FINAL)/billow_top.spef
-HANDOFF_TOP_DEF ?= $(ECO_FINAL)/billow_top.def
-HANDOFF_TOP_CONSTRAINTS ?= $(ECO_SRC)/constraints
-HANDOFF_TOP_SIGNOFF ?= signoff/billow_top_eco.toml
-HANDOFF_SLICE_GDS ?= $(SLICE_RESULTS)/6_final.gds
-HANDOFF_SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
-HANDOFF_SLICE_SPEF ?= $(SLICE_RESULTS)/6_final.spef
-HANDOFF_SLICE_DB ?= $(SLICE_RESULTS)/6_final.odb
-HANDOFF_SLICE_ABSTRACT ?= $(SLICE_ABSTRACT)
+# Cell views of every threshold voltage at a corner, and the memories' single views
+handoff_libs = $(strip $(foreach vt,R L SL, \
+  $(LIB_NLDM)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_NLDM)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_NLDM)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_NLDM)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_NLDM)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib) \
+  $(foreach macro,$(MACRO_NAMES),$(LIB_NLDM)/$(macro).lib))
+handoff_view = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 
-handoff_sources = top_gds=$(HANDOFF_TOP_GDS) slice_gds=$(HANDOFF_SLICE_GDS) \
-  top_netlist=$(HANDOFF_TOP_NETLIST) slice_netlist=$(HANDOFF_SLICE_NETLIST) \
-  top_spef=$(HANDOFF_TOP_SPEF) slice_spef=$(HANDOFF_SLICE_SPEF) top_def=$(HANDOFF_TOP_DEF) \
-  slice_lef=$(HANDOFF_SLICE_ABSTRACT)/billow_slice.lef \
-  $(foreach view,ss tt ff,slice_lib_$(view)=$(HANDOFF_SLICE_ABSTRACT)/billow_slice_$(view).lib) \
-  $(foreach mode,func shift,slice_$(mode)_sdc=$(FLOW_ROOT)/constraints/billow_slice.$(mode).sdc) \
-  slice_budgets_tcl=$(FLOW_ROOT)/constraints/billow_slice.budgets.tcl \
-  $(foreach mode,func shift,top_$(mode)_sdc=$(HANDOFF_TOP_CONSTRAINTS)/billow_top.$(mode).sdc) \
-  top_budgets_tcl=$(HANDOFF_TOP_CONSTRAINTS)/billow_top.budgets.tcl
+# Release 1.1: the top from its ECO, the slice of release 1.0. Each top and slice is named by the stem of its
+# files (database, netlist, wires and DEF).
+HANDOFF_11_NAME = 1.1
+HANDOFF_11_TOP ?= $(ECO_FINAL)/billow_top
+HANDOFF_11_TOP_GDS ?= $(ECO_ASSEMBLED_GDS)
+HANDOFF_11_TOP_CONSTRAINTS ?= $(ECO_SRC)/constraints/billow_top
+HANDOFF_11_SLICE ?= $(BUILD_DIR)/billow_slice/results/asap7/billow_slice/base/6_final
+HANDOFF_11_SLICE_ABSTRACT ?= $(BUILD_DIR)/billow_slice/abstract
+HANDOFF_11_SLICE_CONSTRAINTS ?= $(FLOW_ROOT)/constraints/billow_slice
+HANDOFF_11_SIGNOFF_SLICE ?= signoff/billow_slice.toml
+HANDOFF_11_SIGNOFF_TOP ?= signoff/billow_top_eco.toml
+HANDOFF_11_SIGNOFF_RUNS ?= $(BUILD_DIR)/signoff/billow_slice $(BUILD_DIR)/signoff/billow_top_eco
+HANDOFF_11_COMPARE =
 
-.PHONY: handoff
+# Release 1.2: the 1,200 MHz grade, its top after the timing ECO, held against release 1.1's outline and pins
+HANDOFF_12_NAME = 1.2
+HANDOFF_12_TOP ?= $(BUILD_DIR)/billow_top_$(GRADE_NAME)/results/asap7/billow_top/base/7_eco
+HANDOFF_12_TOP_GDS ?= $(HANDOFF_12_TOP)_assembled.gds
+HANDOFF_12_TOP_CONSTRAINTS ?= $(FLOW_ROOT)/constraints/billow_top_$(GRADE_NAME)
+HANDOFF_12_SLICE ?= $(BUILD_DIR)/billow_slice_$(GRADE_NAME)/results/asap7/billow_slice/base/6_final
+HANDOFF_12_SLICE_ABSTRACT ?= $(BUILD_DIR)/billow_slice_$(GRADE_NAME)/abstract
+HANDOFF_12_SLICE_CONSTRAINTS ?= $(FLOW_ROOT)/constraints/billow_slice_$(GRADE_NAME)
+HANDOFF_12_SIGNOFF_SLICE ?= signoff/billow_slice_$(GRADE_NAME).toml
+HANDOFF_12_SIGNOFF_TOP ?= signoff/billow_top_$(GRADE_NAME).toml
+HANDOFF_12_SIGNOFF_RUNS ?= $(BUILD_DIR)/signoff/billow_slice_$(GRADE_NAME) $(BUILD_DIR)/signoff/billow_top_$(GRADE_NAME)
+HANDOFF_12_COMPARE = --same-as-top-def $(HANDOFF_11_TOP).def --same-as-slice-lef $(HANDOFF_11_SLICE_ABSTRACT)/billow_slice.lef
 
-# Collect the views into a fresh folder, which appears only when every view is in it. The slice's views are
-# checked against the hashes of release 1.0 first, because the folder's README states that they are unchanged.
-handoff: final eco-top eco-src eco-release11 eco-slice-identity
-	@echo "== hand-off views into $(HANDOFF_DIR)"
-	rm -rf $(HANDOFF_DIR) $(HANDOFF_DIR).new $(HANDOFF_WORK)
-	mkdir -p $(HANDOFF_WORK)
-	for mode in func shift; do \
-	  env HANDOFF_LIBS="$(strip $(CELL_LIBS_SS)) $(LIB_NLDM)/fakeram_256x128.lib" HANDOFF_DB=$(HANDOFF_SLICE_DB) \
-	    HANDOFF_SDC=$(FLOW_ROOT)/constraints/billow_slice.$$mode.sdc \
-	    HANDOFF_OUT=$(HANDOFF_WORK)/billow_slice.$$mode.sdc HANDOFF_GROUPS=$(HANDOFF_WORK)/billow_slice.$$mode.groups \
+# Folders and views of the release that a rule collects, set by its HANDOFF_RELEASE
+handoff_name = $(HANDOFF_$(HANDOFF_RELEASE)_NAME)
+handoff_out = $(HANDOFF_DIR)/release-$(handoff_name)
+handoff_work = $(HANDOFF_WORK)/release-$(handoff_name)
+handoff_var = $(HANDOFF_$(HANDOFF_RELEASE)_$(1))
+handoff_top = $(call handoff_var,TOP)
+handoff_slice = $(call handoff_var,SLICE)
+handoff_abstract = $(call handoff_var,SLICE_ABSTRACT)/billow_slice
+handoff_top_sdc = $(call handoff_var,TOP_CONSTRAINTS)
+handoff_slice_sdc = $(call handoff_var,SLICE_CONSTRAINTS)
+handoff_sources = top_gds=$(call handoff_var,TOP_GDS) top_netlist=$(handoff_top).v top_spef=$(handoff_top).spef \
+  top_def=$(handoff_top).def slice_gds=$(handoff_slice).gds slice_netlist=$(handoff_slice).v \
+  slice_spef=$(handoff_slice).spef slice_lef=$(handoff_abstract).lef \
+  $(foreach view,ss tt ff,slice_lib_$(view)=$(handoff_abstract)_$(view).lib) \
+  $(foreach mode,$(HANDOFF_MODES),slice_$(mode)_sdc=$(handoff_slice_sdc).$(mode).sdc \
+    top_$(mode)_sdc=$(handoff_top_sdc).$(mode).sdc) \
+  slice_budgets_tcl=$(handoff_slice_sdc).budgets.tcl top_budgets_tcl=$(handoff_top_sdc).budgets.tcl
+
+# Resolve from the wires that the sign-off runs extracted at each corner, so that the port budgets come out as
+# sign-off applied them. HANDOFF_SPEF_FROM=flow takes the flow's one extraction instead.
+HANDOFF_SPEF_FROM ?= signoff
+handoff_spef = $(if $(filter signoff,$(HANDOFF_SPEF_FROM)),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(corner)=$(word $(2),$(call handoff_var,SIGNOFF_RUNS))/parasitics/$(corner).spef),$(1))
+
+# Resolve one level's constraints at every corner, and check each file against the original. The arguments are
+# the level, its database, wires, netlist and constraints without their suffix, and whether the slice's timing
+# view of the corner is read beside the cells.
+handoff_resolve = $(PYTHON) $(FLOW_ROOT)/scripts/resolved_sdc.py --pnr $(PNR_EXE) \
+  --script $(FLOW_ROOT)/scripts/resolved_sdc.tcl --threads $(HANDOFF_THREADS) --level $(1) \
+  --db $(2) $(addprefix --spef ,$(3)) --netlist $(4) $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(5).$(mode).sdc) \
+  $(foreach corner,$(HANDOFF_CORNERS),--libs $(corner)="$(call handoff_libs,$(corner))$(if $(6), \
+    $(handoff_abstract)_$(call handoff_view,$(corner)).lib)") \
+  --out $(handoff_work)/resolved --work $(handoff_work)/sessions --summary $(handoff_work)/$(1).resolved.tsv
+
+.PHONY: handoff handoff-1.1 handoff-1.2 handoff-views-1.1 handoff-views-1.2
+
+ifneq ($(GRADE),)
+handoff handoff-1.1 handoff-1.2 handoff-views-1.1 handoff-views-1.2:
+	@echo "FAIL: make $@ runs without GRADE, because it builds each grade through a make of its own"; exit 1
+else
+
+# Both releases, one after the other, because the grade's make and release 1.1's both write release 1.1's sources
+handoff:
+	$(MAKE) --no-print-directory handoff-1.1
+	$(MAKE) --no-print-directory handoff-1.2
+
+# The slice's views are checked against the hashes of release 1.0 first, because the folder's README states that
+# they are unchanged
+handoff-1.1: final eco-top eco-src eco-release11 eco-slice-identity
+	$(MAKE) --no-print-directory handoff-views-1.1
+
+handoff-1.2:
+	$(MAKE) --no-print-directory GRADE=$(GRADE_NAME) final eco-top
+	$(MAKE) --no-print-directory handoff-views-1.2
+
+# Collect a release's views as they stand into a fresh folder, which appears only when every view is in it
+handoff-views-1.1: HANDOFF_RELEASE = 11
+handoff-views-1.2: HANDOFF_RELEASE = 12
+handoff-views-1.1 handoff-views-1.2:
+	@echo "== release $(handoff_name) hand-off into $(handoff_out)"
+	rm -rf $(handoff_out) $(handoff_out).new $(handoff_work)
+	mkdir -p $(handoff_work)/resolved
+	@# Remove release 1.1's views from the folder's top level, where they were before each release had its own
+	rm -rf $(addprefix $(HANDOFF_DIR)/,README.rst manifest.csv budgets constraints def gds lef lib netlist pins \
+	  power spef)
+	for mode in $(HANDOFF_MODES); do \
+	  env HANDOFF_LIBS="$(call handoff_libs,SS)" HANDOFF_DB=$(handoff_slice).odb \
+	    HANDOFF_SDC=$(handoff_slice_sdc).$$mode.sdc \
+	    HANDOFF_OUT=$(handoff_work)/billow_slice.$$mode.sdc HANDOFF_GROUPS=$(handoff_work)/billow_slice.$$mode.groups \
 	    $(PNR_EXE) -exit -no_init -no_splash -threads $(HANDOFF_THREADS) $(FLOW_ROOT)/scripts/handoff_budgets.tcl \
-	    > $(HANDOFF_WORK)/budgets_$$mode.log 2>&1 || { tail -20 $(HANDOFF_WORK)/budgets_$$mode.log; exit 1; }; \
-	  test -s $(HANDOFF_WORK)/billow_slice.$$mode.sdc || { echo "FAIL: no $$mode constraints written"; exit 1; }; \
+	    > $(handoff_work)/budgets_$$mode.log 2>&1 || { tail -20 $(handoff_work)/budgets_$$mode.log; exit 1; }; \
+	  test -s $(handoff_work)/billow_slice.$$mode.sdc || { echo "FAIL: no $$mode constraints written"; exit 1; }; \
 	done
-	$(PYTHON) $(FLOW_ROOT)/scripts/handoff.py --root $(FLOW_ROOT) --out $(HANDOFF_DIR).new \
+	$(call handoff_resolve,billow_slice,$(handoff_slice).odb,$(call handoff_spef,$(handoff_slice).spef,1),$(handoff_slice).v,$(handoff_slice_sdc),)
+	$(call handoff_resolve,billow_top,$(handoff_top).odb,$(call handoff_spef,$(handoff_top).spef,2),$(handoff_top).v,$(handoff_top_sdc),slice)
+	$(PYTHON) $(FLOW_ROOT)/scripts/handoff.py --root $(FLOW_ROOT) --release $(handoff_name) --out $(handoff_out).new \
 	  $(addprefix --source ,$(handoff_sources)) \
-	  --signoff billow_slice=signoff/billow_slice.toml --signoff billow_top=$(HANDOFF_TOP_SIGNOFF) \
-	  --budget-sdc func=$(HANDOFF_WORK)/billow_slice.func.sdc --budget-sdc shift=$(HANDOFF_WORK)/billow_slice.shift.sdc \
-	  --budget-groups $(HANDOFF_WORK)/billow_slice.func.groups
-	mv $(HANDOFF_DIR).new $(HANDOFF_DIR)
-	@echo "== hand-off written to $(HANDOFF_DIR), listed in manifest.csv"
+	  --signoff billow_slice=$(call handoff_var,SIGNOFF_SLICE) --signoff billow_top=$(call handoff_var,SIGNOFF_TOP) \
+	  $(foreach mode,$(HANDOFF_MODES),--budget-sdc $(mode)=$(handoff_work)/billow_slice.$(mode).sdc) \
+	  --budget-groups $(handoff_work)/billow_slice.func.groups --resolved-dir $(handoff_work)/resolved \
+	  $(foreach level,billow_slice billow_top,--resolved-checks $(handoff_work)/$(level).resolved.tsv) \
+	  $(call handoff_var,COMPARE)
+	mv $(handoff_out).new $(handoff_out)
+	@echo "== release $(handoff_name) hand-off written to $(handoff_out), listed in manifest.csv"
+
+endif

@@ -14,45 +14,30 @@ import textwrap
 import tomllib
 
 TOP_DEF = "def/billow_top.def"
-TOP_STAGE = "8_eco (release 1.1 ECO) of billow_top"
-SLICE_FINAL = "6_final (release 1.0) of billow_slice"
-SLICE_ABSTRACT = "6_abstract (release 1.0) of billow_slice"
-SLICE_CONSTRAINTS = "constraints/ of the commit (release 1.0)"
-TOP_CONSTRAINTS = "constraints/ of the commit with the release 1.1 patches of eco/ (make eco-src)"
 
-# Copied views: name, path in the folder, content, stage
-COPIES = (
-    ("top_gds", "gds/billow_top.gds",
-     "GDS of the top with the release 1.1 ECO, with the slice merged at its four placements",
-     f"{TOP_STAGE}, assembled with {SLICE_FINAL}"),
-    ("slice_gds", "gds/billow_slice.gds", "GDS of the slice", SLICE_FINAL),
-    ("top_netlist", "netlist/billow_top.v",
-     "routed netlist of the top with the release 1.1 ECO, with its scan flops and chains", TOP_STAGE),
-    ("slice_netlist", "netlist/billow_slice.v",
-     "routed netlist of the slice, with its scan flops and chains", SLICE_FINAL),
-    ("top_def", TOP_DEF, "routed DEF of the top with the release 1.1 ECO", TOP_STAGE),
-    ("slice_lef", "lef/billow_slice.lef", "abstract of the slice", f"{SLICE_ABSTRACT}, SS session"),
-    ("slice_lib_ss", "lib/billow_slice_ss.lib", "timing view of the slice at SS", f"{SLICE_ABSTRACT}, SS session"),
-    ("slice_lib_tt", "lib/billow_slice_tt.lib", "timing view of the slice at TT", f"{SLICE_ABSTRACT}, TT session"),
-    ("slice_lib_ff", "lib/billow_slice_ff.lib", "timing view of the slice at FF", f"{SLICE_ABSTRACT}, FF session"),
-    ("top_spef", "spef/billow_top.spef",
-     "extracted parasitics of the top with the release 1.1 ECO, one extraction for every corner", TOP_STAGE),
-    ("slice_spef", "spef/billow_slice.spef",
-     "extracted parasitics of the slice, one extraction for every corner", SLICE_FINAL),
-    ("slice_func_sdc", "constraints/billow_slice.func.sdc",
-     "constraints of the slice in function mode, unchanged as sign-off reads them", SLICE_CONSTRAINTS),
-    ("slice_shift_sdc", "constraints/billow_slice.shift.sdc",
-     "constraints of the slice in shift mode, unchanged as sign-off reads them", SLICE_CONSTRAINTS),
-    ("slice_budgets_tcl", "constraints/billow_slice.budgets.tcl",
-     "port budgets of the slice by group, sourced by both slice constraint files", SLICE_CONSTRAINTS),
-    ("top_func_sdc", "constraints/billow_top.func.sdc",
-     "constraints of the top in function mode, unchanged as sign-off reads them", TOP_CONSTRAINTS),
-    ("top_shift_sdc", "constraints/billow_top.shift.sdc",
-     "constraints of the top in shift mode, unchanged as sign-off reads them", TOP_CONSTRAINTS),
-    ("top_budgets_tcl", "constraints/billow_top.budgets.tcl",
-     "port budgets of the top and the neighbours' clock insertion, sourced by both top constraint files",
-     TOP_CONSTRAINTS),
-)
+# Stages and wording of each release
+RELEASES = {
+    "1.1": {
+        "top_stage": "8_eco (release 1.1 ECO) of billow_top",
+        "slice_final": "6_final (release 1.0) of billow_slice",
+        "slice_abstract": "6_abstract (release 1.0) of billow_slice",
+        "slice_constraints": "constraints/ of the commit (release 1.0)",
+        "top_constraints": "constraints/ of the commit with the release 1.1 patches of eco/ (make eco-src)",
+        "top_change": " with the release 1.1 ECO",
+        "period_ps": 909,
+    },
+    "1.2": {
+        "top_stage": "7_eco (release 1.2) of billow_top_1200",
+        "slice_final": "6_final (release 1.2) of billow_slice_1200",
+        "slice_abstract": "6_abstract (release 1.2) of billow_slice_1200",
+        "slice_constraints": "constraints/ of the commit (1,200 MHz grade)",
+        "top_constraints": "constraints/ of the commit (1,200 MHz grade)",
+        "top_change": "",
+        "period_ps": 833,
+    },
+}
+MODE_WORDS = {"func": "function mode", "shift": "shift mode"}
+CORNERS = ("SS", "TT", "FF")
 
 BUDGETS = "budgets/billow_slice.port_budgets.csv"
 PINS = "pins/billow_slice.pin_order.csv"
@@ -137,9 +122,51 @@ def checkout(root):
     return head, [line for line in status.splitlines() if line.strip()]
 
 
-def check_sources(sources):
+def copies(release, sources):
+    """Copied views: name, path in the folder, content and stage."""
+    top_stage, slice_final = release["top_stage"], release["slice_final"]
+    slice_abstract, change = release["slice_abstract"], release["top_change"]
+    found = [
+        ("top_gds", "gds/billow_top.gds",
+         f"GDS of the top{change}, with the slice merged at its four placements",
+         f"{top_stage}, assembled with {slice_final}"),
+        ("slice_gds", "gds/billow_slice.gds", "GDS of the slice", slice_final),
+        ("top_netlist", "netlist/billow_top.v",
+         f"routed netlist of the top{change}, with its scan flops and chains", top_stage),
+        ("slice_netlist", "netlist/billow_slice.v",
+         "routed netlist of the slice, with its scan flops and chains", slice_final),
+        ("top_def", TOP_DEF, f"routed DEF of the top{change}", top_stage),
+        ("slice_lef", "lef/billow_slice.lef", "abstract of the slice", f"{slice_abstract}, SS session"),
+    ]
+    for corner in CORNERS:
+        view = corner.lower()
+        found.append((f"slice_lib_{view}", f"lib/billow_slice_{view}.lib", f"timing view of the slice at {corner}",
+                      f"{slice_abstract}, {corner} session"))
+    found += [
+        ("top_spef", "spef/billow_top.spef",
+         f"extracted parasitics of the top{change}, one extraction for every corner", top_stage),
+        ("slice_spef", "spef/billow_slice.spef",
+         "extracted parasitics of the slice, one extraction for every corner", slice_final),
+    ]
+
+    # Constraint files keep their names, which the budgets file that each sources depends on
+    for level, stage in (("slice", release["slice_constraints"]), ("top", release["top_constraints"])):
+        for mode in MODES:
+            name = f"{level}_{mode}_sdc"
+            found.append((name, f"constraints/{os.path.basename(sources.get(name, ''))}",
+                          f"constraints of the {level} in {MODE_WORDS[mode]}, unchanged as sign-off reads them",
+                          stage))
+        what = {"slice": "port budgets of the slice by group, sourced by both slice constraint files",
+                "top": "port budgets of the top and the neighbours' clock insertion, sourced by both top "
+                       "constraint files"}[level]
+        name = f"{level}_budgets_tcl"
+        found.append((name, f"constraints/{os.path.basename(sources.get(name, ''))}", what, stage))
+    return found
+
+
+def check_sources(sources, views):
     problems = []
-    for name, _, _, _ in COPIES:
+    for name, _, _, _ in views:
         path = sources.get(name)
         if path is None:
             problems.append(f"no source given for {name}")
@@ -177,7 +204,8 @@ def signed_off_paths(configs):
                 raise Failure(f"{level} mode {mode.get('name')} reads {len(files)} constraint files, "
                               "where one is handed")
             paths[f"{level}_{mode['name']}_sdc"] = files[0]
-        beside = {os.path.join(os.path.dirname(mode["sdc"][0]), f"billow_{level}.budgets.tcl")
+        beside = {os.path.join(os.path.dirname(mode["sdc"][0]),
+                               os.path.basename(mode["sdc"][0]).split(".")[0] + ".budgets.tcl")
                   for mode in config.get("mode", [])}
         if len(beside) != 1:
             raise Failure(f"the {level} constraint files read by sign-off are not in one folder with one budgets file")
@@ -305,11 +333,20 @@ def read_delays(path):
     return clocks, delays
 
 
-def clock_period_ps(config, mode):
+def clock_period_ps(config, mode, level="slice"):
     for clock in config.get("timing", {}).get("clock", []):
         if mode in clock.get("modes", [mode]) and "period_ns" in clock:
             return clock["period_ns"] * 1000.0
-    raise Failure(f"the slice's sign-off configuration gives no clock period in {mode} mode")
+    raise Failure(f"the {level}'s sign-off configuration gives no clock period in {mode} mode")
+
+
+def check_period(configs, period):
+    for level, config in configs.items():
+        found = clock_period_ps(config, "func", level)
+        if abs(found - period) > 1e-3:
+            raise Failure(f"the sign-off configuration of {level} has a period of {found:g} ps, where the release "
+                          f"runs at {period} ps")
+    print(f"== both sign-off configurations have the release's period of {period} ps")
 
 
 def write_budgets(out, pins, sessions, groups, config):
@@ -643,6 +680,81 @@ def write_top_pins(out, rows):
     print(f"== {len(rows)} top pins in edge order in {out}")
 
 
+def top_pin_key(row):
+    return row["port"], row["direction"], row["edge"], row["layer"], number(row["x"]), number(row["y"])
+
+
+def slice_pin_key(pin):
+    return pin["name"], pin["direction"], pin["layer"], pin["side"], number(pin["x"]), number(pin["y"])
+
+
+def same_top(rows, die_size, reference):
+    """Fail unless the top has the outline and every pin of the reference DEF, in the same place and order."""
+    if not os.path.isfile(reference):
+        raise Failure(f"release 1.1's top DEF {reference} is missing, so the pins can't be compared with it")
+    wanted, _, wanted_die = top_pins(reference)
+    if tuple(map(number, die_size)) != tuple(map(number, wanted_die)):
+        raise Failure(f"the die is {number(die_size[0])} by {number(die_size[1])} um, where {reference} gives "
+                      f"{number(wanted_die[0])} by {number(wanted_die[1])} um")
+    found = [top_pin_key(row) for row in rows]
+    expected = [top_pin_key(row) for row in wanted]
+    if found != expected:
+        differing = sorted(set(found) ^ set(expected))
+        raise Failure(f"the top's pins differ from {reference}: {differing[:4] or 'in their order'}")
+    print(f"== the top has the outline and the {len(rows)} pins of {reference}, in place and in order")
+
+
+def same_slice(size, pins, reference):
+    """Fail unless the slice has the outline and every pin of the reference LEF, in the same place and order."""
+    if not os.path.isfile(reference):
+        raise Failure(f"release 1.1's slice abstract {reference} is missing, so the pins can't be compared with it")
+    wanted_size, wanted_pins = read_lef(reference, "billow_slice")
+    if tuple(map(number, size)) != tuple(map(number, wanted_size)):
+        raise Failure(f"the slice is {number(size[0])} by {number(size[1])} um, where {reference} gives "
+                      f"{number(wanted_size[0])} by {number(wanted_size[1])} um")
+    found = [slice_pin_key(pin) for pin in pins]
+    expected = [slice_pin_key(pin) for pin in placed_pins(wanted_size, wanted_pins)]
+    if found != expected:
+        differing = sorted(set(found) ^ set(expected))
+        raise Failure(f"the slice's pins differ from {reference}: {differing[:4] or 'in their order'}")
+    print(f"== the slice has the outline and the {len(pins)} pins of {reference}, in place and in order")
+
+
+def read_resolved(folder, summaries, release, sources):
+    """The resolved constraint files as their checks listed them, one for each level, mode and corner."""
+    rows = {}
+    for summary in summaries:
+        try:
+            with open(summary, newline="") as handle:
+                for row in csv.DictReader(handle, delimiter="\t"):
+                    rows[(row["level"], row["mode"], row["corner"])] = row
+        except (OSError, KeyError) as error:
+            raise Failure(f"can't read the resolved files' checks from {summary}: {error}")
+    found = []
+    for level in ("billow_slice", "billow_top"):
+        short = level.split("_")[1]
+        stage = {"slice": release["slice_final"], "top": release["top_stage"]}[short]
+        for mode in MODES:
+            for corner in CORNERS:
+                row = rows.get((level, mode, corner))
+                if row is None:
+                    raise Failure(f"no resolved file of {level} in {mode} mode at {corner} passed its checks")
+                path = os.path.join(folder, row["file"])
+                if row["file"] != f"{level}.{mode}.{corner}.sdc" or not os.path.isfile(path):
+                    raise Failure(f"the resolved file {row['file']} of {level} is missing from {folder}")
+                if sha256(path) != row["sha256"]:
+                    raise Failure(f"{path} is not the file that passed its checks")
+                if row["source"] != os.path.basename(sources[f"{short}_{mode}_sdc"]):
+                    raise Failure(f"{row['file']} was resolved from {row['source']}, where "
+                                  f"{os.path.basename(sources[f'{short}_{mode}_sdc'])} is handed")
+                found.append((row, path,
+                              f"constraints of the {short} in {MODE_WORDS[mode]} with the port budgets resolved "
+                              f"at {corner}",
+                              f"resolved at {corner} from {row['source']} on {stage}"))
+    print(f"== {len(found)} resolved constraint files passed their checks")
+    return found
+
+
 def table(header, rows):
     lines = [".. list-table::", "   :header-rows: 1", ""]
     for row in [header] + rows:
@@ -655,8 +767,8 @@ def paragraph(text):
     return textwrap.wrap(text, width=90) + [""]
 
 
-def write_readme(out, head, changes, entries, placements, power, supplies, clock_name, top_rows, new_pins,
-                 top_supplies, die_size):
+def write_readme(out, name, release, head, changes, entries, placements, power, supplies, clock_name, top_rows,
+                 new_pins, top_supplies, die_size, resolved):
     views = [[f"``{path}``", what, stage] for path, what, stage in entries]
     views.append([f"``{MANIFEST}``", "every file with its stage, commit and SHA-256", "written by make handoff"])
     edges = [edge for edge in EDGE_ORDER if any(row["edge"] == edge for row in top_rows)]
@@ -672,14 +784,44 @@ def write_readme(out, head, changes, entries, placements, power, supplies, clock
         commit.append("")
     else:
         commit += paragraph("The checkout was clean when the folder was written.")
+    heading = f"Billow-RFC release {name} hand-off"
+
+    # Design, constraints and pins in the words of each release
+    if name == "1.1":
+        intro = [
+            *paragraph("Billow-RFC is built in ASAP7 as four copies of the hardened slice ``billow_slice`` around "
+                       "the spine ``billow_top``, and runs at 1.1 GHz. This folder holds the views of release 1.1 "
+                       "that you need to integrate it. The top is release 1.0's routed top with the release 1.1 ECO, "
+                       "which adds the ports listed under Top pins. The slice's views are release 1.0's, "
+                       "unchanged."),
+        ]
+        origin = ("The top's files are the release 1.1 copies that ``make eco-src`` writes, which are "
+                  "``constraints/`` with the patches in ``eco/`` applied.")
+        placed = ("The pin placer chose each position within the span of its group on the edge, so no other file "
+                  "gives them. The release 1.1 ECO kept every pin of release 1.0 in place and added each new pin at "
+                  "the end of its edge's row nearest the valid pin that it travels with, to give no pin of release "
+                  "1.0 a new neighbour. With the pins frozen by the ECO, these positions are now a fixed interface.")
+    else:
+        intro = [
+            *paragraph(f"Billow-RFC is built in ASAP7 as four copies of the hardened slice ``billow_slice`` around "
+                       f"the spine ``billow_top``. Release {name} is its 1,200 MHz grade, with a clock period of "
+                       f"{release['period_ps']} ps. It has the function of release 1.1, implemented again for the "
+                       f"shorter period, and this folder holds the views of release {name} that you need to "
+                       f"integrate it."),
+            *paragraph(f"Release {name} is a drop-in replacement for release 1.1. The slice and the top have release "
+                       "1.1's outlines, pins and pin order, which ``make handoff`` compared with release 1.1's slice "
+                       "abstract and top DEF, so the chip's floorplan and routing to the block stay as they are."),
+        ]
+        origin = ("They are the grade's own files in ``constraints/`` of the commit, named after the level with "
+                  "the suffix ``_1200``, which set the shorter period and the grade's port budgets.")
+        placed = ("The grade's top placed every pin from release 1.1's pin table, so the table equals release "
+                  "1.1's row for row and the positions remain a fixed interface.")
+
     lines = [
-        "Billow-RFC release 1.1 hand-off",
-        "===============================",
+        heading,
+        "=" * len(heading),
         "",
-        *paragraph("Billow-RFC is built in ASAP7 as four copies of the hardened slice ``billow_slice`` around the "
-                   "spine ``billow_top``, and runs at 1.1 GHz. This folder holds the views of release 1.1 that "
-                   "you need to integrate it. The top is release 1.0's routed top with the release 1.1 ECO, which "
-                   "adds the ports listed under Top pins. The slice's views are release 1.0's, unchanged."),
+        *intro,
         *paragraph("The views were collected by ``make handoff`` from the signed-off databases of both levels, "
                    "and ``manifest.csv`` lists every file with the release and stage it came from, the commit "
                    "and its SHA-256."),
@@ -698,37 +840,61 @@ def write_readme(out, head, changes, entries, placements, power, supplies, clock
         "-----------",
         "",
         *paragraph("The constraint files are the ones that sign-off reads, unchanged, because they are exact only "
-                   "in that form. The top's files are the release 1.1 copies that ``make eco-src`` writes, which "
-                   "are ``constraints/`` with the patches in ``eco/`` applied. Their port budgets count from the "
-                   "mean clock arrival at the level's own registers, which the helper measures at each corner on "
-                   "the layout that the file is read on. An SDC written out after reading them would hold the "
-                   "figures of one corner and one extraction, so none is included."),
+                   f"in that form. {origin} Their port budgets count from the mean clock arrival at the level's own "
+                   "registers, which the helper measures at each corner on the layout that the file is read on. An "
+                   "SDC written out after reading them holds the figures of one corner and one extraction, so the "
+                   "resolved files below come one for each corner."),
         *paragraph("Each file sources the budgets file beside it and ``/opt/signoff/sdc.tcl``, the SDC helper "
                    "that is installed with the sign-off command, which measures the mean arrival. It is not "
                    "part of this hand-off. To read a file as sign-off does, load the routed database and its "
                    "parasitics, set the Tcl variable ``clock_tree_built`` to 1, source the file and set the clocks "
                    "propagated. Leave ``scan_en_free`` and ``port_drivers`` unset."),
+        "Resolved constraints",
+        "--------------------",
+        "",
+        *paragraph("If you time the blocks without the sign-off command, read the resolved files instead. "
+                   "``constraints/LEVEL.MODE.CORNER.sdc``, where LEVEL is ``billow_slice`` or ``billow_top``, holds "
+                   "the same constraints as the level's file of that mode, with the port budgets resolved from the "
+                   "signed-off layout's clock arrival at that corner. The files contain SDC commands with literal "
+                   "values only, and no ``source``, helper procedure, Tcl variable or ``expr``."
+                   + ("" if name == "1.1" else " They have the names of release 1.1's resolved files, so a script "
+                      "that reads those needs no change.")),
+        *paragraph("The timer wrote each file after it had read the original as sign-off does, with the corner's "
+                   "cell views of every threshold voltage, the memories' single views and, for the top, the slice's "
+                   "timing view of that corner, on the routed database with the parasitics in ``spef/``. Every "
+                   "input and output delay counts from the clock pin of the register nearest the mean arrival at "
+                   "that corner, which ``-reference_pin`` names, and the clocks are propagated. Read a file on the "
+                   "routed netlist in ``netlist/``, and use the file of the corner that you time, because at "
+                   "another corner that register is no longer at the mean and the top's neighbour budgets differ."),
+        *paragraph("``make handoff`` checked each file. It names no helper, every port other than the clock has "
+                   "its input or output delay, min and max, and a fresh session that read it in place of the "
+                   "original gave the same worst setup and hold slack, and the same worst slack at every port, "
+                   "within 0.5 ps. These are the worst slacks of those sessions in ps:"),
+        *table(["file", "reference register", "setup", "hold"],
+               [[f"``{os.path.basename(path)}``", f"``{row['reference']}``", row["setup_resolved"],
+                 row["hold_resolved"]] for row, path, _, _ in resolved]),
+        "",
         "Top pins",
         "--------",
         "",
         *paragraph(f"``{TOP_PINS}`` lists every signal pin of the top, one row a port bit, from the PINS section of "
-                   f"``{TOP_DEF}``. Take the pin positions from this table or from the layout. The pin placer "
-                   "chose each position within the span of its group on the edge, so no other file gives them. "
-                   "The release 1.1 ECO kept every pin of release 1.0 in place and added each new pin at the "
-                   "end of its edge's row nearest the valid pin that it travels with, to give no pin of release "
-                   "1.0 a new neighbour. With the pins frozen by the ECO, these positions are now a fixed "
-                   "interface."),
+                   f"``{TOP_DEF}``. Take the pin positions from this table or from the layout. {placed}"),
         *paragraph("The rows follow the edges in the order north, east, south, west, from west to east along "
                    "the north and south edges and from north to south along the others. x and y are the centre "
                    "of the pin in um, in the die's coordinates, where the die spans (0, 0) to "
                    f"({number(die_size[0])}, {number(die_size[1])}). The table holds {counts}. The supply pins are "
                    f"{top_supplies}, which run across the die and are not in the table."),
-        "The release 1.1 ECO added these pins (x and y in um):",
-        "",
-        *table(["port", "direction", "edge", "layer", "x", "y"],
-               [[f"``{row['port']}``", row["direction"], row["edge"], row["layer"], number(row["x"]),
-                 number(row["y"])] for row in new_pins]),
-        "",
+    ]
+    if new_pins is not None:
+        lines += [
+            "The release 1.1 ECO added these pins (x and y in um):",
+            "",
+            *table(["port", "direction", "edge", "layer", "x", "y"],
+                   [[f"``{row['port']}``", row["direction"], row["edge"], row["layer"], number(row["x"]),
+                     number(row["y"])] for row in new_pins]),
+            "",
+        ]
+    lines += [
         "Slice",
         "-----",
         "",
@@ -764,14 +930,21 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--root", required=True, help="the project's root")
     parser.add_argument("--out", required=True, help="folder to write")
+    parser.add_argument("--release", required=True, choices=sorted(RELEASES), help="the release handed off")
     parser.add_argument("--source", action="append", metavar="VIEW=PATH", help="a view to copy")
     parser.add_argument("--signoff", action="append", metavar="LEVEL=CONFIG", help="sign-off configuration")
     parser.add_argument("--budget-sdc", action="append", metavar="MODE=SDC",
                         help="the slice's constraints of a mode as written by the timer")
     parser.add_argument("--budget-groups", required=True, help="the slice's ports by budget group")
+    parser.add_argument("--resolved-dir", required=True, help="folder of the resolved constraint files")
+    parser.add_argument("--resolved-checks", action="append", required=True, metavar="TSV",
+                        help="the checks of one level's resolved files, as scripts/resolved_sdc.py lists them")
+    parser.add_argument("--same-as-top-def", help="release 1.1's top DEF, whose outline and pins the top keeps")
+    parser.add_argument("--same-as-slice-lef", help="release 1.1's slice LEF, whose outline and pins the slice keeps")
     args = parser.parse_args()
 
     try:
+        release = RELEASES[args.release]
         sources = pairs(args.source, "--source")
         sessions = pairs(args.budget_sdc, "--budget-sdc")
         config_paths = pairs(args.signoff, "--signoff")
@@ -783,18 +956,24 @@ def main():
                 raise Failure(f"the slice's {mode} constraints as read by the timer are missing")
         if not os.path.isfile(args.budget_groups) or os.path.getsize(args.budget_groups) == 0:
             raise Failure(f"{args.budget_groups} is missing or empty")
+        frozen = args.release == "1.1"
+        if not frozen and not (args.same_as_top_def and args.same_as_slice_lef):
+            raise Failure(f"release {args.release} needs release 1.1's top DEF and slice LEF to compare its pins with")
 
         # Check every view and that it is the one sign-off reads
-        check_sources(sources)
+        views = copies(release, sources)
+        check_sources(sources, views)
         configs = {level: load_config(args.root, path) for level, path in config_paths.items()}
         check_signed_off(args.root, sources, configs)
+        check_period(configs, release["period_ps"])
+        resolved = read_resolved(args.resolved_dir, args.resolved_checks, release, sources)
         head, changes = checkout(args.root)
         print(f"== commit {head}{' with uncommitted changes' if changes else ''}")
 
         # Copy the views
         os.makedirs(args.out, exist_ok=True)
         entries = []
-        for name, path, what, stage in COPIES:
+        for name, path, what, stage in views:
             target = os.path.join(args.out, path)
             os.makedirs(os.path.dirname(target), exist_ok=True)
             shutil.copyfile(sources[name], target)
@@ -803,14 +982,27 @@ def main():
             entries.append((path, what, stage))
             print(f"== {path} from {sources[name]}")
 
-        # Write the top's pins from the copied DEF, and hold them against its netlist, SPEF and the ECO's start
+        # Copy the resolved constraints
+        for row, path, what, stage in resolved:
+            target = os.path.join(args.out, "constraints", os.path.basename(path))
+            shutil.copyfile(path, target)
+            if sha256(target) != row["sha256"]:
+                raise Failure(f"{target} differs from the file that passed its checks")
+            entries.append((os.path.join("constraints", os.path.basename(path)), what, stage))
+        print(f"== {len(resolved)} resolved constraint files in {os.path.join(args.out, 'constraints')}")
+
+        # Write the top's pins from the copied DEF, and hold them against its netlist, SPEF and release 1.1
         top_def = os.path.join(args.out, TOP_DEF)
         top_rows, top_supplies, die_size = top_pins(top_def)
         check_top_ports(top_rows, sources["top_netlist"], sources["top_spef"])
-        start = configs["billow_top"].get("frozen", {}).get("start")
-        if not start:
-            raise Failure("the top's sign-off configuration names no [frozen] start for the ECO")
-        new_pins = added_pins(top_rows, os.path.join(args.root, start))
+        new_pins = None
+        if frozen:
+            start = configs["billow_top"].get("frozen", {}).get("start")
+            if not start:
+                raise Failure("the top's sign-off configuration names no [frozen] start for the ECO")
+            new_pins = added_pins(top_rows, os.path.join(args.root, start))
+        else:
+            same_top(top_rows, die_size, args.same_as_top_def)
         os.makedirs(os.path.join(args.out, os.path.dirname(TOP_PINS)), exist_ok=True)
         write_top_pins(os.path.join(args.out, TOP_PINS), top_rows)
 
@@ -823,6 +1015,8 @@ def main():
                     groups[port] = pattern
         size, lef_pins = read_lef(sources["slice_lef"], "billow_slice")
         pins = placed_pins(size, lef_pins)
+        if not frozen:
+            same_slice(size, pins, args.same_as_slice_lef)
         for directory in (BUDGETS, PINS, POWER):
             os.makedirs(os.path.join(args.out, os.path.dirname(directory)), exist_ok=True)
         clock_name, source = write_budgets(os.path.join(args.out, BUDGETS), pins, sessions, groups,
@@ -830,15 +1024,17 @@ def main():
         write_pins(os.path.join(args.out, PINS), pins, groups, source)
         power = write_power(os.path.join(args.out, POWER), configs,
                             {"billow_slice": sources["slice_netlist"], "billow_top": sources["top_netlist"]})
+        slice_sdcs = f"constraints/{os.path.basename(sources['slice_func_sdc']).split('.')[0]}.{{func,shift}}.sdc"
         entries += [
             (TOP_PINS, "pins of the top in edge order, with edge, layer and centre",
-             f"PINS of the DEF from {TOP_STAGE}"),
+             f"PINS of the DEF from {release['top_stage']}"),
             (BUDGETS, "port budgets of the slice, one row a port",
-             f"constraints/billow_slice.{{func,shift}}.sdc read by the timer on {SLICE_FINAL}"),
+             f"{slice_sdcs} read by the timer on {release['slice_final']}"),
             (PINS, "pin order of the slice with side, layer and offset, drawn (R0) and mirrored (MY)",
-             f"LEF from {SLICE_ABSTRACT}"),
+             f"LEF from {release['slice_abstract']}"),
             (POWER, "memory power figures for the IR drop, the specification's estimates",
-             f"[power] of the sign-off configurations; instances from {SLICE_FINAL} and {TOP_STAGE}"),
+             f"[power] of the sign-off configurations; instances from {release['slice_final']} and "
+             f"{release['top_stage']}"),
         ]
 
         supply_pins = [pin for pin in lef_pins.values() if pin["use"] in ("power", "ground")]
@@ -849,8 +1045,8 @@ def main():
             f"{pin['name']} ({sum(len(port['shapes']) for port in pin['ports'])} "
             f"{'/'.join(sorted({shape[0] for port in pin['ports'] for shape in port['shapes']}))} stripes)"
             for pin in top_supplies) or "not in the DEF"
-        write_readme(args.out, head, changes, entries, slice_placements(top_def), power, supplies, clock_name,
-                     top_rows, new_pins, top_supplies, die_size)
+        write_readme(args.out, args.release, release, head, changes, entries, slice_placements(top_def), power,
+                     supplies, clock_name, top_rows, new_pins, top_supplies, die_size, resolved)
         entries.append((README, "how to use this folder", "written by make handoff"))
 
         # List every file, and fail on any that is missing or empty
