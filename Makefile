@@ -11,6 +11,23 @@ SIGNOFF_FLAGS ?=
 
 .DEFAULT_GOAL := help
 
+# Take the build folder for this make. Two makes in one folder would race on its digests and stages, so a second
+# one stops here with the first one's process number. The lock is a link to that number, made in one step, and a
+# link left by a make that has ended is taken over. BUILD_LOCK=0 skips this for makes that touch disjoint stages.
+BUILD_LOCK ?= 1
+ifeq ($(MAKELEVEL)$(BUILD_LOCK),01)
+ifneq ($(filter-out help,$(or $(MAKECMDGOALS),help)),)
+BUILD_LOCK_FILE = $(BUILD_DIR)/.make.lock
+build_lock_state := $(shell mkdir -p $(BUILD_DIR) && lock=$(BUILD_LOCK_FILE) && \
+  if ln -s $$PPID $$lock 2>/dev/null; then echo taken; else owner=$$(readlink $$lock); \
+    if [ -n "$$owner" ] && [ "$$owner" != "$$PPID" ] && tr '\0' ' ' < /proc/$$owner/cmdline 2>/dev/null | grep -qw make; \
+    then echo "busy $$owner"; else rm -f $$lock && ln -s $$PPID $$lock 2>/dev/null && echo taken || echo busy; fi; fi)
+ifneq ($(build_lock_state),taken)
+$(error Another make ($(word 2,$(build_lock_state) unknown)) is running in $(BUILD_DIR): two makes in one build folder race on its stages. Wait for it, or give this one another BUILD_DIR)
+endif
+endif
+endif
+
 include $(ROOT)/flow/flow.mk
 include $(ROOT)/scripts/checks.mk
 include $(ROOT)/scripts/targets.mk
@@ -65,12 +82,12 @@ ci-function-eco: $(ECO_SRC)/applied
 
 # Judge the constraints before routing: the slice on its placed DEF, the top on its netlist
 early-slice: gp-slice
-	$(SIGNOFF) run signoff/billow_slice.toml -j $(SIGNOFF_JOBS) \
-	  --early $(SLICE_RESULTS)/3_3_place_gp.def --out $(BUILD_DIR)/signoff/early_slice
+	$(SIGNOFF) run signoff/$(SLICE_LEVEL).toml -j $(SIGNOFF_JOBS) \
+	  --early $(SLICE_RESULTS)/3_3_place_gp.def --out $(BUILD_DIR)/signoff/early_slice$(GRADE_SUFFIX)
 
 early-top: synth-top
-	$(SIGNOFF) run signoff/billow_top.toml -j $(SIGNOFF_JOBS) \
-	  --early $(TOP_DIR)/synth/billow_top.v --out $(BUILD_DIR)/signoff/early_top
+	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS) \
+	  --early $(TOP_DIR)/synth/billow_top.v --out $(BUILD_DIR)/signoff/early_top$(GRADE_SUFFIX)
 
 early-eco: synth-eco
 	$(SIGNOFF) run signoff/billow_top_eco.toml -j $(SIGNOFF_JOBS) \
@@ -80,6 +97,7 @@ ci: test-model xcheck-slice-rtl xcheck-top-rtl eco-src test-model-eco
 	mkdir -p $(BUILD_DIR)/signoff
 	$(MAKE) -j3 ci-function
 	$(MAKE) eco-unit ci-slice equiv-slice scan-check-slice early-slice early-top early-eco
+	$(MAKE) GRADE=1200 ci-slice equiv-slice early-slice early-top
 	@echo "== continuous integration passed"
 
 # Write the top's bump feed points for the sign-off configuration from its final layout
