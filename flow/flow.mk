@@ -43,6 +43,7 @@ SLICE_SDC ?= $(call sdc_for,$(SLICE_LEVEL))
 TOP_SDC ?= $(call sdc_for,$(TOP_LEVEL))
 
 SLICE_SOURCES ?= $(RTL_FILES)
+TOP_SYNTH_EFFORT ?= medium
 TOP_SOURCES ?= $(RTL_FILES)
 TOP_INCLUDE_DIRS ?= $(FLOW_ROOT)/rtl
 
@@ -275,6 +276,7 @@ $(TOP_DIR)/synth/billow_top.v: $(TOP_DIGESTS)/synth.sha256 $(SLICE_VIEWS)
 	  SYNTH_TIE_HIGH="TIEHIx1_ASAP7_75t_R H" SYNTH_TIE_LOW="TIELOx1_ASAP7_75t_R L" \
 	  SYNTH_SOURCES="$(TOP_SOURCES)" SYNTH_INCLUDE_DIRS="$(TOP_INCLUDE_DIRS)" \
 	  SYNTH_BLACKBOXES="$(MACRO_NAMES) billow_slice" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIRS="/opt/signoff" \
+	  SYNTH_EFFORT=$(TOP_SYNTH_EFFORT) \
 	  $(SYNTHESIZE) > $(TOP_DIR)/synth/synth.log 2>&1 || (tail -30 $(TOP_DIR)/synth/synth.log; exit 1)
 	grep -E "FLOW-04|ERROR" $(TOP_DIR)/synth/synth.log || true
 
@@ -369,14 +371,15 @@ ECO_SUFFIXES = odb def v spef sdc gds
 TOP_ECO_FILES = $(addprefix $(TOP_RESULTS)/7_eco.,$(ECO_SUFFIXES))
 orfs_top_eco = $(orfs_top_routed) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS)
 
-$(TOP_DIGESTS)/eco.sha256: DIGEST_INPUTS = $(FLOW_ROOT)/flow/eco_top.tcl $(FINAL_SCRIPTS_COMMON)
+ECO_TOP_SCRIPT ?= $(FLOW_ROOT)/flow/eco_top.tcl
+$(TOP_DIGESTS)/eco.sha256: DIGEST_INPUTS = $(ECO_TOP_SCRIPT) $(FINAL_SCRIPTS_COMMON)
 
 $(TOP_ECO_FILES) &: $(addprefix $(TOP_RESULTS)/6_final.,odb spef sdc) $(TOP_DIGESTS)/eco.sha256
 	@echo "== timing ECO of billow_top"
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(orfs_top_eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_top.tcl RUN_LOG_NAME_STEM=7_eco \
+	$(orfs_top_eco) run RUN_SCRIPT=$(ECO_TOP_SCRIPT) RUN_LOG_NAME_STEM=7_eco \
 	  ECO_SOURCE_VARIANT=base ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) \
 	  ECO_SLOW_CORNER=slow ECO_FAST_CORNER=fast
 	test -s $(ECO_RESULTS)/6_final.def || { echo "FAIL: the ECO wrote no layout"; exit 1; }

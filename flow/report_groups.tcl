@@ -16,7 +16,9 @@ if {$tree} {
   set ::clock_tree_built 1
 }
 # Wires first, since the port budgets are taken from the clock arrivals as the constraints are read
-if {[string match 5_* $::env(GROUPS_STAGE)]} {
+if {[string match 6_* $::env(GROUPS_STAGE)] || [string match 7_* $::env(GROUPS_STAGE)]} {
+  read_spef $::env(RESULTS_DIR)/$::env(GROUPS_STAGE).spef
+} elseif {[string match 5_* $::env(GROUPS_STAGE)]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

@@ -1,6 +1,6 @@
 # Scan and reset checks
 
-CHECKS_DIR ?= $(BUILD_DIR)/checks
+CHECKS_DIR ?= $(BUILD_DIR)/checks$(GRADE_SUFFIX)
 CHECK_TIMEOUT ?= 1800
 
 # Netlists under check: the slice's from the flow after global placement, the top's written from a stage

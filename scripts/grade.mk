@@ -10,6 +10,18 @@ $(TOP_DIGESTS)/synth.sha256: | $(ECO_SRC)/applied
 # Budgets follow the grade's flat timing, so that a change of any of its constraint files redoes its synthesis
 $(SLICE_DIGESTS)/synth.sha256: DIGEST_INPUTS += $(wildcard $(FLOW_ROOT)/constraints/$(SLICE_LEVEL).*)
 $(TOP_DIGESTS)/synth.sha256: DIGEST_INPUTS += $(wildcard $(FLOW_ROOT)/constraints/$(TOP_LEVEL).*)
+
+# Synthesis of the top at high effort, which restructures the logic behind late port inputs
+TOP_SYNTH_EFFORT = high
+$(TOP_DIGESTS)/synth.sha256: DIGEST_INPUTS += $(FLOW_ROOT)/scripts/grade.mk
+
+# The routed top's ECO moves hold padding off the port fan-outs' shared branches and repairs what still misses
+ECO_TOP_SCRIPT = $(FLOW_ROOT)/flow/eco_grade.tcl
+ECO_SETUP_MARGIN = 12
+ECO_HOLD_FLOOR = 6
+export ECO_OUTPUT_SETUP_MARGIN = 45
+export ECO_OUTPUT_HOLD_FLOOR = 20
+$(TOP_DIGESTS)/eco.sha256: DIGEST_INPUTS += $(FLOW_ROOT)/scripts/grade.mk
 endif
 
 # Any target of the 1,200 MHz grade: make grade-TARGET, such as grade-final

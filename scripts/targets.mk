@@ -1,6 +1,6 @@
 # Flat timing, clock insertion and threshold voltages of both levels
 
-FLAT_DIR ?= $(BUILD_DIR)/flat
+FLAT_DIR ?= $(BUILD_DIR)/flat$(GRADE_SUFFIX)
 FLAT_THREADS ?= 3
 FLAT_SLICES = u_slice0 u_slice1 u_slice2 u_slice3
 FLAT_MODES = func shift
@@ -63,16 +63,16 @@ $(FLAT_LIB_DIR)/%.lib: $(LIB_NLDM)/%.lib
 define flat_session
 $(FLAT_DIR)/$(1)_$(2)/summary.tsv: $(FLOW_ROOT)/scripts/flat_timing.tcl $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) \
   $(call flat_top_spef,$(2)) $(call flat_slice_spef,$(2)) $(call flat_libs,$(2)) \
-  $(FLAT_CONSTRAINTS)/billow_top.$(1).sdc $(FLAT_CONSTRAINTS)/billow_top.budgets.tcl \
-  $(FLAT_CONSTRAINTS)/billow_slice.$(1).sdc
+  $(FLAT_CONSTRAINTS)/$(TOP_LEVEL).$(1).sdc $(FLAT_CONSTRAINTS)/$(TOP_LEVEL).budgets.tcl \
+  $(FLAT_CONSTRAINTS)/$(SLICE_LEVEL).$(1).sdc
 	rm -rf $(FLAT_DIR)/$(1)_$(2)
 	mkdir -p $(FLAT_DIR)/$(1)_$(2)
 	env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_ROLE=$(call flat_role,$(2)) FLAT_OUT=$(FLAT_DIR)/$(1)_$(2) \
 	  FLAT_SLICES="$(FLAT_SLICES)" FLAT_LEFS="$(strip $(FLAT_LEFS))" FLAT_LIBS="$(strip $(call flat_libs,$(2)))" \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
 	  FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) FLAT_SLICE_SPEF=$(call flat_slice_spef,$(2)) \
-	  FLAT_TOP_SDC=$(FLAT_CONSTRAINTS)/billow_top.$(1).sdc \
-	  FLAT_SLICE_SDC=$(FLAT_CONSTRAINTS)/billow_slice.$(1).sdc \
+	  FLAT_TOP_SDC=$(FLAT_CONSTRAINTS)/$(TOP_LEVEL).$(1).sdc \
+	  FLAT_SLICE_SDC=$(FLAT_CONSTRAINTS)/$(SLICE_LEVEL).$(1).sdc \
 	  $(PNR_EXE) -exit -no_init -no_splash -threads $(FLAT_THREADS) $(FLOW_ROOT)/scripts/flat_timing.tcl \
 	  > $(FLAT_DIR)/$(1)_$(2).log 2>&1 || { tail -20 $(FLAT_DIR)/$(1)_$(2).log; exit 1; }
 	grep -E '^(setup|hold|clock sinks|== flat)' $(FLAT_DIR)/$(1)_$(2).log
@@ -105,7 +105,7 @@ vt-share: $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST)
 slice-budgets: $(FLAT_DIR)/func_SS/summary.tsv $(FLAT_DIR)/func_FF/summary.tsv $(FLAT_DIR)/shift_SS/summary.tsv \
   $(FLAT_DIR)/shift_FF/summary.tsv
 	$(PYTHON) $(FLOW_ROOT)/scripts/flat_timing.py budgets --flat $(FLAT_DIR) \
-	  --budgets $(FLOW_ROOT)/constraints/billow_slice.budgets.tcl \
+	  --budgets $(FLOW_ROOT)/constraints/$(SLICE_LEVEL).budgets.tcl \
 	  --proposal $(FLAT_DIR)/budgets_proposed.tcl --table $(FLAT_DIR)/budgets_proposed.rst
 
 # Every check of both levels together, the slice's floorplan included

@@ -1,0 +1,240 @@
+# Timing ECO of the routed top, 1,200 MHz grade
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set_thread_count $::env(NUM_CORES)
+
+# Read the final layout of the source variant with its extracted wires at every corner
+set source_dir [file join .. $::env(ECO_SOURCE_VARIANT)]
+load_design $source_dir/6_final.odb $source_dir/6_final.sdc
+set_propagated_clock [all_clocks]
+foreach scene [sta::scenes] {
+  read_spef -corner [$scene name] $::env(RESULTS_DIR)/$source_dir/6_final.spef
+}
+
+set block [ord::get_db_block]
+set setup_target $::env(ECO_SETUP_MARGIN)
+set hold_target $::env(ECO_HOLD_FLOOR)
+set slow $::env(ECO_SLOW_CORNER)
+set fast $::env(ECO_FAST_CORNER)
+set hold_cell BUFx2_ASAP7_75t_SL
+
+proc summary {label} {
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    puts [format "%-8s %-5s setup WNS %7.1f ps, TNS %8.1f ps, hold WNS %7.1f ps, TNS %8.1f ps" $label $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+}
+
+proc worst {kind corner args} {
+  set path [lindex [find_timing_paths -path_delay $kind -corner $corner {*}$args] 0]
+  if {$path eq ""} {
+    return [list 1e9 ""]
+  }
+  list [get_property $path slack] [get_full_name [get_property $path startpoint]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+  lsort $pins
+}
+
+summary before
+
+# Keep the router's guides, so that only what the edits touch is routed again
+global_route -start_incremental
+remove_fillers
+
+# Note every cell with its placement status and every net with its pins
+set old_status {}
+foreach inst [$block getInsts] {
+  dict set old_status [$inst getName] [$inst getPlacementStatus]
+}
+set old_pins {}
+foreach net [$block getNets] {
+  dict set old_pins [$net getName] [net_pins $net]
+}
+
+# Swap hold buffers on each output's path to their SLVT twins, the buffer nearest the port first
+# Hold repair padded the outputs for the hold that the neighbours' later clock asks of them at FF, with RVT cells.
+# An SLVT twin has the same footprint, adds less at SS for what it keeps at FF, and moves no other cell.
+set output_target $::env(ECO_OUTPUT_SETUP_MARGIN)
+set output_floor $::env(ECO_OUTPUT_HOLD_FLOOR)
+proc port_slack {port kind corner} {
+  lindex [worst $kind $corner -to $port] 0
+}
+set swapped 0
+foreach port [all_outputs] {
+  if {[port_slack $port max $slow] >= $output_target} { continue }
+  set path [lindex [find_timing_paths -path_delay max -corner $slow -to $port] 0]
+  set buffers {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [llength [get_ports -quiet [get_full_name $pin]]]} { continue }
+    set inst [get_cells -of_objects $pin]
+    set cell [get_property $inst ref_name]
+    if {![string match hold* [get_full_name $inst]] || ![regsub {_ASAP7_75t_[RL]$} $cell {_ASAP7_75t_SL} twin]} {
+      continue
+    }
+    set buffers [linsert $buffers 0 [get_full_name $inst] $cell $twin]
+  }
+  foreach {inst_name cell twin} $buffers {
+    if {[port_slack $port max $slow] >= $output_target} { break }
+    set master [[$block findInst $inst_name] getMaster]
+    set twin_master [[ord::get_db] findMaster $twin]
+    if {$twin_master eq "NULL" || [$master getWidth] != [$twin_master getWidth]} { continue }
+    replace_cell $inst_name $twin
+    if {[port_slack $port min $fast] < $output_floor} {
+      replace_cell $inst_name $cell
+      break
+    }
+    incr swapped
+  }
+}
+puts "output hold buffers swapped to SLVT: $swapped"
+summary outputs
+
+# Take hold buffers off the shared part of each input port's fan-out where they cost setup
+# Hold repair put them where the short and long branches of a port's fan-out still run together, so the long
+# branches pay at SS for the hold that only the short ones need at FF. They go back below at the registers
+# that need them, on those branches alone.
+set removed {}
+foreach inst [get_cells -quiet hold*] {
+  set pin [get_pins -of_objects $inst -filter "direction == output"]
+  lassign [worst max $slow -through $pin] slack start
+  if {$slack < $setup_target && [llength [get_ports -quiet $start]]} {
+    lappend removed [get_full_name $inst]
+  }
+}
+puts "hold buffers on port fan-outs under the setup target of $setup_target ps: [llength $removed]"
+if {[llength $removed]} {
+  remove_buffers {*}$removed
+}
+summary removed
+
+# Pad each register that misses the hold target on its own short branch, while the setup through that branch allows
+# The pads are SLVT buffers, whose delay at SS is the least for what they add at FF (1.9 times, against 2.3 for RVT).
+# Walk the fast corner's shortest path back from the register and put a buffer ahead of the last cell input on it
+# that has the setup to spare. The short and long branches of a port's fan-out often part only at the register's
+# own input cell, so the pad lands there and leaves the long branch alone.
+set pad_cost 10
+proc pad_hold {label} {
+  global slow fast setup_target hold_target hold_cell pad_cost
+  set added 0
+  set left 0
+  set ends [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 100000 -endpoint_path_count 1]
+  foreach end $ends {
+    set endpoint [get_property $end endpoint]
+    if {[get_property $endpoint direction] ne "input" || ![llength [get_cells -quiet -of_objects $endpoint]]} {
+      continue
+    }
+    set name [get_full_name $endpoint]
+    for {set count 0} {$count < 12} {incr count} {
+      set path [lindex [find_timing_paths -path_delay min -to $endpoint] 0]
+      if {$path eq "" || [get_property $path slack] >= $hold_target} { break }
+      set inputs {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "input" && ![llength [get_ports -quiet [get_full_name $pin]]]} {
+          set inputs [linsert $inputs 0 $pin]
+        }
+      }
+      set padded 0
+      foreach pin $inputs {
+        lassign [worst max $slow -through $pin] setup start
+        if {$setup < $setup_target + $pad_cost} { continue }
+        set buffer [insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold]
+        set output [get_pins -of_objects [get_cells [$buffer getName]] -filter "direction == output"]
+        lassign [worst max $slow -through $output] setup start
+        if {$setup >= $setup_target} {
+          set padded 1
+          break
+        }
+        if {[info exists ::env(ECO_VERBOSE)]} {
+          puts [format "  %s: pad before %s leaves %.1f ps of setup, taken back" $name [get_full_name $pin] $setup]
+        }
+        remove_buffers [$buffer getName]
+      }
+      if {!$padded} { break }
+      incr added
+    }
+    set path [lindex [find_timing_paths -path_delay min -to $endpoint] 0]
+    set hold [get_property $path slack]
+    if {$hold < $hold_target} {
+      lassign [worst max $slow -to $endpoint] setup start
+      puts [format "%s: %s keeps hold %.1f ps with setup %.1f ps at %s" $label $name $hold $setup $slow]
+      incr left
+    }
+  }
+  puts "$label: $added hold buffers on short branches, $left registers still under the hold target"
+}
+pad_hold padded
+summary padded
+
+# Repair setup where it still misses with the registers held as they are, because threshold swaps of capture
+# registers cost hold at both corners, then pad again what that took from hold
+set registers [all_registers -edge_triggered]
+set_dont_touch $registers
+repair_timing -setup -setup_margin $setup_target -skip_cell_moves -skip_buffer_removal -verbose
+unset_dont_touch $registers
+pad_hold repadded
+
+# Let the repair pad what is left, with half the targets
+repair_timing -hold -hold_margin [expr {$hold_target / 2.0}] -setup_margin [expr {$setup_target / 2.0}] \
+  -skip_cell_moves -verbose
+summary repaired
+
+# Legalize the new cells with every other cell locked
+proc lock_old {lock} {
+  global old_status block
+  dict for {name status} $old_status {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { continue }
+    $inst setPlacementStatus [expr {$lock ? "LOCKED" : $status}]
+  }
+}
+lock_old 1
+detailed_placement
+check_placement -verbose
+lock_old 0
+
+# Take the wires off every net whose pins changed, so that the router joins its pins again
+set touched 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $old_pins $name] || [dict get $old_pins $name] eq [net_pins $net]} { continue }
+  incr touched
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "nets whose pins changed: $touched"
+
+# Route what the edits touched
+global_route -end_incremental
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+detailed_route -output_drc $drc_report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas
+  detailed_placement
+  detailed_route -output_drc $drc_report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# Time the routed result on its new wires
+estimate_parasitics -global_routing
+summary after
+
+# Write the layout as the final stage of this variant
+orfs_write_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
+puts "Wrote $::env(RESULTS_DIR)/6_final.odb, .def and .v"
