@@ -4,7 +4,9 @@ Billow-RFC timing constraints
 Both levels are timed in two modes. Function mode runs ``clk`` at 1.1 GHz with scan
 held off, and shift mode runs it at the tester's 100 MHz with scan held on. Each level
 and mode has its own constraint file in ``constraints/``, and the port budgets that are
-expected to move later are kept apart in a budgets file beside them.
+expected to move later are kept apart in a budgets file beside them. The 1,200 MHz
+grade of release 1.2 has files of its own, which differ only where the section The
+1,200 MHz grade says.
 
 .. list-table::
    :header-rows: 1
@@ -318,3 +320,319 @@ fabric ports in function mode, so the sign-off configuration of the top also nee
 entries for ``rst_n`` and the scan ports in function mode (0 and 0.545 ns) and for every
 port in shift mode (0 and 6 ns). The slice's configuration needs the same two entries
 for all its ports, with ``BUFx4_ASAP7_75t_R`` as driver and a load of 5 fF.
+
+The 1,200 MHz grade
+-------------------
+
+Release 1.2 implements release 1.1 again for a period of 833 ps (1.2 GHz). Its
+constraints are release 1.1's files with the suffix ``_1200`` (``billow_slice_1200.*``
+and ``billow_top_1200.*``), which ``make GRADE=1200`` reads. The uncertainty, the
+derates, the drivers and loads, the neighbours' insertion, shift mode and the Tcl
+variables are those of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+     - derivation
+   * - function period
+     - 909 ps
+     - 833 ps
+     - 1 / 1.2 GHz
+   * - ``bl_*`` and ``fab_*`` budgets of the top
+     - 360 and 455 ps
+     - 360 and 455 ps
+     - the project's port limits, which the neighbours set
+   * - ``rst_n`` and ``scan_*`` budgets of the top, function mode
+     - 545 ps
+     - 500 ps
+     - 0.6 × 833 ps
+   * - slice budgets
+     - section Slice
+     - section Slice budgets of the grade
+     - middle of each group's window
+
+Time left at the ports
+~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets do not shrink with the period, so every port path loses the whole 76 ps.
+What remains for the block depends on where the timer puts the two clock edges of each
+check. In release 1.1's flat timing the register nearest the mean, which the budgets
+count from, has these arrivals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - early
+     - midway (mean)
+     - late
+     - d
+   * - SS
+     - 464 ps
+     - 498 ps
+     - 533 ps
+     - 590 - 498 = 92 ps
+   * - FF
+     - 310 ps
+     - 333 ps
+     - 355 ps
+     - 389 - 333 = 56 ps
+
+In a setup check of an input, the data leaves at the reference register's late arrival
+plus the budget and d, and is captured at the port register's early arrival. The timer
+gives no common-path credit between an input delay's reference register and the capture
+register (its reports show 0 ps of reconvergence pessimism on these paths), so the
+block's derate counts on both sides. For a register at the mean, the neighbours' edge is
+then 533 + 92 - 464 = 161 ps after the capture edge. A fabric input has about
+833 - 455 - 161 - 27 = 190 ps from its pin to the register, less the setup time, and a
+blender input about 285 ps. ``rst_n`` and ``scan_in`` have no d, so only the 69 ps
+between the late and early arrival remains.
+
+An output is launched at its register's late arrival and captured at the reference
+register's early arrival. There the timer credits the common clock path (40 to 50 ps),
+and d is not applied, because it would ease the check. The gap is about 20 ps, so a
+fabric output has about 833 - 455 - 27 - 20 = 331 ps from its register's clock pin to
+the pin, clock-to-output included.
+
+.. list-table:: Time left at SS, for a register at the mean
+   :header-rows: 1
+
+   * - ports
+     - budget
+     - time left at 909 ps
+     - time left at 833 ps
+     - least margin, release 1.1
+     - same paths at 833 ps
+   * - ``bl_*`` inputs
+     - 360 ps
+     - 361 ps
+     - 285 ps
+     - 37.1 ps
+     - -38.9 ps
+   * - ``fab_*`` inputs
+     - 455 ps
+     - 266 ps
+     - 190 ps
+     - 32.6 ps
+     - -43.4 ps
+   * - ``rst_n``
+     - 545, 500 ps
+     - 268 ps
+     - 237 ps
+     - 28.5 ps
+     - -2.5 ps
+   * - ``scan_in``
+     - 545, 500 ps
+     - 268 ps
+     - 237 ps
+     - 20.0 ps
+     - -11.0 ps
+   * - ``bl_*`` outputs
+     - 360 ps
+     - 502 ps
+     - 426 ps
+     - 130.0 ps
+     - 54.0 ps
+   * - ``fab_*`` outputs
+     - 455 ps
+     - 407 ps
+     - 331 ps
+     - 60.9 ps
+     - -15.1 ps
+   * - ``scan_out``
+     - 545, 500 ps
+     - 317 ps
+     - 286 ps
+     - 63.9 ps
+     - 32.9 ps
+
+The time left of an input is less the register's setup time, and that of an output
+includes the register's clock-to-output. Where two budgets are given, the first is
+release 1.1's and the second the grade's. The last column moves release 1.1's least
+margins by the 76 ps of the period and the 45 ps of the lower ``rst_n`` and scan
+budgets. Against the project's 10 ps, five groups must gain time: the fabric inputs
+53 ps, the blender inputs 49 ps, the fabric outputs 25 ps, the scan inputs 21 ps and
+``rst_n`` 13 ps.
+
+Hold at FF is counted the same way. An input's data leaves at the reference register's
+early arrival with a minimum of 0, because d at hold applies only to the outputs. It is
+captured at the late arrival, so an input needs at least 355 - 310 + 8 = 53 ps from
+its pin to the register, plus the hold time. An output must be held until the
+reference register's late arrival plus d, less about 30 ps of common path, which asks
+355 + 56 + 8 - 30 - 310 = 79 ps from the register's clock pin to the pin.
+
+.. list-table:: Least delay at FF, for a register at the mean
+   :header-rows: 1
+
+   * - ports
+     - least delay
+     - least margin, release 1.1
+   * - ``bl_*`` inputs
+     - 53 ps and the hold time
+     - 23.8 ps
+   * - ``fab_*`` inputs
+     - 53 ps and the hold time
+     - 8.6 ps
+   * - ``rst_n``, ``scan_in``
+     - 53 ps and the hold time
+     - 24.4 and 17.1 ps
+   * - ``bl_*``, ``fab_*`` outputs
+     - 79 ps
+     - 45.8 and 32.0 ps
+   * - ``scan_out``
+     - 23 ps
+     - 27.5 ps
+
+Hold does not depend on the period, so these figures stand at 833 ps. A path made
+faster at SS is faster at FF by about two thirds as much, and the fabric inputs
+(``fab_wready`` into the write data registers) have only 3.6 ps over the 5 ps margin.
+Read every setup gain on an input together with the FF hold of the same run. A faster
+tree lowers the mean and raises d by as much, which costs every input at SS and every
+output at FF, so it is no source of port time.
+
+The arrivals above are release 1.1's. The grade's own flat timing
+(``make GRADE=1200 level-checks``) gives each port group's setup at SS and hold at FF
+on its layout.
+
+Slice budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first budgets in ``billow_slice_1200.budgets.tcl`` are the middle of the window
+that release 1.1's flat timing leaves at each group once the slice loses 76 ps. The
+window runs from the spine's latest outside delay at any placement to the slice's least
+room less 76 ps, both counted from that slice's mean. The top's ``rst_n`` and scan
+budgets are 45 ps lower, so the spine's delay at those slice pins is taken 45 ps
+earlier in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - window at 833 ps
+     - budget, release 1.1
+     - budget, release 1.2
+   * - ``enc_pix_*``
+     - input
+     - 419 to 509 ps
+     - 515 ps
+     - 464 ps
+   * - ``enc_pix_*``
+     - output
+     - 543 to 608 ps
+     - 595 ps
+     - 576 ps
+   * - ``enc_cw_*``
+     - input
+     - 536 to 550 ps
+     - 575 ps
+     - 542 ps
+   * - ``enc_cw_*``
+     - output
+     - 614 to 595 ps (closed)
+     - 595 ps
+     - 604 ps
+   * - ``cfg_*``
+     - input
+     - 628 to 621 ps (closed)
+     - 660 ps
+     - 624 ps
+   * - ``cfg_*``
+     - output
+     - 328 to 600 ps
+     - 515 ps
+     - 464 ps
+   * - ``ti_req_*``
+     - input
+     - 309 to 528 ps
+     - 470 ps
+     - 418 ps
+   * - ``ti_req_*``
+     - output
+     - 643 to 613 ps (closed)
+     - 635 ps
+     - 628 ps
+   * - ``ti_rsp_*``
+     - input
+     - 355 to 620 ps
+     - 540 ps
+     - 488 ps
+   * - ``dec_cw_*``
+     - input
+     - 547 to 537 ps (closed)
+     - 555 ps
+     - 542 ps
+   * - ``dec_cw_*``
+     - output
+     - 556 to 599 ps
+     - 615 ps
+     - 578 ps
+   * - ``dec_pix_*``
+     - input
+     - 463 to 533 ps
+     - 560 ps
+     - 498 ps
+   * - ``dec_pix_*``
+     - output
+     - 587 to 588 ps
+     - 605 ps
+     - 587 ps
+   * - ``rst_n``
+     - input
+     - 394 to 621 ps
+     - 625 ps
+     - 530 ps
+   * - ``scan_*``
+     - input
+     - 640 to 620 ps (closed)
+     - 690 ps
+     - 630 ps
+   * - ``scan_*``
+     - output
+     - 598 to 623 ps
+     - 655 ps
+     - 633 ps
+
+The minimum stays at -3 ps and the shift budget at 7,915 ps. Where a window is closed,
+the budget in its middle leaves each level half the shortfall to gain. The ``rst_n``
+input and the scan outputs were not moved for the top's 45 ps, so their budgets lie
+above the middle (508 and 610 ps), and the scan outputs' 633 ps is 10 ps beyond the
+slice's room. The budgets are set again once from the grade's own flat timing, and
+the grade's run record (``runs/release-1.2-closure.rst``) gives the figures.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The SRAM power figures that the grade's IR analysis uses are the specification's
+estimates at 1,100 MHz scaled with the clock, rounded up to 10% more. They are not
+measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - at 1,100 MHz
+     - at 1,200 MHz
+   * - ``fakeram_256x128``
+     - 3 mW
+     - 3.3 mW
+   * - ``fakeram7_2048x39``
+     - 4 mW
+     - 4.4 mW
+   * - ``fakeregfile_128x64``
+     - 2.5 mW
+     - 2.75 mW
+
+The static IR drop is split 0.5% in the slice and 2.5% in the top (3% in all), against
+0.6% and 2.4% in release 1.1. Release 1.1's measured drops (0.36% and 2.21%) scaled
+with the clock become about 0.39% and 2.41%, so the slice can give 0.1% to the top.
+
+Sign-off of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+The configurations ``billow_slice_1200`` and ``billow_top_1200`` need the port entries
+of release 1.1, with ``rst_n`` and the scan ports of the top at 0 and 0.5 ns in function
+mode, and the slice's entries taken from ``billow_slice_1200.budgets.tcl``.

@@ -5,7 +5,9 @@ The plan was reviewed twice before the RTL was written. The first review raised
 findings R1 to R9. The second found five more cases by reading alone, with nothing run
 (S1 to S5). Writing the timing constraints brought up C1 to C5. The release 1.1 change,
 which acts on the fabric's error responses as an ECO of the routed top, was reviewed
-once by reading alone, before its patch was written (E1 to E7).
+once by reading alone, before its patch was written (E1 to E7). Release 1.2, a
+1,200 MHz grade of release 1.1, was reviewed once by reading alone before its
+implementation started (G1 to G5).
 
 A case is serious when it can hang the block, write outside the buffers, corrupt the
 reference frame or fail timing on silicon, and minor otherwise. Bench runs are named as
@@ -232,4 +234,67 @@ until it passes.
        constraints) is a patch in ``eco/`` that make applies to a copy.
      - the lock check, which compares the release 1.0 RTL and bench with the locked
        copies
-
+   * - G1
+     - Every port path loses the whole 76 ps of the shorter period, because the
+       neighbours set the budgets. Release 1.1's least margins at SS become -43.4 ps on
+       the fabric inputs, -38.9 ps on the blender inputs and -15.1 ps on the fabric
+       outputs, against the project's 10 ps. Only the blender outputs keep enough
+       (54.0 ps).
+     - high
+     - Each group gains its shortfall (53, 49 and 25 ps) from the implementation first:
+       the SLVT allowance, LVT data buffers, repair margins, port registers at their
+       pins and hold buffers on internal paths. A path that cannot close so is changed
+       by a patch to a copy of the RTL, as in release 1.1, without a change of
+       function or cycle behaviour at the ports.
+     - the grade's trial placement record (``runs/release-1.2-trial.rst``) and flat
+       timing of the grade (``make GRADE=1200 level-checks``), which lists each port
+       group's setup at SS and hold at FF (not run yet)
+   * - G2
+     - Release 1.1's least flat margin is ``scan_in[6]`` into ``u_slice1`` in function
+       mode, +20.0 ps at 545 ps of budget. At 833 ps it falls to -56 ps with that
+       budget, and to -11.0 ps at 60% of the period (500 ps). ``rst_n``, at the same
+       budget, falls from +28.5 to -2.5 ps.
+     - high
+     - The scan ports and ``rst_n`` are budgeted at 60% of the period in function mode,
+       500 ps (``constraints/billow_top_1200.*``), and both groups are closed with the
+       others.
+     - as G1 (not run yet)
+   * - G3
+     - ``fab_wready`` into the write data registers holds +8.6 ps at FF, 3.6 ps over
+       the margin. A path made faster at SS is faster at FF by about two thirds as
+       much, so 53 ps gained at SS by speed alone would cost about 35 ps of hold.
+       Removing hold buffers on those paths or clocking their registers later costs
+       hold likewise.
+     - high
+     - Port inputs gain their time from the spread between the earliest and latest
+       branch of their fan-out (``fab_wready`` and the blender ready inputs) and from
+       distance. Hold buffers are a source of time on internal paths only. Setup at SS
+       and hold at FF of each port group are read from the same run.
+     - as G1, whose flat timing gives setup at SS and hold at FF of every port group
+       side by side (not run yet)
+   * - G4
+     - The port arithmetic counted the neighbours' 590 ps against this block's late
+       mean arrival of 535 ps, 55 ps, and left out the early derate of the capture
+       clock. The review's correction (0.95 × 535 = 508 ps, so 82 ps) derated early a
+       figure that already carries the late derate, and left out the late derate of
+       the register that the input budgets count from.
+     - medium
+     - Each group's time is derived from the arrivals that the timer uses. At SS the
+       neighbours' edge falls 161 ps after the capture edge of a register at the mean,
+       which leaves a fabric input about 190 ps and a blender input about 285 ps, less
+       the setup time. A faster tree widens that gap, so it is no source of time for
+       the inputs.
+     - the Billow-RFC timing constraints, section The 1,200 MHz grade
+   * - G5
+     - The 64-word prefetch leaves about 190 cycles of read latency for the fabric,
+       172.7 ns at 909 ps but 158 ns at 833 ps. A fabric that answers in 172.7 ns takes
+       207 cycles at 833 ps, the round trip grows to 234 cycles, and at the densest
+       segments the decoder would need about 60 words where it holds 56, so its stream
+       stalls.
+     - medium
+     - The grade requires a fabric read latency of at most 158 ns and 9.6 GB/s each
+       way at peak, and the integration guide gives both figures for each grade
+       (section The 1,200 MHz grade).
+     - ``test=latency`` at 190 cycles, run at 833 ps in the grade's sign-off
+       (``signoff run signoff/billow_top_1200.toml``, not run yet); the integration
+       guide

@@ -16,6 +16,9 @@ the slices are release 1.0's. Measured figures name their release and run: relea
 is commit c0737d9 (run 8 in the run table), and release 1.1 is given in the project
 README, section Releases. The views of the hand-off are listed in the project README,
 section Hand-off. None of them is a LEF abstract or a Liberty model of ``billow_top``.
+Release 1.2 is a 1,200 MHz grade of release 1.1 and a drop-in replacement for it. Its
+requirements on the chip are in the section The 1,200 MHz grade, and the rest of this
+guide describes release 1.1.
 
 Outline
 -------
@@ -648,6 +651,83 @@ Each mode holds ``scan_en`` at one value (0 in function mode, 1 in shift mode), 
 timing check covers its change between shift and capture. In shift mode, flat timing
 over both levels has 3,580 ps of setup margin at SS, and the hold margins equal those of
 function mode.
+
+The 1,200 MHz grade
+-------------------
+
+Release 1.2 is release 1.1 implemented again for ``clk`` at 1.2 GHz (833 ps), or
+4.8 Gpixel/s each way. Its function, RTL, memories, outline, pins, pin order, supply
+pins and bump pattern are release 1.1's, so you can place either grade in the same
+chip floorplan and bump map. Only the inside of the layout differs.
+
+.. list-table:: Requirements on the chip
+   :header-rows: 1
+
+   * - requirement
+     - 1,100 MHz grade (releases 1.0 and 1.1)
+     - 1,200 MHz grade (release 1.2)
+   * - ``clk`` in function mode
+     - 1.1 GHz (909 ps)
+     - 1.2 GHz (833 ps)
+   * - fabric read latency, AR handshake to first R beat
+     - at most 172.7 ns (190 cycles)
+     - at most 158 ns (190 cycles)
+   * - fabric bandwidth at peak, each way
+     - 8.8 GB/s
+     - 9.6 GB/s
+   * - insertion of the neighbours' registers at SS, TT and FF
+     - 590, 460 and 389 ps
+     - 590, 460 and 389 ps
+   * - budgets of ``bl_*`` and ``fab_*``
+     - 360 and 455 ps
+     - 360 and 455 ps
+   * - budgets of ``rst_n``, ``scan_in`` and ``scan_out`` in function mode
+     - 545 ps
+     - 500 ps
+   * - shift mode
+     - 100 MHz, 6,000 ps on every port
+     - 100 MHz, 6,000 ps on every port
+
+The block tolerates a read latency in cycles, while the fabric's latency is fixed in
+nanoseconds. The 64-word read staging of a slice covers a round trip of 217 cycles at
+the densest segments, which leaves about 190 cycles for the fabric. A fabric that
+answers in 172.7 ns takes 207 cycles at 833 ps, the round trip grows to 234 cycles, and
+the decoder would then need about 60 words where it holds 56, so its output stream
+stalls. The bandwidth is the densest content's 0.5 beats a cycle of 16 bytes at each
+grade's clock.
+
+The neighbours' insertion is release 1.1's at every corner (section Clocking the
+blender and the fabric bridge), and the fast-corner figure is still a requirement on
+the chip rather than a measured property of the neighbours. The budgets count from
+this block's mean register arrival as in section Port timing. Only ``rst_n`` and the
+scan ports change, because their budget is 60% of the period.
+
+The figures that depend on the grade's layout are not given here:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+   * - least margin of each port group, setup at SS and hold at FF
+     - see README, Releases
+   * - clock insertion and skew at SS and FF, mean register arrival, d
+     - see README, Releases
+   * - static IR drop in the slice and the top (limits 0.5% and 2.5%)
+     - see README, Releases
+   * - power at SS on the bench's ``test=workload``
+     - see README, Releases
+
+The grade's power and IR drop figures use the SRAM estimates scaled to 1.2 GHz
+(3.3 mW per 256 × 128, 4.4 mW per 2,048 × 39 and 2.75 mW per 128 × 64), so they are
+estimates too.
+
+The grade's views are collected in ``build/handoff/release-1.2/``. Its constraints
+folder also holds resolved constraints, one file for each level, mode and corner
+(``constraints/LEVEL.MODE.CORNER.sdc``), written from the signed-off sessions with
+every budget as a plain number. Use them if you do not have the sign-off command. The
+constraints that sign-off reads source its SDC helper and measure the clock arrival on
+the layout they are read on.
 
 Estimates and open items
 ------------------------
