@@ -21,6 +21,7 @@ ECO_SETUP_MARGIN = 12
 ECO_HOLD_FLOOR = 6
 export ECO_OUTPUT_SETUP_MARGIN = 45
 export ECO_OUTPUT_HOLD_FLOOR = 20
+export ECO_ROUNDS = 2
 $(TOP_DIGESTS)/eco.sha256: DIGEST_INPUTS += $(FLOW_ROOT)/scripts/grade.mk
 endif
 
@@ -53,3 +54,20 @@ groups-slice:
 	$(call groups_both,$(orfs_slice),billow_slice)
 groups-top:
 	$(call groups_both,$(orfs_top),billow_top)
+
+# Every own check of a grade's layouts: make grade-own-checks
+.PHONY: own-checks xcheck-top-grade
+own-checks:
+	test -n "$(GRADE)" || { echo "FAIL: make own-checks is for a grade (make grade-own-checks)"; exit 1; }
+	$(MAKE) level-checks FLAT_FROM=flow FLAT_TOP_NETLIST=$(TOP_RESULTS)/7_eco.v flat_top_spef=$(TOP_RESULTS)/7_eco.spef
+	$(MAKE) scan-check-slice scan-check-top xcheck-slice xcheck-top-grade \
+	  CHECK_SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v CHECK_TOP_STAGE=7_eco
+
+# Reset X check of the grade's top, whose RTL is release 1.1's
+xcheck-top-grade: $(SYNTH_TOP_NETLIST) $(SYNTH_SLICE_NETLIST) | $(ECO_SRC)/applied
+	@echo "== reset X check of the $(TOP_LEVEL) RTL"
+	$(reset_xcheck) --level billow_top --design $(FLOW_ROOT)/designs/$(TOP_LEVEL).json --sources $(ECO_SRC) \
+	  --work $(CHECKS_DIR)/xcheck/billow_top_rtl
+	@echo "== reset X check of the synthesized $(TOP_LEVEL)"
+	$(reset_xcheck) --level billow_top --sources $(ECO_SRC) --netlist $(SYNTH_TOP_NETLIST) $(SYNTH_SLICE_NETLIST) \
+	  --work $(CHECKS_DIR)/xcheck/billow_top_synth

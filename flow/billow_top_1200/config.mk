@@ -6,3 +6,4 @@ export FOOTPRINT_TCL = $(FLOW_ROOT)/flow/billow_top_1200/pins.tcl
 
 # Super-low threshold cells too, for repair (the grade may use up to 32% over both levels)
 export ASAP7_USE_VT = RVT LVT SLVT
+
