@@ -79,6 +79,26 @@ def read_groups(flat, session):
     return rows
 
 
+def read_listed(path, level):
+    """Misses of the margins that are listed with their floor and reason: (session, check) -> (floor, reason)."""
+    if not os.path.isfile(path):
+        raise Failure(f"{path} is missing")
+    listed = {}
+    for number, line in enumerate(open(path), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        fields = line.split(None, 4)
+        if len(fields) < 5:
+            raise Failure(f"{path}, line {number}: want LEVEL SESSION CHECK FLOOR REASON, got: {line}")
+        name, session, label, floor, reason = fields
+        if label not in ("setup", "hold"):
+            raise Failure(f"{path}, line {number}: check {label} is neither setup nor hold")
+        if name == level:
+            listed[(session, label)] = (float(floor), reason)
+    return listed
+
+
 def check(args):
     lines = []
 
@@ -88,6 +108,8 @@ def check(args):
 
     slices = args.slices
     failed = []
+    missed = []
+    listed = read_listed(args.listed, args.level) if args.listed else {}
     say("Flat timing of billow_top with its four slices, extracted wires, derates as the constraints set them")
     say()
     say(f"{'mode':<6}{'corner':<7}{'check':<7}{'WNS (ps)':>10}{'TNS (ps)':>12}{'failing':>9}  judged  where")
@@ -113,11 +135,17 @@ def check(args):
                 spread = ", ".join(f"{place} {number} (worst {worst:.1f})"
                                    for place, (number, worst) in sorted(places.items()))
                 margin = args.setup_margin if label == "setup" else args.hold_margin
+                entry = listed.get((session, label))
                 if judged and wns < 0:
                     failed.append(f"{session} {label}: WNS {wns:.2f} ps over {count} endpoints")
+                elif judged and wns < margin and entry and wns >= entry[0]:
+                    missed.append(f"{session} {label}: WNS {wns:.2f} ps, under the margin of {margin:g} ps and at"
+                                  f" least the listed {entry[0]:g} ps: {entry[1]}")
                 elif judged and wns < margin:
                     failed.append(f"{session} {label}: WNS {wns:.2f} ps, under the margin of {margin:g} ps")
                 verdict = ("FAIL" if wns < margin else "pass") if judged else "info"
+                if verdict == "FAIL" and entry and 0 <= wns >= entry[0]:
+                    verdict = "MISS"
                 say(f"{mode:<6}{corner:<7}{label:<7}{wns:>10.2f}{tns:>12.2f}{count:>9}  {verdict:<6}  {spread}")
     say()
     say(f"Margins judged: setup at SS at least {args.setup_margin:g} ps, hold at least {args.hold_margin:g} ps")
@@ -134,9 +162,13 @@ def check(args):
             group, direction = key
             say(f"{mode:<6}{group:<8}{direction:<11}{slack:>10}{hold[key][0]:>10}  {start} -> {end}")
         say()
+    for text in missed:
+        say(f"MISS (listed): {text}")
     if failed:
         for text in failed:
             say(f"FAIL: {text}")
+    elif missed:
+        say(f"PASS with {len(missed)} listed misses of the margins: setup at SS and hold at SS and FF in both modes")
     else:
         say("PASS: setup at SS and hold at SS and FF in both modes")
     if args.report:
@@ -350,6 +382,8 @@ def main():
     judged.add_argument("--report")
     judged.add_argument("--setup-margin", type=float, default=0.0, help="least setup WNS at SS (ps)")
     judged.add_argument("--hold-margin", type=float, default=0.0, help="least hold WNS at SS and FF (ps)")
+    judged.add_argument("--listed", help="misses of the margins listed with a floor that each must still meet")
+    judged.add_argument("--level", default="", help="the configuration whose rows of --listed apply")
     proposal = commands.add_parser("budgets", help="propose slice port budgets from the flat times")
     proposal.add_argument("--budgets", required=True, help="the slice's present budgets file")
     proposal.add_argument("--proposal", required=True)

@@ -86,7 +86,8 @@ FLAT_SETUP_MARGIN ?= 10
 FLAT_HOLD_MARGIN ?= 5
 flat-timing: $(FLAT_SUMMARIES)
 	$(PYTHON) $(FLOW_ROOT)/scripts/flat_timing.py check --flat $(FLAT_DIR) --report $(FLAT_DIR)/flat_timing.rpt \
-	  --setup-margin $(FLAT_SETUP_MARGIN) --hold-margin $(FLAT_HOLD_MARGIN)
+	  --setup-margin $(FLAT_SETUP_MARGIN) --hold-margin $(FLAT_HOLD_MARGIN) \
+	  --listed $(FLOW_ROOT)/signoff/own_misses --level $(TOP_LEVEL)
 
 # Insertion and skew at every flip-flop and memory of both levels, at the slow corner in function mode
 CLOCK_INSERTION_MAX ?= 590
