@@ -43,8 +43,9 @@ help:
 	@echo "make test-model  the reference model's own tests"
 	@echo "make final       both levels to GDS; make eco-top, the top's timing ECO"
 	@echo "make eco-release11  the release 1.1 ECO of the routed top; make eco-checks, its own checks"
-	@echo "make signoff     every level from a clean build, both releases, the sign-off command and the own checks"
-	@echo "make handoff     the views for chip integration and their manifest, in build/handoff"
+	@echo "make signoff     every level from a clean build, both grades, the sign-off command and the own checks"
+	@echo "make handoff     the views for chip integration, one folder for each release in build/handoff"
+	@echo "make grade-TARGET  TARGET for the 1,200 MHz grade, such as grade-final or grade-own-checks"
 
 # Regenerate the bench's case files from the reference model
 cases:
@@ -105,7 +106,7 @@ bumps: $(TOP_RESULTS)/6_final.def
 	$(PYTHON) scripts/bump_sources.py --def $< --out signoff/billow_top.bumps.toml
 
 # Build every level to GDS, the top's timing ECO and the release 1.1 ECO included, and run the sign-off command and
-# the project's own checks on release 1.0 and on the release 1.1 ECO
+# the project's own checks on release 1.0, on the release 1.1 ECO and on the 1,200 MHz grade
 ECO_NETLIST = $(TOP_RESULTS)/7_eco.v
 ECO_SPEF = $(TOP_RESULTS)/7_eco.spef
 .PHONY: signoff
@@ -117,3 +118,7 @@ signoff: final eco-top eco-release11
 	  CHECK_SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v CHECK_TOP_STAGE=7_eco
 	$(SIGNOFF) run signoff/billow_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) eco-checks
+	$(MAKE) GRADE=1200 final eco-top
+	$(SIGNOFF) run signoff/billow_slice_1200.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/billow_top_1200.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) GRADE=1200 own-checks
