@@ -15,6 +15,9 @@ PNR_EXE ?= /usr/local/bin/laypnr
 # Bound the tree's skew, because the tree builder otherwise spends skew on timing
 CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW)
 
+# Keep the routed top's cells in place in the grade ECO's hold repair, whose pads are legalized afterwards
+export ECO_REPAIR_TOOL_ARGS = -skip_cell_moves
+
 # Estimate wires behind the tree from the extraction rules
 ESTIMATE_RULES_TCL = $(TOOLS_DIR)/estimates.tcl
 
