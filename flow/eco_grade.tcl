@@ -264,7 +264,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   # Let the repair pad what is left, with half the targets
   repair_timing -hold -hold_margin [expr {$hold_target / 2.0}] -setup_margin [expr {$setup_target / 2.0}] \
-    -skip_cell_moves -verbose
+    {*}$::env(ECO_REPAIR_TOOL_ARGS) -verbose
   summary repaired
 
   # Legalize the new cells with every unchanged cell locked

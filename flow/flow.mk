@@ -416,8 +416,8 @@ IMAGE_DIR ?= $(FLOW_ROOT)/doc/images
 IMAGE_STAGE ?= 6_final
 images:
 	mkdir -p $(IMAGE_DIR)
-	for level in billow_slice billow_top; do \
-	  def=$(BUILD_DIR)/$$level/results/asap7/$$level/base/$(IMAGE_STAGE).def; \
+	for level in $(SLICE_LEVEL) $(TOP_LEVEL); do \
+	  def=$(BUILD_DIR)/$$level/results/asap7/$${level%_$(GRADE)}/base/$(IMAGE_STAGE).def; \
 	  image=$(IMAGE_DIR)/$$level.png; \
 	  test -f $$def || { echo "no layout of $$level at $(IMAGE_STAGE)"; exit 1; }; \
 	  rm -f $$image; \

@@ -22,7 +22,7 @@ ECO_HOLD_FLOOR = 6
 export ECO_OUTPUT_SETUP_MARGIN = 45
 export ECO_OUTPUT_HOLD_FLOOR = 20
 export ECO_ROUNDS = 2
-$(TOP_DIGESTS)/eco.sha256: DIGEST_INPUTS += $(FLOW_ROOT)/scripts/grade.mk
+$(TOP_DIGESTS)/eco.sha256: DIGEST_INPUTS += $(FLOW_ROOT)/scripts/grade.mk $(TOOLS_DIR)/tools.mk
 endif
 
 # Any target of the 1,200 MHz grade: make grade-TARGET, such as grade-final
