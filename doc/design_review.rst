@@ -246,9 +246,10 @@ until it passes.
        pins and hold buffers on internal paths. A path that cannot close so is changed
        by a patch to a copy of the RTL, as in release 1.1, without a change of
        function or cycle behaviour at the ports.
-     - the grade's trial placement record (``runs/release-1.2-trial.rst``) and flat
-       timing of the grade (``make GRADE=1200 level-checks``), which lists each port
-       group's setup at SS and hold at FF (not run yet)
+     - the grade's trial record (``runs/release-1.2-trial.rst``) and flat timing of
+       the grade (``make grade-own-checks``), which lists each port group's setup at SS
+       and hold at FF. Closed for setup on every group; the fabric inputs keep +3.15 ps
+       of hold at FF against 5 ps, a listed miss (``runs/release-1.2-closure.rst``)
    * - G2
      - Release 1.1's least flat margin is ``scan_in[6]`` into ``u_slice1`` in function
        mode, +20.0 ps at 545 ps of budget. At 833 ps it falls to -56 ps with that
@@ -258,7 +259,8 @@ until it passes.
      - The scan ports and ``rst_n`` are budgeted at 60% of the period in function mode,
        500 ps (``constraints/billow_top_1200.*``), and both groups are closed with the
        others.
-     - as G1 (not run yet)
+     - as G1: the scan inputs have +14.2 ps and ``rst_n`` +24.0 ps at SS over both
+       levels
    * - G3
      - ``fab_wready`` into the write data registers holds +8.6 ps at FF, 3.6 ps over
        the margin. A path made faster at SS is faster at FF by about two thirds as
@@ -271,7 +273,8 @@ until it passes.
        distance. Hold buffers are a source of time on internal paths only. Setup at SS
        and hold at FF of each port group are read from the same run.
      - as G1, whose flat timing gives setup at SS and hold at FF of every port group
-       side by side (not run yet)
+       side by side. The fabric inputs' hold pads go on each register's own short
+       branch, as SLVT buffers (``runs/release-1.2-closure.rst``)
    * - G4
      - The port arithmetic counted the neighbours' 590 ps against this block's late
        mean arrival of 535 ps, 55 ps, and left out the early derate of the capture
@@ -296,5 +299,4 @@ until it passes.
        way at peak, and the integration guide gives both figures for each grade
        (section The 1,200 MHz grade).
      - ``test=latency`` at 190 cycles, run at 833 ps in the grade's sign-off
-       (``signoff run signoff/billow_top_1200.toml``, not run yet); the integration
-       guide
+       (``signoff run signoff/billow_top_1200.toml``); the integration guide
