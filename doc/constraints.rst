@@ -514,94 +514,115 @@ earlier in the table.
      - direction
      - window at 833 ps
      - budget, release 1.1
-     - budget, release 1.2
+     - first budget, release 1.2
+     - rebudgeted, release 1.2
    * - ``enc_pix_*``
      - input
      - 419 to 509 ps
      - 515 ps
      - 464 ps
+     - 450 ps
    * - ``enc_pix_*``
      - output
      - 543 to 608 ps
      - 595 ps
      - 576 ps
+     - 565 ps
    * - ``enc_cw_*``
      - input
      - 536 to 550 ps
      - 575 ps
      - 542 ps
+     - 510 ps
    * - ``enc_cw_*``
      - output
      - 614 to 595 ps (closed)
      - 595 ps
      - 604 ps
+     - 605 ps
    * - ``cfg_*``
      - input
      - 628 to 621 ps (closed)
      - 660 ps
      - 624 ps
+     - 600 ps
    * - ``cfg_*``
      - output
      - 328 to 600 ps
      - 515 ps
      - 464 ps
+     - 455 ps
    * - ``ti_req_*``
      - input
      - 309 to 528 ps
      - 470 ps
      - 418 ps
+     - 400 ps
    * - ``ti_req_*``
      - output
      - 643 to 613 ps (closed)
      - 635 ps
      - 628 ps
+     - 570 ps
    * - ``ti_rsp_*``
      - input
      - 355 to 620 ps
      - 540 ps
      - 488 ps
+     - 490 ps
    * - ``dec_cw_*``
      - input
      - 547 to 537 ps (closed)
      - 555 ps
      - 542 ps
+     - 555 ps
    * - ``dec_cw_*``
      - output
      - 556 to 599 ps
      - 615 ps
      - 578 ps
+     - 565 ps
    * - ``dec_pix_*``
      - input
      - 463 to 533 ps
      - 560 ps
      - 498 ps
+     - 495 ps
    * - ``dec_pix_*``
      - output
      - 587 to 588 ps
      - 605 ps
      - 587 ps
+     - 555 ps
    * - ``rst_n``
      - input
      - 394 to 621 ps
      - 625 ps
      - 530 ps
+     - 545 ps
    * - ``scan_*``
      - input
      - 640 to 620 ps (closed)
      - 690 ps
      - 630 ps
+     - 633 ps
    * - ``scan_*``
      - output
      - 598 to 623 ps
      - 655 ps
      - 633 ps
+     - 630 ps
 
-The minimum stays at -3 ps and the shift budget at 7,915 ps. Where a window is closed,
+The first budgets kept the minimum at -3 ps and the shift budget at 7,915 ps. Where a window is closed,
 the budget in its middle leaves each level half the shortfall to gain. The ``rst_n``
 input and the scan outputs were not moved for the top's 45 ps, so their budgets lie
 above the middle (508 and 610 ps), and the scan outputs' 633 ps is 10 ps beyond the
-slice's room. The budgets are set again once from the grade's own flat timing, and
-the grade's run record (``runs/release-1.2-closure.rst``) gives the figures.
+slice's room. The budgets were set again once from the grade's own flat timing, which
+gives the last column: the middle of each window that both levels as built leave, with
+the minimum at -3 ps and the shift budget at 7,910 ps. No budget fits the scan inputs
+with both levels' margins (the spine takes 637 ps and the slice leaves 629), so their
+633 ps lies between, and flat timing of both levels judges that group. The grade's run
+record (``runs/release-1.2-closure.rst``) gives the windows.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~

@@ -245,4 +245,80 @@ error.
      - as run 10
      - as run 10
      - release-1.1
-
+   * - 12
+     - a5d402b with SLVT allowed, 1,200 MHz trial
+     - billow_slice_1200, billow_top_1200
+     - placement and tree (trial 2; the top on release 1.1's slice views)
+     - slice -26.0 placed; top +15.6 after the tree
+     - not kept
+     - top -13.9 FF after the tree
+     - not routed
+     - not routed
+     - die 17,636.0 and 99,656.3
+     - release-1.2-trial
+   * - 13
+     - working tree after a5d402b, grade run 1
+     - both grade levels
+     - GDS, release 1.0's timing ECO
+     - top -11.6 (flat -14.0)
+     - top -21.3
+     - top -0.9 FF (flat +0.6 FF)
+     - not kept
+     - not kept
+     - die 17,636.0 and 99,656.3
+     - release-1.2-closure
+   * - 14
+     - working tree, grade run 2 (top synthesized at high effort)
+     - billow_top_1200
+     - GDS, grade ECO in development
+     - flat -4.6 to +10.0
+     - not kept
+     - flat -0.5 to +3.4 FF
+     - not kept
+     - not kept
+     - die 99,656.3
+     - release-1.2-closure
+   * - 15
+     - 1e9cd2a and f7fed1d, grade run 3 (slice rebudgeted)
+     - billow_slice_1200
+     - GDS, SIGNOFF PASS with --record
+     - +9.7
+     - 0
+     - +34.0 SS, +9.6 FF
+     - 0 at the end of global route
+     - 0
+     - die 17,636.0, cells 3,941.4
+     - release-1.2-closure
+   * - 15
+     - 1e9cd2a and f7fed1d, grade run 3
+     - billow_top_1200
+     - GDS, grade ECO, assembled, SIGNOFF PASS with --record
+     - +0.8 (flat +10.03)
+     - 0 (flat 0)
+     - +5.3 FF (flat +11.6 SS, +3.15 FF)
+     - 1 track before the router's repair passes
+     - 0
+     - die 99,656.3, cells 3,207.5
+     - release-1.2-closure
+   * - 16
+     - working tree, grade run 4 (registers on the net above their last buffer)
+     - billow_top_1200
+     - GDS, grade ECO
+     - flat -6.3
+     - not kept
+     - flat -3.6 FF
+     - not kept
+     - not kept
+     - die 99,656.3
+     - release-1.2-closure
+   * - 17
+     - working tree, grade run 5 (registers on early buffers of their own)
+     - billow_top_1200
+     - GDS, grade ECO
+     - flat -2.9
+     - not kept
+     - flat -6.3 SS, -3.6 FF
+     - not kept
+     - not kept
+     - die 99,656.3
+     - release-1.2-closure

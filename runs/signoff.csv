@@ -14,6 +14,21 @@ billow_slice,setup_slack_ns,0.019497
 billow_slice,synth_cells,20762
 billow_slice,timed_endpoints,25050
 billow_slice,wire_length_um,127992
+billow_slice_1200,bench_cycles,396317
+billow_slice_1200,bench_mpixel_s_in,4801.9
+billow_slice_1200,bench_mpixel_s_out,4801.9
+billow_slice_1200,cell_area_um2,3941.44
+billow_slice_1200,core_area_um2,17038
+billow_slice_1200,die_area_um2,17636
+billow_slice_1200,excepted_endpoints,0
+billow_slice_1200,exceptions,2
+billow_slice_1200,hold_slack_ns,0.009605
+billow_slice_1200,period_ns,0.833
+billow_slice_1200,power_mw,34.7272
+billow_slice_1200,setup_slack_ns,0.009718
+billow_slice_1200,synth_cells,20834
+billow_slice_1200,timed_endpoints,25050
+billow_slice_1200,wire_length_um,128213
 billow_top,bench_cycles,396317
 billow_top,bench_mpixel_s_in,4400.4
 billow_top,bench_mpixel_s_out,4400.4
@@ -29,6 +44,21 @@ billow_top,setup_slack_ns,0.022484
 billow_top,synth_cells,14817
 billow_top,timed_endpoints,17272
 billow_top,wire_length_um,268791
+billow_top_1200,bench_cycles,396317
+billow_top_1200,bench_mpixel_s_in,4801.9
+billow_top_1200,bench_mpixel_s_out,4801.9
+billow_top_1200,cell_area_um2,3207.45
+billow_top_1200,core_area_um2,24786.6
+billow_top_1200,die_area_um2,99656.3
+billow_top_1200,excepted_endpoints,0
+billow_top_1200,exceptions,2
+billow_top_1200,hold_slack_ns,0.005258
+billow_top_1200,period_ns,0.833
+billow_top_1200,power_mw,200.334
+billow_top_1200,setup_slack_ns,0.000767
+billow_top_1200,synth_cells,14323
+billow_top_1200,timed_endpoints,17292
+billow_top_1200,wire_length_um,276878
 billow_top_eco,bench_cycles,396317
 billow_top_eco,bench_mpixel_s_in,4400.4
 billow_top_eco,bench_mpixel_s_out,4400.4
