@@ -702,21 +702,25 @@ the chip rather than a measured property of the neighbours. The budgets count fr
 this block's mean register arrival as in section Port timing. Only ``rst_n`` and the
 scan ports change, because their budget is 60% of the period.
 
-The figures that depend on the grade's layout are not given here:
+The figures that depend on the grade's layout, from run 15 (the run table in runs/):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.2
-   * - least margin of each port group, setup at SS and hold at FF
-     - see README, Releases
-   * - clock insertion and skew at SS and FF, mean register arrival, d
-     - see README, Releases
+   * - least margin over both levels, setup at SS and hold at FF: ``bl_*`` in, out
+     - +24.5 and +15.0 ps; +97.1 and +33.2 ps
+   * - the same for ``fab_*`` in, out
+     - +10.0 and +3.2 ps (under the project's 5 ps of hold); +22.3 and +32.6 ps
+   * - the same for ``rst_n``, ``scan_in``, ``scan_out``
+     - +24.0 and +6.9 ps; +14.2 and +5.5 ps; +48.9 and +33.0 ps
+   * - clock insertion at SS (late derate), mean and latest sink; skew at SS and FF
+     - 557.1 and 588.3 ps; 41.9 and 23.3 ps
    * - static IR drop in the slice and the top (limits 0.5% and 2.5%)
-     - see README, Releases
-   * - power at SS on the bench's ``test=workload``
-     - see README, Releases
+     - 0.37% and 2.42%
+   * - power at SS on the bench's ``test=workload``, slice and top
+     - 34.7 and 200.3 mW
 
 The grade's power and IR drop figures use the SRAM estimates scaled to 1.2 GHz
 (3.3 mW per 256 × 128, 4.4 mW per 2,048 × 39 and 2.75 mW per 128 × 64), so they are
@@ -740,12 +744,16 @@ estimates of the SRAM power (3 mW per 256 × 128, 4 mW per 2,048 × 39 and 2.5 m
 
 The open items of the project README that concern integration are these:
 
-- The least flat margins of the block are hold at FF on the fabric inputs and setup at
+- The least flat margins of release 1.1 are hold at FF on the fabric inputs and setup at
   SS from ``scan_in`` into a slice (see Port timing). Both are above the project's
   margins of 5 ps and 10 ps.
+- In the 1,200 MHz grade the fabric inputs hold +3.2 ps at FF over both levels, under
+  the project's 5 ps, and setup at SS is +10.0 ps. Sign-off of the top passes with
+  +5.3 ps of hold. A fabric bridge whose outputs change earlier at FF than the
+  constraints assume (the neighbours' 389 ps) eats into that first.
 - The neighbours' fast-corner insertion is scaled from this block's routed tree, since
   only the slow-corner figure is given. It stands as a requirement on the chip until the
   blender's and the fabric bridge's own trees are known.
 
-The other open items concern verification only (the project README, section Open
-items).
+The other open items concern verification only (the project README, section Closed
+and open).

@@ -110,6 +110,34 @@ After the tree, every group and unit met setup at SS:
      - 22.5 / 35.0
      - 15.2 / 15.1
 
+The paths inside the units that the architecture fixes kept their time. After the tree,
+with SLVT cells allowed and the slice at its first budgets:
+
+.. list-table:: Units and memory reads after the tree (ps)
+   :header-rows: 1
+
+   * - path
+     - setup at SS
+     - hold at FF
+   * - encoder registers, the two-cycle recurrence among them (+16.3 placed)
+     - 31.2
+     - 10.1
+   * - decoder: unpacker pointer and column into ``value_chunk`` ahead of the dequantizer
+     - 23.2
+     - 10.1
+   * - packer and rate control
+     - 20.8 and 40.6
+     - 10.6 and 10.1
+   * - tile index read-merge-write (``u_index``, registers)
+     - 55.2
+     - 15.3
+   * - tile index memory reads into ``merge_data``
+     - 495.1
+     - 166.0
+   * - line-store and staging memory reads
+     - 172.8 and over
+     - 166.0 and over
+
 SLVT cells were 2.4% of the slice and 4.1% of the top. Hold of the fabric inputs was now
 the open item: at FF ``fab_wready`` into ``fab_wdata[47]`` held -13.9 ps with +54.6 ps
 of setup at SS on that register, so the time was there but on the wrong branch. The
