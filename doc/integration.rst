@@ -702,7 +702,8 @@ the chip rather than a measured property of the neighbours. The budgets count fr
 this block's mean register arrival as in section Port timing. Only ``rst_n`` and the
 scan ports change, because their budget is 60% of the period.
 
-The figures that depend on the grade's layout, from run 15 (the run table in runs/):
+The figures that depend on the grade's layout, from the release run of release 1.2 (run 18,
+runs/release-1.2.rst):
 
 .. list-table::
    :header-rows: 1

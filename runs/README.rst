@@ -322,3 +322,14 @@ error.
      - not kept
      - die 99,656.3
      - release-1.2-closure
+   * - 18
+     - a15b80d, release 1.2
+     - all five
+     - GDS, SIGNOFF PASS with --release on all five; the grade's layouts identical to run 15
+     - slice +9.7, top +0.8 (flat +10.03)
+     - 0 (flat 0)
+     - slice +9.6 FF, top +5.3 FF (flat +11.6 SS, +3.15 FF, listed miss)
+     - as run 15
+     - 0
+     - as run 15
+     - release-1.2
