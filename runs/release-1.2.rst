@@ -15,8 +15,10 @@ all five configurations and the project's own checks on each release, then wrote
 hand-off views of releases 1.1 and 1.2. It took 1 hour 16 minutes 25 seconds.
 signoff/pending was empty. The commits after a15b80d change documents and records only.
 
-Continuous integration (``.ci/run``) passed on a clean clone of commit 53f308b in 14
-minutes 8 seconds, while a sign-off run of the grade's top used 8 of the 15 cores.
+Continuous integration (``.ci/run``) passed on a clean clone of commit 15e7709, the
+first record of this run, in 12 minutes 12 seconds with the machine to itself, and on
+commit 53f308b in 14 minutes 8 seconds while a sign-off run of the grade's top used 8 of
+the 15 cores.
 
 Verdicts
 --------
