@@ -49,10 +49,26 @@ set sdc_dirs {}
 foreach dir [setting SYNTH_SDC_DIRS] { lappend sdc_dirs -read_dir $dir }
 read_sdc {*}$sdc_dirs [setting SYNTH_SDC]
 
+# Gate the clock of register banks that share an enable, where asked, except the listed registers
+set gate [setting SYNTH_CLOCK_GATE]
+if {$gate ne ""} {
+  set except {}
+  set except_file [setting SYNTH_CLOCK_GATE_EXCEPT]
+  if {$except_file ne ""} {
+    set channel [open $except_file]
+    set except [split [string trim [read $channel]] "\n"]
+    close $channel
+  }
+  set_clock_gating -cells $gate -min_bits [setting SYNTH_CLOCK_GATE_MIN_BITS 8] \
+    -max_bits [setting SYNTH_CLOCK_GATE_MAX_BITS 16] -except $except
+  puts "clock gating with $gate, [llength $except] register words kept on their multiplexers"
+}
+
 # Keep the inner stages where asked, as hints for the equivalence check
 set options {}
 if {[setting SYNTH_STAGES] ne ""} { lappend options -stages [setting SYNTH_STAGES] }
 synthesize -effort [setting SYNTH_EFFORT medium] {*}$options
+if {$gate ne "" && [setting SYNTH_STAGES] ne ""} { write_hints [setting SYNTH_STAGES]/gating }
 
 # Write the netlist and the reports
 write_netlist $out
