@@ -26,8 +26,10 @@ stages=$(cd "$EQUIV_STAGES" && pwd -P)
 lib_options=()
 for lib in $EQUIV_LIBS; do lib_options+=(--lib "$lib"); done
 port_options=()
-for port in $EQUIV_REMOVE_PORTS; do port_options+=(--remove-port "$port"); done
-if ! ${EQUIV_SYNTH_EXE:-gatesyn} ref --top "$top" "${lib_options[@]}" "${port_options[@]}" \
+for port in ${EQUIV_REMOVE_PORTS:-}; do port_options+=(--remove-port "$port"); done
+box_options=()
+for box in ${EQUIV_BLACKBOXES:-}; do box_options+=(--blackbox "$box"); done
+if ! ${EQUIV_SYNTH_EXE:-gatesyn} ref --top "$top" "${lib_options[@]}" "${port_options[@]}" "${box_options[@]}" \
     --findings in/ref.findings -o in/ref.v $EQUIV_SOURCES > out/ref.log 2>&1; then
   tail -20 out/ref.log
   echo "FAIL: the reference of $top could not be written"
