@@ -34,6 +34,7 @@ include $(ROOT)/scripts/targets.mk
 include $(ROOT)/scripts/handoff.mk
 include $(ROOT)/scripts/eco.mk
 include $(ROOT)/scripts/grade.mk
+include $(ROOT)/scripts/lp.mk
 
 .PHONY: help cases test-model bench-slice bench-top early-slice early-top early-eco equiv-slice ci
 

@@ -16,7 +16,9 @@ set setup_target $::env(ECO_SETUP_MARGIN)
 set hold_target $::env(ECO_HOLD_FLOOR)
 set slow $::env(ECO_SLOW_CORNER)
 set fast $::env(ECO_FAST_CORNER)
-set hold_cell BUFx2_ASAP7_75t_SL
+set hold_cell [expr {[info exists ::env(ECO_HOLD_CELL)] ? $::env(ECO_HOLD_CELL) : "BUFx2_ASAP7_75t_SL"}]
+# The setup that the last hold repair must leave; half the setup target unless the grade sets it
+set hold_setup_target [expr {[info exists ::env(ECO_HOLD_SETUP_MARGIN)] ? $::env(ECO_HOLD_SETUP_MARGIN) : $setup_target / 2.0}]
 
 proc summary {label} {
   foreach scene [sta::scenes] {
@@ -201,6 +203,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     proc port_slack {port kind corner} {
       lindex [worst $kind $corner -to $port] 0
     }
+    # Release 1.3 has no SLVT cells, and swaps RVT hold buffers to LVT instead
+    set twin_vt [expr {[info exists ::env(ECO_OUTPUT_TWIN_VT)] ? $::env(ECO_OUTPUT_TWIN_VT) : "SL"}]
+    set twin_from [expr {$twin_vt eq "SL" ? {_ASAP7_75t_[RL]$} : {_ASAP7_75t_R$}}]
+    set twin_to _ASAP7_75t_$twin_vt
     set swapped 0
     foreach port [all_outputs] {
       if {[port_slack $port max $slow] >= $output_target} { continue }
@@ -211,7 +217,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
         if {[get_property $pin direction] ne "output" || [llength [get_ports -quiet [get_full_name $pin]]]} { continue }
         set inst [get_cells -of_objects $pin]
         set cell [get_property $inst ref_name]
-        if {![string match hold* [get_full_name $inst]] || ![regsub {_ASAP7_75t_[RL]$} $cell {_ASAP7_75t_SL} twin]} {
+        if {![string match hold* [get_full_name $inst]] || ![regsub $twin_from $cell $twin_to twin]} {
           continue
         }
         set buffers [linsert $buffers 0 [get_full_name $inst] $cell $twin]
@@ -229,7 +235,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
         incr swapped
       }
     }
-    puts "output hold buffers swapped to SLVT: $swapped"
+    puts "output hold buffers swapped to ${twin_vt}VT: $swapped"
     summary outputs
 
     # Take hold buffers off the shared part of each input port's fan-out where they cost setup
@@ -262,8 +268,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   unset_dont_touch $registers
   pad_hold repadded
 
-  # Let the repair pad what is left, with half the targets
-  repair_timing -hold -hold_margin [expr {$hold_target / 2.0}] -setup_margin [expr {$setup_target / 2.0}] \
+  # Let the repair pad what is left, with half the hold target
+  repair_timing -hold -hold_margin [expr {$hold_target / 2.0}] -setup_margin $hold_setup_target \
     {*}$::env(ECO_REPAIR_TOOL_ARGS) -verbose
   summary repaired
 

@@ -1,7 +1,7 @@
 # The 1,200 MHz grade (release 1.2)
 
 # Its top is release 1.1's: the copy of the sources with every patch in eco/ applied
-ifneq ($(GRADE),)
+ifeq ($(GRADE),1200)
 # Synthesis may choose super-low threshold cells as well
 SYNTH_VT = R L SL
 TOP_SOURCES = $(ECO_SOURCES)
