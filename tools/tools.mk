@@ -23,6 +23,8 @@ ESTIMATE_RULES_TCL = $(TOOLS_DIR)/estimates.tcl
 
 # Route every clock net on the clock layers, before global routing
 CLOCK_LAYERS_TCL = $(TOOLS_DIR)/clock_layers.tcl
+# The same, with the nets of one reset port's buffer tree on the clock layers too (RESET_LAYERS_PORT)
+RESET_LAYERS_TCL = $(TOOLS_DIR)/reset_layers.tcl
 
 # Simulation and equivalence
 SIM_EXE ?= poppy
