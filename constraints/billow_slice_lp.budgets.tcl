@@ -1,20 +1,24 @@
 # Billow-RFC slice port budgets (release 1.3)
 
+# Rebudgeted once from release 1.3's own flat timing of both levels at all four placements (make GRADE=lp
+# slice-budgets). The scan outputs have no budget with both levels' margins: 695 ps lies between the spine's 696
+# and the slice's 694, and flat timing of both levels judges that group.
+
 # Outside delay by port group in function mode (ps from the mean clock arrival): input max, output max
 set slice_budgets {
-    enc_pix_*  515 595
-    enc_cw_*   575 595
-    cfg_*      660 515
-    ti_req_*   470 635
-    ti_rsp_*   540 545
-    dec_cw_*   555 615
-    dec_pix_*  560 605
-    rst_n      625 545
-    scan_*     690 655
+    enc_pix_*  490 615
+    enc_cw_*   565 615
+    cfg_*      655 480
+    ti_req_*   440 625
+    ti_rsp_*   560 545
+    dec_cw_*   560 660
+    dec_pix_*  485 630
+    rst_n      605 545
+    scan_*     680 695
 }
 
 # Least outside delay of every port in both modes (ps)
-set slice_budget_min -3
+set slice_budget_min -5
 
 # Outside delay of every port in shift mode (ps, max)
-set slice_shift_budget 7915
+set slice_shift_budget 7905

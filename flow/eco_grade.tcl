@@ -17,6 +17,8 @@ set hold_target $::env(ECO_HOLD_FLOOR)
 set slow $::env(ECO_SLOW_CORNER)
 set fast $::env(ECO_FAST_CORNER)
 set hold_cell [expr {[info exists ::env(ECO_HOLD_CELL)] ? $::env(ECO_HOLD_CELL) : "BUFx2_ASAP7_75t_SL"}]
+# Options of the setup repair with the registers held; it keeps every buffer unless the grade says otherwise
+set setup_repair_args [expr {[info exists ::env(ECO_SETUP_REPAIR_ARGS)] ? $::env(ECO_SETUP_REPAIR_ARGS) : "-skip_buffer_removal"}]
 # The setup that the last hold repair must leave; half the setup target unless the grade sets it
 set hold_setup_target [expr {[info exists ::env(ECO_HOLD_SETUP_MARGIN)] ? $::env(ECO_HOLD_SETUP_MARGIN) : $setup_target / 2.0}]
 
@@ -264,7 +266,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # registers cost hold at both corners, then pad again what that took from hold
   set registers [all_registers -edge_triggered]
   set_dont_touch $registers
-  repair_timing -setup -setup_margin $setup_target -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin $setup_target {*}$setup_repair_args -verbose
   unset_dont_touch $registers
   pad_hold repadded
 

@@ -55,19 +55,31 @@ groups-slice:
 groups-top:
 	$(call groups_both,$(orfs_top),billow_top)
 
-# Every own check of a grade's layouts: make grade-own-checks
-.PHONY: own-checks xcheck-top-grade
+# Every own check of a grade's or revision's layouts: make grade-own-checks, make lp-own-checks. The 1,200 MHz
+# grade's slice RTL is release 1.0's; release 1.3 takes both levels' RTL from its own copy (GRADE_SRC).
+GRADE_SRC ?= $(ECO_SRC)
+GRADE_XCHECK_SLICE ?= xcheck-slice
+.PHONY: own-checks xcheck-top-grade xcheck-slice-grade
 own-checks:
 	test -n "$(GRADE)" || { echo "FAIL: make own-checks is for a grade (make grade-own-checks)"; exit 1; }
 	$(MAKE) level-checks FLAT_FROM=flow FLAT_TOP_NETLIST=$(TOP_RESULTS)/7_eco.v flat_top_spef=$(TOP_RESULTS)/7_eco.spef
-	$(MAKE) scan-check-slice scan-check-top xcheck-slice xcheck-top-grade \
+	$(MAKE) scan-check-slice scan-check-top $(GRADE_XCHECK_SLICE) xcheck-top-grade \
 	  CHECK_SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v CHECK_TOP_STAGE=7_eco
 
-# Reset X check of the grade's top, whose RTL is release 1.1's
-xcheck-top-grade: $(SYNTH_TOP_NETLIST) $(SYNTH_SLICE_NETLIST) | $(ECO_SRC)/applied
+# Reset X check of the grade's top, whose RTL is release 1.1's or release 1.3's copy
+xcheck-top-grade: $(SYNTH_TOP_NETLIST) $(SYNTH_SLICE_NETLIST) | $(GRADE_SRC)/applied
 	@echo "== reset X check of the $(TOP_LEVEL) RTL"
-	$(reset_xcheck) --level billow_top --design $(FLOW_ROOT)/designs/$(TOP_LEVEL).json --sources $(ECO_SRC) \
+	$(reset_xcheck) --level billow_top --design $(FLOW_ROOT)/designs/$(TOP_LEVEL).json --sources $(GRADE_SRC) \
 	  --work $(CHECKS_DIR)/xcheck/billow_top_rtl
 	@echo "== reset X check of the synthesized $(TOP_LEVEL)"
-	$(reset_xcheck) --level billow_top --sources $(ECO_SRC) --netlist $(SYNTH_TOP_NETLIST) $(SYNTH_SLICE_NETLIST) \
+	$(reset_xcheck) --level billow_top --sources $(GRADE_SRC) --netlist $(SYNTH_TOP_NETLIST) $(SYNTH_SLICE_NETLIST) \
 	  --work $(CHECKS_DIR)/xcheck/billow_top_synth
+
+# Reset X check of a slice whose RTL is the revision's own copy
+xcheck-slice-grade: $(SYNTH_SLICE_NETLIST) | $(GRADE_SRC)/applied
+	@echo "== reset X check of the $(SLICE_LEVEL) RTL"
+	$(reset_xcheck) --level billow_slice --design $(FLOW_ROOT)/designs/$(SLICE_LEVEL).json --sources $(GRADE_SRC) \
+	  --work $(CHECKS_DIR)/xcheck/billow_slice_rtl
+	@echo "== reset X check of the synthesized $(SLICE_LEVEL)"
+	$(reset_xcheck) --level billow_slice --sources $(GRADE_SRC) --netlist $(SYNTH_SLICE_NETLIST) \
+	  --work $(CHECKS_DIR)/xcheck/billow_slice_synth

@@ -46,6 +46,8 @@ port-registers port-registers-check: $(BUILD_DIR)/billow_slice/synth/billow_slic
 	  $(if $(filter %-check,$@),--check,--out) $(LP_PORT_REGISTERS_TOP)
 
 ifeq ($(GRADE),$(LP_NAME))
+GRADE_SRC = $(LP_SRC)
+GRADE_XCHECK_SLICE = xcheck-slice-grade
 SLICE_SOURCES = $(LP_SOURCES)
 TOP_SOURCES = $(LP_SOURCES)
 TOP_INCLUDE_DIRS = $(LP_SRC)/rtl
@@ -68,6 +70,8 @@ $(TOP_DIGESTS)/synth.sha256: DIGEST_INPUTS += $(wildcard $(FLOW_ROOT)/constraint
 $(SLICE_DIGESTS)/floorplan.sha256 $(TOP_DIGESTS)/floorplan.sha256: DIGEST_INPUTS += $(FLOW_ROOT)/flow/gates_scan.tcl
 $(SLICE_DIGESTS)/cts.sha256 $(TOP_DIGESTS)/cts.sha256: DIGEST_INPUTS += \
   $(addprefix $(FLOW_ROOT)/flow/,gates_before.tcl gates_after.tcl)
+$(SLICE_DIGESTS)/route.sha256 $(TOP_DIGESTS)/route.sha256: DIGEST_INPUTS += $(FLOW_ROOT)/flow/recover_vt.tcl
+$(TOP_DIGESTS)/grt.sha256: DIGEST_INPUTS += $(TOOLS_DIR)/reset_layers.tcl
 
 # The tree builder may size the clock gates
 FLOW_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL*
@@ -77,7 +81,8 @@ $(TOP_DIGESTS)/settings.sha256: DIGEST_INPUTS += $(GRADE_PIN_TABLE)
 # inputs keep their hold over both levels
 ECO_TOP_SCRIPT = $(FLOW_ROOT)/flow/eco_grade.tcl
 ECO_SETUP_MARGIN = 20
-ECO_HOLD_FLOOR = 8
+# Flat hold at FF came out 3 to 4 ps below the top's own session, so the floor is 12 ps for the flat 5 ps
+ECO_HOLD_FLOOR = 12
 export ECO_OUTPUT_SETUP_MARGIN = 45
 export ECO_OUTPUT_HOLD_FLOOR = 20
 export ECO_ROUNDS = 2

@@ -33,83 +33,83 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
 
-# Slice port budgets of release 1.3, release 1.1's to start with; every group below only tightens the first entry
+# Slice port budgets of release 1.3, rebudgeted once from its flat timing; every group below only tightens the first entry
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.470]
-output_ns = [0.0, 0.515]
+input_ns = [0.0, 0.440]
+output_ns = [0.0, 0.480]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "enc_pix_*"
 modes = ["func"]
-input_ns = [0.0, 0.515]
-output_ns = [0.0, 0.595]
+input_ns = [0.0, 0.490]
+output_ns = [0.0, 0.615]
 optional = true
 
 [[timing.port]]
 name = "enc_cw_*"
 modes = ["func"]
-input_ns = [0.0, 0.575]
-output_ns = [0.0, 0.595]
+input_ns = [0.0, 0.565]
+output_ns = [0.0, 0.615]
 optional = true
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.0, 0.660]
-output_ns = [0.0, 0.515]
+input_ns = [0.0, 0.655]
+output_ns = [0.0, 0.480]
 optional = true
 
 [[timing.port]]
 name = "ti_req_*"
 modes = ["func"]
-input_ns = [0.0, 0.470]
-output_ns = [0.0, 0.635]
+input_ns = [0.0, 0.440]
+output_ns = [0.0, 0.625]
 optional = true
 
 [[timing.port]]
 name = "ti_rsp_*"
 modes = ["func"]
-input_ns = [0.0, 0.540]
+input_ns = [0.0, 0.560]
 output_ns = [0.0, 0.545]
 optional = true
 
 [[timing.port]]
 name = "dec_cw_*"
 modes = ["func"]
-input_ns = [0.0, 0.555]
-output_ns = [0.0, 0.615]
+input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.660]
 optional = true
 
 [[timing.port]]
 name = "dec_pix_*"
 modes = ["func"]
-input_ns = [0.0, 0.560]
-output_ns = [0.0, 0.605]
+input_ns = [0.0, 0.485]
+output_ns = [0.0, 0.630]
 optional = true
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.625]
+input_ns = [0.0, 0.605]
 output_ns = [0.0, 0.545]
 optional = true
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.690]
-output_ns = [0.0, 0.655]
+input_ns = [0.0, 0.680]
+output_ns = [0.0, 0.695]
 optional = true
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 7.915]
-output_ns = [0.0, 7.915]
+input_ns = [0.0, 7.905]
+output_ns = [0.0, 7.905]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 

@@ -12,3 +12,9 @@ export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/gates_scan.tcl
 # balance the gated branches against the rest, where synthesis's smallest gate left them up to 60 ps late.
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/gates_before.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/gates_after.tcl
+
+# After detailed routing, data cells go from low to regular threshold where setup keeps 20 ps at SS and hold keeps the
+# flow's hold margin of 10 ps at FF (design review P3); the clock network and the registers are held
+export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/flow/recover_vt.tcl
+export RECOVER_SETUP_MARGIN = 20
+export RECOVER_HOLD_MARGIN = 10

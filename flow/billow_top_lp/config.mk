@@ -16,3 +16,14 @@ export POST_CTS_TCL = $(FLOW_ROOT)/flow/gates_after.tcl
 # sink over both levels at 626 ps and 115 um put the mean at 507 ps, 28 ps earlier than release 1.1's, which cost
 # the fabric inputs that much of their setup. 130 um gave a mean of 525 ps and a latest sink of 547 ps.
 export CLOCK_DELAY_SPACING = 130
+
+# After detailed routing, data cells go from low to regular threshold where setup keeps 20 ps at SS and hold keeps the
+# flow's hold margin of 10 ps at FF (design review P3); the clock network and the registers are held
+export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/flow/recover_vt.tcl
+export RECOVER_SETUP_MARGIN = 20
+export RECOVER_HOLD_MARGIN = 10
+
+# The reset's buffer tree on the upper layers with the clock: its pin is on the north edge and the fabric registers
+# on the south edge, and on the lower layers the chain between them missed setup by 15 ps in the top's own session
+export PRE_GLOBAL_ROUTE_TCL = $(RESET_LAYERS_TCL)
+export RESET_LAYERS_PORT = rst_n

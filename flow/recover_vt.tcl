@@ -1,0 +1,127 @@
+# Threshold recovery after detailed routing (release 1.3)
+#
+# Swap data cells from low to regular threshold where the paths through them keep their setup margin at the slow
+# corner and their hold margin at the fast one. A regular-threshold twin has the low one's footprint, pins and
+# obstructions, and differs only in its threshold layer, so every routed wire stays as it is. The clock network (tree
+# buffers, root delay buffers, clock gates and the memories' clock buffers) and the registers are held: recovery there
+# would move clock arrival and the registers' own setup and hold. Sizes are not recovered here, because another size
+# has other pin shapes and would need its nets routed again.
+
+set block [ord::get_db_block]
+set setup_target $::env(RECOVER_SETUP_MARGIN)
+set hold_target $::env(RECOVER_HOLD_MARGIN)
+set slow [lindex [sta::scenes] 0]
+set fast [lindex [sta::scenes] end]
+foreach scene [sta::scenes] {
+  if {[regexp -nocase {^(slow|ss|wc)} [$scene name]]} { set slow $scene }
+  if {[regexp -nocase {^(fast|ff|bc)} [$scene name]]} { set fast $scene }
+}
+set slow [$slow name]
+set fast [$fast name]
+
+# Extract the routed wires, as the final report does
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_2_recover.spef
+write_spef $spef
+foreach scene [sta::scenes] {
+  read_spef -corner [$scene name] $spef
+}
+
+proc recover_summary {label} {
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    puts [format "%-9s %-5s setup WNS %7.1f ps, TNS %8.1f ps, hold WNS %7.1f ps, TNS %8.1f ps" $label $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+}
+
+# Worst slack of the paths through a pin at one corner; a large value where no timed path goes through it
+proc through_slack {kind corner pin} {
+  set path [lindex [find_timing_paths -path_delay $kind -corner $corner -through $pin] 0]
+  if {$path eq ""} { return 1e6 }
+  return [get_property $path slack]
+}
+
+# The clock network: every cell reached from a clock port through buffers, inverters and clock gates
+set held {}
+set nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set net [$block findNet [get_full_name $source]]
+    if {$net ne "NULL"} { lappend nets $net }
+  }
+}
+set seen {}
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  if {[dict exists $seen [$net getName]]} { continue }
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} { continue }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|ICG|CKINV|HB)} $master]} { continue }
+    dict set held [$inst getName] 1
+    foreach out [$inst getITerms] {
+      if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+    }
+  }
+}
+foreach register [all_registers] {
+  dict set held [get_full_name $register] 1
+}
+puts "held: [dict size $held] clock network cells and registers"
+
+recover_summary before
+set before_power [lindex [sta::design_power [sta::cmd_scene]] 3]
+
+# Candidates: low-threshold data cells with a regular twin, the most setup slack first
+set candidates {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $held $name] || [$inst isFixed] || ![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin]} {
+    continue
+  }
+  if {[[ord::get_db] findMaster $twin] eq "NULL" || [$inst isDoNotTouch]} { continue }
+  set outputs [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"]
+  if {![llength $outputs]} { continue }
+  lappend candidates [list $name $master $twin [through_slack max $slow [lindex $outputs 0]]]
+}
+puts "candidates: [llength $candidates] low-threshold data cells"
+
+set swapped 0
+set kept 0
+foreach candidate [lsort -real -decreasing -index 3 $candidates] {
+  lassign $candidate name master twin
+  set output [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0]
+  if {[through_slack max $slow $output] < $setup_target} {
+    incr kept
+    continue
+  }
+  replace_cell $name $twin
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set ok [expr {[through_slack max $slow $output] >= $setup_target && [through_slack min $fast $output] >= $hold_target}]
+  foreach pin $inputs {
+    # The twin's input load reaches the paths through its driver to the driver's other loads
+    if {!$ok} { break }
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    foreach through [concat $pin $drivers] {
+      set ok [expr {$ok && [through_slack max $slow $through] >= $setup_target}]
+    }
+  }
+  if {$ok} {
+    incr swapped
+  } else {
+    replace_cell $name $master
+    incr kept
+  }
+}
+puts "threshold recovery: $swapped cells to regular threshold, $kept kept low"
+recover_summary after
+set after_power [lindex [sta::design_power [sta::cmd_scene]] 3]
+puts [format "power at %s: %.4f mW before, %.4f mW after" [[sta::cmd_scene] name] [expr {$before_power * 1e3}] \
+  [expr {$after_power * 1e3}]]
