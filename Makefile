@@ -44,7 +44,7 @@ help:
 	@echo "make test-model  the reference model's own tests"
 	@echo "make final       both levels to GDS; make eco-top, the top's timing ECO"
 	@echo "make eco-release11  the release 1.1 ECO of the routed top; make eco-checks, its own checks"
-	@echo "make signoff     every level from a clean build, both grades, the sign-off command and the own checks"
+	@echo "make signoff     every level from a clean build, both grades and release 1.3, the sign-off command and the own checks"
 	@echo "make handoff     the views for chip integration, one folder for each release in build/handoff"
 	@echo "make grade-TARGET  TARGET for the 1,200 MHz grade, such as grade-final or grade-own-checks"
 
@@ -100,6 +100,7 @@ ci: test-model xcheck-slice-rtl xcheck-top-rtl eco-src test-model-eco
 	$(MAKE) -j3 ci-function
 	$(MAKE) eco-unit ci-slice equiv-slice scan-check-slice early-slice early-top early-eco
 	$(MAKE) GRADE=1200 ci-slice equiv-slice early-slice early-top
+	$(MAKE) GRADE=lp ci-slice equiv-slice early-slice early-top
 	@echo "== continuous integration passed"
 
 # Write the top's bump feed points for the sign-off configuration from its final layout
@@ -123,3 +124,7 @@ signoff: final eco-top eco-release11
 	$(SIGNOFF) run signoff/billow_slice_1200.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/billow_top_1200.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) GRADE=1200 own-checks
+	$(MAKE) GRADE=lp final eco-top
+	$(SIGNOFF) run signoff/billow_slice_lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/billow_top_lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) GRADE=lp own-checks
