@@ -76,6 +76,16 @@ foreach cell [get_cells -quiet -filter "is_memory == 1 || is_macro == 1" *] {
     puts $out [join [list [get_full_name $cell] memory $label {*}[worst_path $kind -from $cell]] \t]
   }
 }
+# Enables of the clock gates, the gating check
+set enables {}
+foreach cell [get_cells -quiet -filter "is_clock_gate == 1" *] {
+  lappend enables {*}[get_pins -quiet [get_full_name $cell]/ENA]
+}
+if {[llength $enables]} {
+  foreach {kind label} {max setup min hold} {
+    puts $out [join [list "clock gates ([llength $enables])" enables $label {*}[worst_path $kind -to $enables]] \t]
+  }
+}
 close $out
 close $paths_file
 puts "Groups: $::env(GROUPS_OUT)"
