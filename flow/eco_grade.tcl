@@ -17,6 +17,8 @@ set hold_target $::env(ECO_HOLD_FLOOR)
 set slow $::env(ECO_SLOW_CORNER)
 set fast $::env(ECO_FAST_CORNER)
 set hold_cell [expr {[info exists ::env(ECO_HOLD_CELL)] ? $::env(ECO_HOLD_CELL) : "BUFx2_ASAP7_75t_SL"}]
+# Hold floor of paths between registers; the hold floor unless the grade sets it
+set internal_hold_target [expr {[info exists ::env(ECO_INTERNAL_HOLD_FLOOR)] ? $::env(ECO_INTERNAL_HOLD_FLOOR) : $hold_target}]
 # Options of the setup repair with the registers held; it keeps every buffer unless the grade says otherwise
 set setup_repair_args [expr {[info exists ::env(ECO_SETUP_REPAIR_ARGS)] ? $::env(ECO_SETUP_REPAIR_ARGS) : "-skip_buffer_removal"}]
 # The setup that the last hold repair must leave; half the setup target unless the grade sets it
@@ -84,6 +86,12 @@ proc pad_hold {label} {
     set name [get_full_name $endpoint]
     set end_setup $setup_target
     set end_hold $hold_target
+    # A path from a register holds the same over both levels, so it is padded only to the internal floor
+    if {$::internal_hold_target < $hold_target
+        && ![llength [get_ports -quiet [get_full_name [get_property $end startpoint]]]]} {
+      set end_hold $::internal_hold_target
+      if {[get_property $end slack] >= $end_hold} { continue }
+    }
     for {set count 0} {$count < 12} {incr count} {
       set path [lindex [find_timing_paths -path_delay min -to $endpoint] 0]
       if {$path eq "" || [get_property $path slack] >= $end_hold} { break }

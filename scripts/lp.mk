@@ -83,6 +83,7 @@ ECO_TOP_SCRIPT = $(FLOW_ROOT)/flow/eco_grade.tcl
 ECO_SETUP_MARGIN = 20
 # Flat hold at FF came out 3 to 4 ps below the top's own session, so the floor is 12 ps for the flat 5 ps
 ECO_HOLD_FLOOR = 12
+export ECO_INTERNAL_HOLD_FLOOR = 8
 export ECO_OUTPUT_SETUP_MARGIN = 45
 export ECO_OUTPUT_HOLD_FLOOR = 20
 export ECO_ROUNDS = 2

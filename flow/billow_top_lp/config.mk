@@ -27,3 +27,8 @@ export RECOVER_HOLD_MARGIN = 10
 # on the south edge, and on the lower layers the chain between them missed setup by 15 ps in the top's own session
 export PRE_GLOBAL_ROUTE_TCL = $(RESET_LAYERS_TCL)
 export RESET_LAYERS_PORT = rst_n
+
+# Hold repair to the shared margin of 10 ps, not the top's 15 ps: the top's extra 5 ps are for the port budgets,
+# which count from the spine's mean, and the ECO pads the ports to its own floor. A path between registers holds
+# the same over both levels.
+export HOLD_SLACK_MARGIN = 10
