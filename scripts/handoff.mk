@@ -43,6 +43,27 @@ HANDOFF_12_SIGNOFF_TOP ?= signoff/billow_top_$(GRADE_NAME).toml
 HANDOFF_12_SIGNOFF_RUNS ?= $(BUILD_DIR)/signoff/billow_slice_$(GRADE_NAME) $(BUILD_DIR)/signoff/billow_top_$(GRADE_NAME)
 HANDOFF_12_COMPARE = --same-as-top-def $(HANDOFF_11_TOP).def --same-as-slice-lef $(HANDOFF_11_SLICE_ABSTRACT)/billow_slice.lef
 
+# Release 1.3: the 1,100 MHz grade implemented again with clock gating, its top after the timing ECO, held against
+# release 1.1's outline and pins
+HANDOFF_13_NAME = 1.3
+HANDOFF_13_TOP ?= $(BUILD_DIR)/billow_top_$(LP_NAME)/results/asap7/billow_top/base/7_eco
+HANDOFF_13_TOP_GDS ?= $(HANDOFF_13_TOP)_assembled.gds
+HANDOFF_13_TOP_CONSTRAINTS ?= $(FLOW_ROOT)/constraints/billow_top_$(LP_NAME)
+HANDOFF_13_SLICE ?= $(BUILD_DIR)/billow_slice_$(LP_NAME)/results/asap7/billow_slice/base/6_final
+HANDOFF_13_SLICE_ABSTRACT ?= $(BUILD_DIR)/billow_slice_$(LP_NAME)/abstract
+HANDOFF_13_SLICE_CONSTRAINTS ?= $(FLOW_ROOT)/constraints/billow_slice_$(LP_NAME)
+HANDOFF_13_SIGNOFF_SLICE ?= signoff/billow_slice_$(LP_NAME).toml
+HANDOFF_13_SIGNOFF_TOP ?= signoff/billow_top_$(LP_NAME).toml
+HANDOFF_13_SIGNOFF_RUNS ?= $(BUILD_DIR)/signoff/billow_slice_$(LP_NAME) $(BUILD_DIR)/signoff/billow_top_$(LP_NAME)
+HANDOFF_13_COMPARE = --same-as-top-def $(HANDOFF_11_TOP).def --same-as-slice-lef $(HANDOFF_11_SLICE_ABSTRACT)/billow_slice.lef
+
+# Power of each level from its sign-off run, as RELEASE:LEVEL=RUN. Release 1.1's runs are compared when they are in
+# the build folder, and the README says so when they are not.
+handoff_power_run = $(1):$(2)=$(word $(3),$(HANDOFF_$(subst .,,$(1))_SIGNOFF_RUNS))
+HANDOFF_13_POWER = $(call handoff_power_run,1.3,billow_slice,1) $(call handoff_power_run,1.3,billow_top,2) \
+  $(if $(wildcard $(word 1,$(HANDOFF_11_SIGNOFF_RUNS))),$(call handoff_power_run,1.1,billow_slice,1)) \
+  $(if $(wildcard $(word 2,$(HANDOFF_11_SIGNOFF_RUNS))),$(call handoff_power_run,1.1,billow_top,2))
+
 # Folders and views of the release that a rule collects, set by its HANDOFF_RELEASE
 handoff_name = $(HANDOFF_$(HANDOFF_RELEASE)_NAME)
 handoff_out = $(HANDOFF_DIR)/release-$(handoff_name)
@@ -77,17 +98,19 @@ handoff_resolve = $(PYTHON) $(FLOW_ROOT)/scripts/resolved_sdc.py --pnr $(PNR_EXE
     $(handoff_abstract)_$(call handoff_view,$(corner)).lib)") \
   --out $(handoff_work)/resolved --work $(handoff_work)/sessions --summary $(handoff_work)/$(1).resolved.tsv
 
-.PHONY: handoff handoff-1.1 handoff-1.2 handoff-views-1.1 handoff-views-1.2
+.PHONY: handoff handoff-1.1 handoff-1.2 handoff-1.3 handoff-views-1.1 handoff-views-1.2 handoff-views-1.3
 
 ifneq ($(GRADE),)
-handoff handoff-1.1 handoff-1.2 handoff-views-1.1 handoff-views-1.2:
+handoff handoff-1.1 handoff-1.2 handoff-1.3 handoff-views-1.1 handoff-views-1.2 handoff-views-1.3:
 	@echo "FAIL: make $@ runs without GRADE, because it builds each grade through a make of its own"; exit 1
 else
 
-# Both releases, one after the other, because the grade's make and release 1.1's both write release 1.1's sources
+# Every release in turn, because the 1,200 MHz grade's make and release 1.1's both write release 1.1's sources, and
+# releases 1.2 and 1.3 are compared with release 1.1's views
 handoff:
 	$(MAKE) --no-print-directory handoff-1.1
 	$(MAKE) --no-print-directory handoff-1.2
+	$(MAKE) --no-print-directory handoff-1.3
 
 # The slice's views are checked against the hashes of release 1.0 first, because the folder's README states that
 # they are unchanged
@@ -98,10 +121,15 @@ handoff-1.2:
 	$(MAKE) --no-print-directory GRADE=$(GRADE_NAME) final eco-top
 	$(MAKE) --no-print-directory handoff-views-1.2
 
+handoff-1.3:
+	$(MAKE) --no-print-directory GRADE=$(LP_NAME) final eco-top
+	$(MAKE) --no-print-directory handoff-views-1.3
+
 # Collect a release's views as they stand into a fresh folder, which appears only when every view is in it
 handoff-views-1.1: HANDOFF_RELEASE = 11
 handoff-views-1.2: HANDOFF_RELEASE = 12
-handoff-views-1.1 handoff-views-1.2:
+handoff-views-1.3: HANDOFF_RELEASE = 13
+handoff-views-1.1 handoff-views-1.2 handoff-views-1.3:
 	@echo "== release $(handoff_name) hand-off into $(handoff_out)"
 	rm -rf $(handoff_out) $(handoff_out).new $(handoff_work)
 	mkdir -p $(handoff_work)/resolved
@@ -124,7 +152,7 @@ handoff-views-1.1 handoff-views-1.2:
 	  $(foreach mode,$(HANDOFF_MODES),--budget-sdc $(mode)=$(handoff_work)/billow_slice.$(mode).sdc) \
 	  --budget-groups $(handoff_work)/billow_slice.func.groups --resolved-dir $(handoff_work)/resolved \
 	  $(foreach level,billow_slice billow_top,--resolved-checks $(handoff_work)/$(level).resolved.tsv) \
-	  $(call handoff_var,COMPARE)
+	  $(call handoff_var,COMPARE) $(addprefix --power-run ,$(call handoff_var,POWER))
 	mv $(handoff_out).new $(handoff_out)
 	@echo "== release $(handoff_name) hand-off written to $(handoff_out), listed in manifest.csv"
 

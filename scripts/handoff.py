@@ -4,6 +4,7 @@
 import argparse
 import csv
 import hashlib
+import json
 import math
 import os
 import re
@@ -14,6 +15,13 @@ import textwrap
 import tomllib
 
 TOP_DEF = "def/billow_top.def"
+LEVELS = ("billow_slice", "billow_top")
+
+BLOCK = ("Billow-RFC is built in ASAP7 as four copies of the hardened slice ``billow_slice`` around the spine "
+         "``billow_top``.")
+DROP_IN = ("The slice and the top have release 1.1's outlines, pins and pin order, which ``make handoff`` compared "
+           "with release 1.1's slice abstract and top DEF, so the chip's floorplan and routing to the block stay as "
+           "they are.")
 
 # Stages and wording of each release
 RELEASES = {
@@ -25,6 +33,18 @@ RELEASES = {
         "top_constraints": "constraints/ of the commit with the release 1.1 patches of eco/ (make eco-src)",
         "top_change": " with the release 1.1 ECO",
         "period_ps": 909,
+        "intro": [
+            f"{BLOCK[:-1]}, and runs at 1.1 GHz. This folder holds the views of release 1.1 that you need to "
+            "integrate it. The top is release 1.0's routed top with the release 1.1 ECO, which adds the ports listed "
+            "under Top pins. The slice's views are release 1.0's, unchanged.",
+        ],
+        "origin": "The top's files are the release 1.1 copies that ``make eco-src`` writes, which are "
+                  "``constraints/`` with the patches in ``eco/`` applied.",
+        "placed": "The pin placer chose each position within the span of its group on the edge, so no other file "
+                  "gives them. The release 1.1 ECO kept every pin of release 1.0 in place and added each new pin at "
+                  "the end of its edge's row nearest the valid pin that it travels with, to give no pin of release "
+                  "1.0 a new neighbour. With the pins frozen by the ECO, these positions are now a fixed interface.",
+        "resolved_names": "",
     },
     "1.2": {
         "top_stage": "7_eco (release 1.2) of billow_top_1200",
@@ -34,6 +54,41 @@ RELEASES = {
         "top_constraints": "constraints/ of the commit (1,200 MHz grade)",
         "top_change": "",
         "period_ps": 833,
+        "intro": [
+            f"{BLOCK} Release 1.2 is its 1,200 MHz grade, with a clock period of 833 ps. It has the function of "
+            "release 1.1, implemented again for the shorter period, and this folder holds the views of release 1.2 "
+            "that you need to integrate it.",
+            f"Release 1.2 is a drop-in replacement for release 1.1. {DROP_IN}",
+        ],
+        "origin": "They are the grade's own files in ``constraints/`` of the commit, named after the level with the "
+                  "suffix ``_1200``, which set the shorter period and the grade's port budgets.",
+        "placed": "The grade's top placed every pin from release 1.1's pin table, so the table equals release 1.1's "
+                  "row for row and the positions remain a fixed interface.",
+        "resolved_names": " They have the names of release 1.1's resolved files, so a script that reads those needs "
+                          "no change.",
+    },
+    "1.3": {
+        "top_stage": "7_eco (release 1.3) of billow_top_lp",
+        "slice_final": "6_final (release 1.3) of billow_slice_lp",
+        "slice_abstract": "6_abstract (release 1.3) of billow_slice_lp",
+        "slice_constraints": "constraints/ of the commit (release 1.3)",
+        "top_constraints": "constraints/ of the commit (release 1.3)",
+        "top_change": "",
+        "period_ps": 909,
+        "intro": [
+            f"{BLOCK} Release 1.3 has the function of release 1.1 and its clock period of 909 ps, implemented again "
+            "with clock gating for lower power. This folder holds the views of release 1.3 that you need to "
+            "integrate it. Every clock gate takes ``scan_en`` as its test enable.",
+            f"Release 1.3 is a drop-in replacement for release 1.1. {DROP_IN}",
+        ],
+        "origin": "They are release 1.3's own files in ``constraints/`` of the commit, named after the level with "
+                  "the suffix ``_lp``. The top's files keep release 1.1's port budgets, and the slice's were "
+                  "rebudgeted once from release 1.3's own flat timing.",
+        "placed": "Release 1.3's top placed every pin from release 1.1's pin table, so the table equals release "
+                  "1.1's row for row and the positions remain a fixed interface.",
+        "resolved_names": " They have the names of release 1.1's resolved files, so a script that reads those needs "
+                          "no change.",
+        "power_against": "1.1",
     },
 }
 MODE_WORDS = {"func": "function mode", "shift": "shift mode"}
@@ -755,11 +810,87 @@ def read_resolved(folder, summaries, release, sources):
     return found
 
 
+def report_power(folder, level):
+    """The power figure of one level's sign-off run, in mW."""
+    path = os.path.join(folder, "report.json")
+    if not os.path.isfile(path):
+        raise Failure(f"the sign-off run {folder} has no report.json, so the power of {level} is unknown")
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise Failure(f"can't read {path}: {error}")
+    if report.get("top") != level:
+        raise Failure(f"{path} is the report of {report.get('top')}, where the power of {level} is wanted")
+    if report.get("early"):
+        raise Failure(f"{path} is the report of an early run, which measures no power of the routed {level}")
+    value = report.get("figures", {}).get("power_mw")
+    if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value) or value <= 0:
+        status = report.get("checks", {}).get("power", {}).get("status", "absent")
+        raise Failure(f"{path} gives no power_mw figure for {level} (its power check is {status})")
+    print(f"== {level} draws {value:.2f} mW in {path} (verdict {report.get('verdict')})")
+    return value
+
+
+def read_power(runs, name, release, configs):
+    """Power of each level of the release and of the release it is compared with, with the runs' names."""
+    against = release.get("power_against")
+    if against is None:
+        if runs:
+            raise Failure(f"release {name} has no power section, so --power-run has nothing to go into")
+        return None
+    found = {}
+    for label, folder in runs.items():
+        run_release, separator, level = label.partition(":")
+        if not separator or run_release not in (name, against) or level not in LEVELS:
+            raise Failure(f"--power-run {label} is not {name}:LEVEL or {against}:LEVEL, with LEVEL one of "
+                          f"{', '.join(LEVELS)}")
+        found[(run_release, level)] = (report_power(folder, level), os.path.basename(os.path.normpath(folder)))
+    for level in LEVELS:
+        if (name, level) not in found:
+            raise Failure(f"no sign-off run of {level} given for release {name}'s power")
+        if (against, level) not in found:
+            print(f"== no release {against} sign-off run of {level} given, so its power is not compared")
+    corners = {configs[level].get("power", {}).get("corner", "typical") for level in LEVELS}
+    return {"against": against, "figures": found, "corner": " and ".join(sorted(corners))}
+
+
+def power_section(name, power):
+    against, figures = power["against"], power["figures"]
+    rows = []
+    for level in LEVELS:
+        now = figures[(name, level)][0]
+        before = figures.get((against, level))
+        rows.append([f"``{level}``", f"{now:.2f}", f"{before[0]:.2f}" if before else "no run in this build",
+                     f"{(now / before[0] - 1) * 100:+.1f}%" if before else ""])
+    runs = []
+    for release in (name, against):
+        names = [f"``{figures[(release, level)][1]}``" for level in LEVELS if (release, level) in figures]
+        if names:
+            runs.append(f"{' and '.join(names)} for release {release}")
+    lines = [
+        "Power",
+        "-----",
+        "",
+        *paragraph(f"The sign-off command measured each level's power on its routed netlist and parasitics, with "
+                   f"the activity of the bench's simulated workload at the release's period, at {power['corner']}. "
+                   "The top's figure includes its four slices at the figure of the slice's own run. Both figures "
+                   "rest on the memories' estimated power (see Memory power), so they are estimates too."),
+        *table(["level", f"release {name} (mW)", f"release {against} (mW)", "change"], rows),
+        "",
+        *paragraph(f"Each figure is ``power_mw`` in the ``report.json`` of the sign-off runs {', and '.join(runs)}."
+                   + ("" if all(row[3] for row in rows) else
+                      f" A level without a release {against} figure had no release {against} sign-off run in the "
+                      "build folder when this hand-off was written.")),
+    ]
+    return lines
+
+
 def table(header, rows):
     lines = [".. list-table::", "   :header-rows: 1", ""]
     for row in [header] + rows:
         lines.append(f"   * - {row[0]}")
-        lines.extend(f"     - {cell}" for cell in row[1:])
+        lines.extend(f"     - {cell}".rstrip() for cell in row[1:])
     return lines
 
 
@@ -768,7 +899,7 @@ def paragraph(text):
 
 
 def write_readme(out, name, release, head, changes, entries, placements, power, supplies, clock_name, top_rows,
-                 new_pins, top_supplies, die_size, resolved):
+                 new_pins, top_supplies, die_size, resolved, level_power=None):
     views = [[f"``{path}``", what, stage] for path, what, stage in entries]
     views.append([f"``{MANIFEST}``", "every file with its stage, commit and SHA-256", "written by make handoff"])
     edges = [edge for edge in EDGE_ORDER if any(row["edge"] == edge for row in top_rows)]
@@ -786,36 +917,8 @@ def write_readme(out, name, release, head, changes, entries, placements, power, 
         commit += paragraph("The checkout was clean when the folder was written.")
     heading = f"Billow-RFC release {name} hand-off"
 
-    # Design, constraints and pins in the words of each release
-    if name == "1.1":
-        intro = [
-            *paragraph("Billow-RFC is built in ASAP7 as four copies of the hardened slice ``billow_slice`` around "
-                       "the spine ``billow_top``, and runs at 1.1 GHz. This folder holds the views of release 1.1 "
-                       "that you need to integrate it. The top is release 1.0's routed top with the release 1.1 ECO, "
-                       "which adds the ports listed under Top pins. The slice's views are release 1.0's, "
-                       "unchanged."),
-        ]
-        origin = ("The top's files are the release 1.1 copies that ``make eco-src`` writes, which are "
-                  "``constraints/`` with the patches in ``eco/`` applied.")
-        placed = ("The pin placer chose each position within the span of its group on the edge, so no other file "
-                  "gives them. The release 1.1 ECO kept every pin of release 1.0 in place and added each new pin at "
-                  "the end of its edge's row nearest the valid pin that it travels with, to give no pin of release "
-                  "1.0 a new neighbour. With the pins frozen by the ECO, these positions are now a fixed interface.")
-    else:
-        intro = [
-            *paragraph(f"Billow-RFC is built in ASAP7 as four copies of the hardened slice ``billow_slice`` around "
-                       f"the spine ``billow_top``. Release {name} is its 1,200 MHz grade, with a clock period of "
-                       f"{release['period_ps']} ps. It has the function of release 1.1, implemented again for the "
-                       f"shorter period, and this folder holds the views of release {name} that you need to "
-                       f"integrate it."),
-            *paragraph(f"Release {name} is a drop-in replacement for release 1.1. The slice and the top have release "
-                       "1.1's outlines, pins and pin order, which ``make handoff`` compared with release 1.1's slice "
-                       "abstract and top DEF, so the chip's floorplan and routing to the block stay as they are."),
-        ]
-        origin = ("They are the grade's own files in ``constraints/`` of the commit, named after the level with "
-                  "the suffix ``_1200``, which set the shorter period and the grade's port budgets.")
-        placed = ("The grade's top placed every pin from release 1.1's pin table, so the table equals release "
-                  "1.1's row for row and the positions remain a fixed interface.")
+    intro = [line for text in release["intro"] for line in paragraph(text)]
+    origin, placed = release["origin"], release["placed"]
 
     lines = [
         heading,
@@ -857,8 +960,7 @@ def write_readme(out, name, release, head, changes, entries, placements, power, 
                    "the same constraints as the level's file of that mode, with the port budgets resolved from the "
                    "signed-off layout's clock arrival at that corner. The files contain SDC commands with literal "
                    "values only, and no ``source``, helper procedure, Tcl variable or ``expr``."
-                   + ("" if name == "1.1" else " They have the names of release 1.1's resolved files, so a script "
-                      "that reads those needs no change.")),
+                   + release["resolved_names"]),
         *paragraph("The timer wrote each file after it had read the original as sign-off does, with the corner's "
                    "cell views of every threshold voltage, the memories' single views and, for the top, the slice's "
                    "timing view of that corner, on the routed database with the parasitics in ``spef/``. Every "
@@ -911,6 +1013,7 @@ def write_readme(out, name, release, head, changes, entries, placements, power, 
                    "it for an output, as the timer reads the slice's constraint files. Every figure counts "
                    f"from the mean arrival of ``{clock_name}`` at the slice's own registers. After the tree this is "
                    "the register nearest the mean at each corner, before it the clock edge."),
+        *(power_section(name, level_power) if level_power else []),
         "Memory power",
         "------------",
         "",
@@ -941,6 +1044,8 @@ def main():
                         help="the checks of one level's resolved files, as scripts/resolved_sdc.py lists them")
     parser.add_argument("--same-as-top-def", help="release 1.1's top DEF, whose outline and pins the top keeps")
     parser.add_argument("--same-as-slice-lef", help="release 1.1's slice LEF, whose outline and pins the slice keeps")
+    parser.add_argument("--power-run", action="append", metavar="RELEASE:LEVEL=RUN",
+                        help="a sign-off run whose report.json gives the level's power")
     args = parser.parse_args()
 
     try:
@@ -948,7 +1053,8 @@ def main():
         sources = pairs(args.source, "--source")
         sessions = pairs(args.budget_sdc, "--budget-sdc")
         config_paths = pairs(args.signoff, "--signoff")
-        for level in ("billow_slice", "billow_top"):
+        power_runs = pairs(args.power_run, "--power-run")
+        for level in LEVELS:
             if level not in config_paths:
                 raise Failure(f"no sign-off configuration given for {level}")
         for mode in MODES:
@@ -967,6 +1073,7 @@ def main():
         check_signed_off(args.root, sources, configs)
         check_period(configs, release["period_ps"])
         resolved = read_resolved(args.resolved_dir, args.resolved_checks, release, sources)
+        level_power = read_power(power_runs, args.release, release, configs)
         head, changes = checkout(args.root)
         print(f"== commit {head}{' with uncommitted changes' if changes else ''}")
 
@@ -1046,7 +1153,7 @@ def main():
             f"{'/'.join(sorted({shape[0] for port in pin['ports'] for shape in port['shapes']}))} stripes)"
             for pin in top_supplies) or "not in the DEF"
         write_readme(args.out, args.release, release, head, changes, entries, slice_placements(top_def), power,
-                     supplies, clock_name, top_rows, new_pins, top_supplies, die_size, resolved)
+                     supplies, clock_name, top_rows, new_pins, top_supplies, die_size, resolved, level_power)
         entries.append((README, "how to use this folder", "written by make handoff"))
 
         # List every file, and fail on any that is missing or empty
