@@ -70,10 +70,11 @@ while {[llength $nets]} {
     }
   }
 }
-foreach register [all_registers] {
-  dict set held [get_full_name $register] 1
+set clock_cells [dict size $held]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential]} { dict set held [$inst getName] 1 }
 }
-puts "held: [dict size $held] clock network cells and registers"
+puts "held: $clock_cells clock network cells, [expr {[dict size $held] - $clock_cells}] registers"
 
 recover_summary before
 set before_power [lindex [sta::design_power [sta::cmd_scene]] 3]
@@ -95,6 +96,8 @@ puts "candidates: [llength $candidates] low-threshold data cells"
 
 set swapped 0
 set kept 0
+set changes [open $::env(RESULTS_DIR)/5_2_recover_vt.tsv w]
+puts $changes "instance\tfrom\tto"
 foreach candidate [lsort -real -decreasing -index 3 $candidates] {
   lassign $candidate name master twin
   set output [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0]
@@ -114,12 +117,14 @@ foreach candidate [lsort -real -decreasing -index 3 $candidates] {
     }
   }
   if {$ok} {
+    puts $changes "$name\t$master\t$twin"
     incr swapped
   } else {
     replace_cell $name $master
     incr kept
   }
 }
+close $changes
 puts "threshold recovery: $swapped cells to regular threshold, $kept kept low"
 recover_summary after
 set after_power [lindex [sta::design_power [sta::cmd_scene]] 3]

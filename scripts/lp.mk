@@ -48,6 +48,7 @@ port-registers port-registers-check: $(BUILD_DIR)/billow_slice/synth/billow_slic
 ifeq ($(GRADE),$(LP_NAME))
 GRADE_SRC = $(LP_SRC)
 GRADE_XCHECK_SLICE = xcheck-slice-grade
+GRADE_OWN_EXTRA = recover-check recover-check-fault
 SLICE_SOURCES = $(LP_SOURCES)
 TOP_SOURCES = $(LP_SOURCES)
 TOP_INCLUDE_DIRS = $(LP_SRC)/rtl
@@ -99,3 +100,20 @@ $(TOP_DIGESTS)/eco.sha256: DIGEST_INPUTS += $(FLOW_ROOT)/scripts/lp.mk $(TOOLS_D
 EQUIV_STAGES = $(SLICE_DIR)/synth/stages/gating
 EQUIV_TOP_STAGES = $(TOP_DIR)/synth/stages/gating
 endif
+
+# Threshold recovery names no register and no cell of the clock network (design review P3), on both levels; the
+# fault run plants the clock root buffer in a copy of the slice's change list
+recover_check = $(PYTHON) $(FLOW_ROOT)/scripts/recover_check.py
+.PHONY: recover-check recover-check-fault
+recover-check:
+	$(recover_check) --changes $(SLICE_RESULTS)/5_2_recover_vt.tsv --netlist $(SLICE_RESULTS)/6_final.v --top billow_slice
+	$(recover_check) --changes $(TOP_RESULTS)/5_2_recover_vt.tsv --netlist $(TOP_RESULTS)/7_eco.v --top billow_top
+
+recover-check-fault:
+	mkdir -p $(CHECKS_DIR)/recover
+	cp $(SLICE_RESULTS)/5_2_recover_vt.tsv $(CHECKS_DIR)/recover/planted.tsv
+	printf 'clkbuf_0_clk\tBUFx12f_ASAP7_75t_L\tBUFx12f_ASAP7_75t_R\n' >> $(CHECKS_DIR)/recover/planted.tsv
+	if output=$$($(recover_check) --changes $(CHECKS_DIR)/recover/planted.tsv --netlist $(SLICE_RESULTS)/6_final.v \
+	    --top billow_slice); then echo "$$output"; echo "FAIL: the check passed a clock buffer"; exit 1; fi; \
+	$(call expect_failure,'clkbuf_0_clk .* is in the clock network')
+	@echo "== the planted clock buffer was found"
