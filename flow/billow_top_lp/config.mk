@@ -32,3 +32,7 @@ export RESET_LAYERS_PORT = rst_n
 # which count from the spine's mean, and the ECO pads the ports to its own floor. A path between registers holds
 # the same over both levels.
 export HOLD_SLACK_MARGIN = 10
+
+# The registers' mean clock arrival after the tree, before repair, at SS: release 1.1's 489.7 ps, which the root
+# chain's stages are sized to meet
+export CLOCK_ROOT_TARGET = 490
