@@ -657,3 +657,89 @@ Sign-off of the grade
 The configurations ``billow_slice_1200`` and ``billow_top_1200`` need the port entries
 of release 1.1, with ``rst_n`` and the scan ports of the top at 0 and 0.5 ns in function
 mode, and the slice's entries taken from ``billow_slice_1200.budgets.tcl``.
+
+Release 1.3
+-----------
+
+Release 1.3 keeps release 1.1's constraints: the period, uncertainty, derates, drivers,
+loads and the top's port budgets are unchanged in ``constraints/billow_top_lp.*``. Only
+the slice's port budgets in ``billow_slice_lp.budgets.tcl`` were set again, once, from
+release 1.3's own flat timing of both levels at all four placements (``make GRADE=lp
+slice-budgets``), because the gates moved the slice's clock and with it the time that
+each side of a slice pin takes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - budget, release 1.1
+     - rebudgeted, release 1.3
+   * - ``enc_pix_*``
+     - input, output
+     - 515, 595 ps
+     - 490, 615 ps
+   * - ``enc_cw_*``
+     - input, output
+     - 575, 595 ps
+     - 565, 615 ps
+   * - ``cfg_*``
+     - input, output
+     - 660, 515 ps
+     - 655, 480 ps
+   * - ``ti_req_*``
+     - input, output
+     - 470, 635 ps
+     - 440, 625 ps
+   * - ``ti_rsp_*``
+     - input, output
+     - 540, 545 ps
+     - 560, 545 ps
+   * - ``dec_cw_*``
+     - input, output
+     - 555, 615 ps
+     - 560, 660 ps
+   * - ``dec_pix_*``
+     - input, output
+     - 560, 605 ps
+     - 485, 630 ps
+   * - ``rst_n``
+     - input
+     - 625 ps
+     - 605 ps
+   * - ``scan_*``
+     - input, output
+     - 690, 655 ps
+     - 680, 695 ps
+
+The least outside delay is -5 ps and the shift budget 7,905 ps. No budget fits the scan
+outputs with both levels' margins: the spine takes 696 ps and the slice leaves 694, so
+their 695 ps lies between, and flat timing of both levels judges that group (+62.5 ps of
+setup at the top's ``scan_out`` ports in closure run 8).
+
+Clock gating check
+~~~~~~~~~~~~~~~~~~
+
+The kit's gate latches its enable while the clock is low, and its library gives a setup
+and hold check on the enable pin ``ENA`` against the rising clock at ``CLK``. No SDC
+command is needed for it. The enable has the period less the gate's lead over its bank,
+its own delay and the leaf wire (40 to 60 ps at SS), less the gate's setup time. The
+test enable ``SE`` is held low in function mode by the case analysis on ``scan_en``, and
+is not timed there. ``make GRADE=lp groups-slice`` and ``groups-top`` report the enables
+as a group of their own beside the port groups and units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - gates
+     - setup at SS
+     - hold at FF
+   * - ``billow_slice``
+     - 164
+     - +39.5 ps
+     - +71.0 ps
+   * - ``billow_top``
+     - 143
+     - +30.4 ps
+     - +56.5 ps

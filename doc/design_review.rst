@@ -7,7 +7,9 @@ findings R1 to R9. The second found five more cases by reading alone, with nothi
 which acts on the fabric's error responses as an ECO of the routed top, was reviewed
 once by reading alone, before its patch was written (E1 to E7). Release 1.2, a
 1,200 MHz grade of release 1.1, was reviewed once by reading alone before its
-implementation started (G1 to G5).
+implementation started (G1 to G5). Release 1.3, release 1.1 implemented again with
+clock gates for lower power, was reviewed once by reading alone before its trial
+(P1 to P3).
 
 A case is serious when it can hang the block, write outside the buffers, corrupt the
 reference frame or fail timing on silicon, and minor otherwise. Bench runs are named as
@@ -300,3 +302,43 @@ until it passes.
        (section The 1,200 MHz grade).
      - ``test=latency`` at 190 cycles, run at 833 ps in the grade's sign-off
        (``signoff run signoff/billow_top_1200.toml``); the integration guide
+   * - P1
+     - With every sink balanced to the gated ones, each sink moves by the gate's extra
+       10 to 20 ps, the latest sink goes from 550.9 ps to 561 to 572 ps, and the
+       tree's variation of 40 ps between netlists takes it past the 590 ps cap.
+     - high
+     - The gates' extra delay comes out of the branch above each gate. The tree
+       builder takes each gate as a branch point and sizes it, with the root delay
+       spacing at 130 um, so the ungated sinks keep release 1.1's arrival. The plan is
+       a latest sink of about 560 ps and every sink within 25 ps of the mean.
+     - insertion over both levels at SS and FF after every tree build
+       (``runs/release-1.3-trial.rst``). Closure run 8, with the root trimmed to
+       release 1.1's mean after the tree: mean 531.7 ps against release 1.1's 535.3,
+       latest sink 549.7 ps, every sink within 18 ps of the mean at SS
+       (``runs/release-1.3-closure.rst``)
+   * - P2
+     - Port registers keep their multiplexers, so they sit on ungated leaves that the
+       tree would delay to match the gates. ``fab_wready`` into the write data
+       registers holds +8.6 ps at FF, and two thirds of a 10 to 20 ps move would take
+       it to +1.9 to -4.7 ps.
+     - high
+     - Every port register keeps release 1.1's clock arrival, and the gated sinks are
+       balanced to it (the fix of P1). After the tree, the root delay chain is sized to
+       bring the top's registers to release 1.1's mean at that stage.
+     - flat timing lists FF hold beside SS setup of every port group after every
+       build. Closure run 8: ``fab_*`` inputs +14.9 ps setup and +13.1 ps hold
+       (``runs/release-1.3-closure.rst``)
+   * - P3
+     - The tree's buffers are LVT, inside the 9.6% that threshold recovery swaps to
+       RVT with setup as its only guard. An RVT buffer at 0.63 V is slower by more than
+       the 7.1% that the cap leaves, and a leaf 4 ps slower at FF over the write data
+       registers takes ``fab_wready`` to +4.6 ps. Neither shows in setup.
+     - medium
+     - The recovery (``flow/recover_vt.tcl``) works on data cells only. The clock
+       network, traced from ``clk`` through buffers, inverters and gates, and every
+       register are held. A swap stands only where setup keeps 20 ps at SS and hold
+       10 ps at FF.
+     - ``make GRADE=lp recover-check``: the change list names no register and no
+       clock network cell, and a planted clock buffer fails it
+       (``recover-check-fault``). Insertion, skew and FF hold are read after the
+       recovery in every closure run

@@ -390,3 +390,46 @@ The RTL of release 1.1 is release 1.0's, frozen as above, with the patch
 as the section Error responses gives, and nothing in ``billow_slice``. The frozen
 sources are never edited, so a checkout still rebuilds and signs off release 1.0.
 
+
+Release 1.3
+-----------
+
+Release 1.3 has release 1.1's RTL and function with clock gates added, for lower power
+at the same period. The memories are gated in the RTL by the patch
+``eco/lp/memory_gates.patch``, applied after release 1.1's patch to a copy (``make
+lp-src``). Each ``sram_line`` and ``sram_index`` clocks its memory through a gate opened
+by the memory's ``ce``, and each ``sram_stage`` has a write gate opened by ``we`` and a
+read gate opened by ``re``. A memory keeps its contents while its clock is stopped, and
+reads and writes only in cycles with the enable asserted, so the cycle behaviour at the
+ports is release 1.1's. The patch takes ``scan_en`` to every gate's test enable.
+
+The register banks are gated by synthesis, from the enables that the RTL already has.
+The table gives the rule and the reason for each kind of register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - clock
+     - reason
+   * - banks of 8 to 16 bits that share an enable
+     - a gate opened by the enable (158 in the slice, 133 in the top)
+     - the clock pins of an idle bank stop toggling
+   * - banks narrower than 8 bits
+     - multiplexer in front of each flip-flop
+     - the gate and its share of the tree draw more than the bank saves
+   * - registers that capture a top or slice port through logic alone, their enable
+       included
+     - multiplexer in front of each flip-flop
+     - the port groups are the block's thinnest paths, and an enable into a gate has
+       one tree stage less to arrive in
+   * - registers without an enable
+     - ungated
+     - they load on every cycle
+
+The registers that capture a port are listed per level in
+``flow/billow_slice_lp/port_registers.txt`` and ``flow/billow_top_lp/port_registers.txt``,
+written from release 1.1's synthesized netlists by ``make port-registers``. Every gate's
+test enable is on ``scan_en``, so shift mode clocks every register. The slice has 164
+gates (158 inferred, 4 memory gates and the 2 noise-table gates of release 1.0) and the
+top 143 (133 inferred and 10 memory gates).
