@@ -29,6 +29,21 @@ billow_slice_1200,setup_slack_ns,0.009718
 billow_slice_1200,synth_cells,20834
 billow_slice_1200,timed_endpoints,25050
 billow_slice_1200,wire_length_um,128213
+billow_slice_lp,bench_cycles,396317
+billow_slice_lp,bench_mpixel_s_in,4400.4
+billow_slice_lp,bench_mpixel_s_out,4400.4
+billow_slice_lp,cell_area_um2,3694.78
+billow_slice_lp,core_area_um2,17038
+billow_slice_lp,die_area_um2,17636
+billow_slice_lp,excepted_endpoints,0
+billow_slice_lp,exceptions,2
+billow_slice_lp,hold_slack_ns,0.008875
+billow_slice_lp,period_ns,0.909
+billow_slice_lp,power_mw,19.1635
+billow_slice_lp,setup_slack_ns,0.011854
+billow_slice_lp,synth_cells,17930
+billow_slice_lp,timed_endpoints,25350
+billow_slice_lp,wire_length_um,118911
 billow_top,bench_cycles,396317
 billow_top,bench_mpixel_s_in,4400.4
 billow_top,bench_mpixel_s_out,4400.4
@@ -74,3 +89,18 @@ billow_top_eco,setup_slack_ns,0.019776
 billow_top_eco,synth_cells,14917
 billow_top_eco,timed_endpoints,17292
 billow_top_eco,wire_length_um,270621
+billow_top_lp,bench_cycles,396317
+billow_top_lp,bench_mpixel_s_in,4400.4
+billow_top_lp,bench_mpixel_s_out,4400.4
+billow_top_lp,cell_area_um2,3187.55
+billow_top_lp,core_area_um2,24786.6
+billow_top_lp,die_area_um2,99656.3
+billow_top_lp,excepted_endpoints,0
+billow_top_lp,exceptions,2
+billow_top_lp,hold_slack_ns,0.011723
+billow_top_lp,period_ns,0.909
+billow_top_lp,power_mw,103.116
+billow_top_lp,setup_slack_ns,0.028506
+billow_top_lp,synth_cells,13476
+billow_top_lp,timed_endpoints,17542
+billow_top_lp,wire_length_um,273392
