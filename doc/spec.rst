@@ -82,7 +82,7 @@ otherwise, and ``>>>`` the arithmetic shift (rounding down):
 - R(x, y) = min(16383, max(0, P + e · 2\ :sup:`L`)).
 
 The encoder works on its own reconstruction R, as the decoder does, so the loop is
-closed and errors do not accumulate. With |r| ≤ 16383, e lies in -1 to 1 at L = 14.
+closed and errors do not accumulate. With \|r\| ≤ 16383, e lies in -1 to 1 at L = 14.
 
 Bit stream
 ----------
