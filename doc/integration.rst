@@ -734,6 +734,58 @@ every budget as a plain number. Use them if you do not have the sign-off command
 constraints that sign-off reads source its SDC helper and measure the clock arrival on
 the layout they are read on.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.1 implemented again at 1.1 GHz with clock gates, for lower
+power. Its function, RTL behaviour at the ports, memories, outline, pins, pin order,
+supply pins and bump pattern are release 1.1's, and the sign-off command's frozen check
+compared its outlines, pins and pin order with release 1.1's layouts. It is a drop-in
+replacement for release 1.1: you can swap the views in the same chip floorplan, bump map
+and constraints, with the requirements on the chip of release 1.1 (fabric read latency
+of at most 172.7 ns, 8.8 GB/s each way, the neighbours' insertion of 590, 460 and 389 ps,
+and the port budgets of section Port timing). Every clock gate takes ``scan_en`` as its
+test enable, so shift mode clocks every register as before, and the 20 chains keep their
+ports and lengths.
+
+The figures that depend on the layout, from the release run of release 1.3 (run 27,
+runs/release-1.3.rst), beside release 1.1's (run 10, section Port timing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.3
+   * - power at SS on the bench's ``test=workload``, slice and top
+     - 31.69 and 182.64 mW
+     - 19.16 and 103.12 mW
+   * - least margin over both levels, setup at SS and hold at FF: ``bl_*`` in, out
+     - +37.1 and +23.8 ps; +130.0 and +45.8 ps
+     - +18.8 and +26.4 ps; +62.0 and +44.8 ps
+   * - the same for ``fab_*`` in, out
+     - +32.6 and +8.6 ps; +60.9 and +32.0 ps
+     - +14.9 and +13.1 ps; +17.6 and +35.4 ps
+   * - the same for ``rst_n``, ``scan_in``, ``scan_out``
+     - +28.5 and +24.4 ps; +20.0 and +17.1 ps; +63.9 and +27.5 ps
+     - +28.6 and +21.5 ps; +38.8 and +15.9 ps; +62.5 and +28.6 ps
+   * - clock insertion at SS (late derate), mean and latest sink; skew at SS and FF
+     - 535.3 and 550.9 ps; 32.0 and 34.6 ps
+     - 531.7 and 549.7 ps; 31.8 and 31.9 ps
+   * - static IR drop in the slice and the top (limits 0.6% and 2.4%)
+     - 0.36% and 2.21%
+     - 0.25% and 0.96%
+
+Both power figures use the specification's SRAM estimates (3 mW per 256 × 128, 4 mW per
+2,048 × 39 and 2.5 mW per 128 × 64 at SS), which release 1.3 does not change, so the
+saving is in the cells and in the memories' timing views. Those views charge their clock
+pin's energy on every edge, and release 1.3 stops their clocks when the memory is not
+enabled. Take the figures as estimates until the memories' own power views are known.
+
+Release 1.3's views are collected in ``build/handoff/release-1.3/``, with resolved
+constraints for each level, mode and corner as for the other releases, and a Power
+section that gives both revisions' figures.
+
 Estimates and open items
 ------------------------
 

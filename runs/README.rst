@@ -333,3 +333,113 @@ error.
      - 0
      - as run 15
      - release-1.2
+   * - 19
+     - working tree of 063e887, release 1.3 trial (tree builder sizes the gates, root spacing 130 um)
+     - billow_top_lp with billow_slice_lp
+     - GDS, grade ECO; the slice's power check alone
+     - flat +6.74
+     - not kept
+     - flat +7.75 FF
+     - not kept
+     - not kept
+     - die 17,636.0 and 99,656.3; slice 18.85 mW
+     - release-1.3-trial
+   * - 20
+     - working tree of 59a4cf2, release 1.3 closure run 1
+     - billow_top_lp with billow_slice_lp
+     - GDS, grade ECO
+     - flat +6.43
+     - flat 0
+     - flat +7.75 FF
+     - not kept
+     - not kept
+     - die 99,656.3
+     - release-1.3-closure
+   * - 21
+     - 5e1ffaf, closure run 2 (last hold repair keeps 25 ps of setup)
+     - billow_top_lp with billow_slice_lp
+     - GDS, grade ECO
+     - flat +10.87
+     - flat 0
+     - flat +7.75 FF
+     - not kept
+     - not kept
+     - die 99,656.3
+     - release-1.3-closure
+   * - 22
+     - working tree of 5e1ffaf, closure runs 3 and 4 (slice rebudgeted, threshold recovery)
+     - billow_top_lp with billow_slice_lp
+     - GDS, grade ECO; slice sign-off: every check passed but the record
+     - flat -0.70 (top alone -14.8)
+     - flat -0.70
+     - flat +4.46 FF
+     - not kept
+     - 0
+     - die 99,656.3; slice 19.16 mW
+     - release-1.3-closure
+   * - 23
+     - 5dd6f50, closure run 5 (reset tree on the clock layers)
+     - billow_top_lp with billow_slice_lp
+     - GDS, grade ECO; top sign-off: every check passed but levels, with the slice's run not yet recorded
+     - flat +17.88
+     - flat 0
+     - flat +9.04 FF
+     - not kept
+     - 0
+     - die 99,656.3; block 103.38 mW
+     - release-1.3-closure
+   * - 24
+     - 9f88987, closure run 6 (hold margins by path)
+     - billow_top_lp with billow_slice_lp
+     - GDS, grade ECO; slice SIGNOFF PASS with --record
+     - flat +17.88
+     - flat 0
+     - flat +9.04 FF
+     - not kept
+     - 0
+     - die 99,656.3
+     - release-1.3-closure
+   * - 25
+     - working tree of 7fe9104, closure run 7 (registers held in the recovery)
+     - billow_top_lp with billow_slice_lp
+     - GDS, grade ECO
+     - flat +6.74
+     - flat 0
+     - flat -1.01 FF
+     - not kept
+     - not kept
+     - die 99,656.3
+     - release-1.3-closure
+   * - 26
+     - 5db1d8a, closure run 8 (clock root trimmed to release 1.1's mean)
+     - billow_slice_lp
+     - GDS, SIGNOFF PASS with --record
+     - +11.9
+     - 0
+     - +8.9 FF
+     - not kept
+     - 0
+     - die 17,636.0, cells 3,694.8
+     - release-1.3-closure
+   * - 26
+     - 5db1d8a, closure run 8
+     - billow_top_lp
+     - GDS, grade ECO, assembled, SIGNOFF PASS with --record
+     - +28.5 (flat +14.91)
+     - 0 (flat 0)
+     - +11.7 FF (flat +33.44 SS, +9.04 FF)
+     - not kept
+     - 0
+     - die 99,656.3, cells 3,187.6
+     - release-1.3-closure
+   * - 27
+     - b00106e, release 1.3
+     - all seven
+     - GDS, SIGNOFF PASS with --release on all seven; release 1.3's layouts identical to run 26
+     - slice +11.9, top +28.5 (flat +14.91)
+     - 0 (flat 0)
+     - slice +8.9 FF, top +11.7 FF (flat +33.44 SS, +9.04 FF)
+     - not kept
+     - 0
+     - as run 26
+     - release-1.3
