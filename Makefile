@@ -33,6 +33,8 @@ include $(ROOT)/scripts/checks.mk
 include $(ROOT)/scripts/targets.mk
 include $(ROOT)/scripts/handoff.mk
 include $(ROOT)/scripts/eco.mk
+include $(ROOT)/scripts/spare.mk
+include $(ROOT)/scripts/spare_check.mk
 include $(ROOT)/scripts/lp.mk
 include $(ROOT)/scripts/grade.mk
 
@@ -44,9 +46,10 @@ help:
 	@echo "make test-model  the reference model's own tests"
 	@echo "make final       both levels to GDS; make eco-top, the top's timing ECO"
 	@echo "make eco-release11  the release 1.1 ECO of the routed top; make eco-checks, its own checks"
-	@echo "make signoff     every level from a clean build, both grades and release 1.3, the sign-off command and the own checks"
+	@echo "make signoff     every level from a clean build, both grades and releases 1.3 and 1.4, the sign-off command and the own checks"
 	@echo "make handoff     the views for chip integration, one folder for each release in build/handoff"
 	@echo "make grade-TARGET  TARGET for the 1,200 MHz grade, such as grade-final or grade-own-checks"
+	@echo "make lp-TARGET, make spare-TARGET  TARGET for release 1.3 or release 1.4"
 
 # Regenerate the bench's case files from the reference model
 cases:
@@ -101,6 +104,7 @@ ci: test-model xcheck-slice-rtl xcheck-top-rtl eco-src test-model-eco
 	$(MAKE) eco-unit ci-slice equiv-slice scan-check-slice early-slice early-top early-eco
 	$(MAKE) GRADE=1200 ci-slice equiv-slice early-slice early-top
 	$(MAKE) GRADE=lp ci-slice equiv-slice early-slice early-top
+	$(MAKE) GRADE=spare ci-slice spare-check-placed early-slice
 	@echo "== continuous integration passed"
 
 # Write the top's bump feed points for the sign-off configuration from its final layout
@@ -108,7 +112,7 @@ bumps: $(TOP_RESULTS)/6_final.def
 	$(PYTHON) scripts/bump_sources.py --def $< --out signoff/billow_top.bumps.toml
 
 # Build every level to GDS, the top's timing ECO and the release 1.1 ECO included, and run the sign-off command and
-# the project's own checks on release 1.0, on the release 1.1 ECO and on the 1,200 MHz grade
+# the project's own checks on release 1.0, the release 1.1 ECO, the 1,200 MHz grade and releases 1.3 and 1.4
 ECO_NETLIST = $(TOP_RESULTS)/7_eco.v
 ECO_SPEF = $(TOP_RESULTS)/7_eco.spef
 .PHONY: signoff
@@ -128,3 +132,7 @@ signoff: final eco-top eco-release11
 	$(SIGNOFF) run signoff/billow_slice_lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/billow_top_lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) GRADE=lp own-checks
+	$(MAKE) GRADE=spare final eco-top
+	$(SIGNOFF) run signoff/billow_slice_spare.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/billow_top_spare.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) GRADE=spare own-checks

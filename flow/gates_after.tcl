@@ -5,6 +5,81 @@ set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
 set_dont_touch $gates
 puts "Held [llength $gates] clock gates as the tree left them"
 
+# Clock each gated memory from a branch of its own, taken this many tree levels above the leaf that its gate sits
+# on, so that the memory is clocked ahead of the registers that write it, which shortens the hold padding on its
+# inputs. The branch buffer is small and stands beside the buffer that it is taken from, so that the tree above
+# carries no more than one small pin, and no branch is taken from the clock port's own net.
+if {[info exists ::env(MEMORY_CLOCK_LEVELS)] && $::env(MEMORY_CLOCK_LEVELS) > 1} {
+  set block [ord::get_db_block]
+  set branches {}
+  foreach gate $gates {
+    set inst [sta::sta_to_db_inst $gate]
+    set output_net [[$inst findITerm GCLK] getNet]
+    if {$output_net eq "NULL"} { continue }
+
+    # Follow the gate's clock through the buffers below it to its memories and registers
+    set memories 0
+    set registers 0
+    set nets [list $output_net]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} { continue }
+        set load [$iterm getInst]
+        if {[[$load getMaster] isBlock]} {
+          incr memories
+        } elseif {[string match BUF* [[$load getMaster] getName]]} {
+          lappend nets [[$load findITerm Y] getNet]
+        } else {
+          incr registers
+        }
+      }
+    }
+    if {!$memories || $registers} { continue }
+
+    # Climb the tree from the gate's leaf
+    set clock_pin [$inst findITerm CLK]
+    set leaf [$clock_pin getNet]
+    set net $leaf
+    set source NULL
+    for {set level 0} {$level < $::env(MEMORY_CLOCK_LEVELS)} {incr level} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} { break }
+      set above [[$driver findITerm A] getNet]
+      if {[llength [$above getBTerms]]} { break }
+      set source $driver
+      set net $above
+    }
+    if {$source eq "NULL" || $net eq $leaf} { continue }
+
+    # Branch off beside the source's own buffer
+    set name "clock_memory_branch_[llength $branches]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MEMORY_BRANCH_CELL)] $name]
+    set branch_net [odb::dbNet_create $block "${name}_clk"]
+    $branch_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch_net
+    $buffer setLocation {*}[$source getLocation]
+    $buffer setPlacementStatus PLACED
+    unset_dont_touch $gate
+    $clock_pin disconnect
+    $clock_pin connect $branch_net
+    set_dont_touch $gate
+    lappend branches $name
+    puts "Memory gate [$inst getName] clocked by $name from [$net getName]"
+  }
+  if {[llength $branches]} {
+    global_connect
+    detailed_placement
+    set_dont_touch [get_cells $branches]
+  }
+  puts "Clocked [llength $branches] memory gates from branches $::env(MEMORY_CLOCK_LEVELS) levels above their leaves"
+}
+
 # Trim the root delay to the registers' planned mean arrival
 # The tree builder's choice of levels moved the whole tree by 35 ps between netlists. Each stage of the root chain
 # is sized in turn, the last first, to bring the mean of the registers' midway arrival at the slow corner nearest
@@ -25,10 +100,17 @@ if {[info exists ::env(CLOCK_ROOT_TARGET)] && [llength [get_cells -quiet clock_d
     expr {($early + $late) / 2}
   }
   set sinks {}
+  set spares 0
   foreach pin [all_registers -clock_pins] {
-    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set master [$inst getMaster]
+    if {[regexp {^spare_\d+_dff_\d+$} [$inst getName]]} {
+      incr spares
+      continue
+    }
     if {![$master isBlock] && ![string match ICG* [$master getName]]} { lappend sinks $pin }
   }
+  puts "Root trim: $spares spare flip-flops left out"
   set sum 0.0
   foreach pin $sinks { set sum [expr {$sum + [root_arrival $pin $slow]}] }
   set mean [expr {$sum / [llength $sinks]}]
@@ -59,6 +141,11 @@ if {[info exists ::env(CLOCK_ROOT_TARGET)] && [llength [get_cells -quiet clock_d
   detailed_placement
   set moved [expr {[root_arrival $probe $slow] - $start}]
   puts [format "register mean at %s after the root trim: about %.1f ps" $slow [expr {$mean + $moved}]]
+}
+
+# Reorder the scan chains by clock leaf, ahead of hold repair
+if {[info exists ::env(SCAN_REORDER_TCL)]} {
+  source $::env(SCAN_REORDER_TCL)
 }
 
 source $::env(FLOW_ROOT)/flow/cts_after.tcl

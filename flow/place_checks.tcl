@@ -6,7 +6,29 @@ set failures {}
 
 # Check that every endpoint is constrained and the constraints are complete
 with_output_to_variable setup_report { check_setup -verbose }
-set setup_report [string trim $setup_report]
+
+# Leave out the spare flip-flops by name, whose clock is tied low, and keep every other item
+set blocks {}
+set spare_items 0
+foreach line [split [string trim $setup_report] \n] {
+  if {[regexp {^\s} $line] && [llength $blocks]} {
+    if {[regexp {^\s*spare_\d+_dff_\d+/} $line]} {
+      incr spare_items
+      lset blocks end 2 1
+    } else {
+      lset blocks end 1 [concat [lindex $blocks end 1] [list $line]]
+    }
+  } elseif {$line ne ""} {
+    lappend blocks [list $line {} 0]
+  }
+}
+set kept {}
+foreach block_entry $blocks {
+  lassign $block_entry header items spared
+  if {[llength $items] || !$spared} { lappend kept $header {*}$items }
+}
+puts "check_setup: $spare_items items of spare flip-flops left out"
+set setup_report [join $kept \n]
 if {$setup_report ne ""} {
   puts $setup_report
   lappend failures "check_setup reports gaps in the constraints"

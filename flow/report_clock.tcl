@@ -12,14 +12,20 @@ proc clock_arrival_at {pin scene} {
 set clock_sinks {}
 set memory_sinks {}
 set block_sinks {}
+set spare_sinks 0
 foreach pin [all_registers -clock_pins] {
-  set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
-  if {[$master isBlock]} {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set master [$inst getMaster]
+  if {[regexp {^spare_\d+_dff_\d+$} [$inst getName]]} {
+    incr spare_sinks
+  } elseif {[$master isBlock]} {
     if {[regexp {^fake} [$master getName]]} { lappend memory_sinks $pin } else { lappend block_sinks $pin }
   } elseif {![string match ICG* [$master getName]]} {
     lappend clock_sinks $pin
   }
 }
+
+if {$spare_sinks} { puts "Clock report: $spare_sinks spare flip-flops left out" }
 
 # Summarize each group of sinks: mean of the midway arrivals, earliest early, latest late, and the spread
 set clock_report {}

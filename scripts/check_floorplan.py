@@ -373,6 +373,10 @@ def check_chains(report, design, settings):
     chains = int(settings.get("SCAN_CHAINS", "0"))
     bits = settings.get("SCAN_PORT_BITS", "").split()
     flops = [n for n, c in design["components"].items() if c["master"].startswith("SDF")]
+    spares = [n for n in flops if n.lstrip("\\").startswith("spare_")]
+    if spares:
+        print(f"scan chains: {len(spares)} spare flip-flops left out, in no chain")
+    flops = [n for n in flops if n not in set(spares)]
     scan_in_nets = {pin: p["net"] for pin, p in design["pins"].items()}
     stitched = 0
     covered = 0

@@ -155,12 +155,18 @@ set source [get_property [get_ports clk] arrival_max_rise]
 puts $summary [format "clk_port_arrival\t%.3f" $source]
 set sinks [open $flat(out)/clock_sinks.tsv w]
 puts $sinks "pin\tlevel\tkind\tcell\tearly\tlate"
-set counts [dict create flop 0 memory 0 gate 0 missing 0]
+set counts [dict create flop 0 memory 0 gate 0 spare 0 missing 0]
 foreach pin [all_registers -clock_pins] {
   set inst [get_cells -of_objects $pin]
   set cell [get_property $inst ref_name]
   if {[get_property $inst is_clock_gate]} {
     dict incr counts gate
+    continue
+  }
+
+  # Spare flip-flops have their clock tied low, by name
+  if {[regexp {(^|/)spare_\d+_dff_\d+$} [get_full_name $inst]]} {
+    dict incr counts spare
     continue
   }
   set kind [expr {[get_property $inst is_macro] || [get_property $inst is_memory] ? "memory" : "flop"}]
@@ -185,7 +191,8 @@ dict for {kind count} $counts {
   puts $summary "sinks_$kind\t$count"
 }
 puts "clock sinks: [dict get $counts flop] flip-flops, [dict get $counts memory] memories,\
-  [dict get $counts gate] clock gates left out, [dict get $counts missing] without a clock"
+  [dict get $counts gate] clock gates and [dict get $counts spare] spare flip-flops left out,\
+  [dict get $counts missing] without a clock"
 
 # Count the sequential cells of the netlist, so that a sink missed by the timer shows
 set sequential 0
@@ -194,7 +201,7 @@ foreach inst [get_cells -hierarchical *] {
   if {[get_property $inst is_hierarchical] || [get_property $inst is_clock_gate]} { continue }
   if {[get_property $inst is_macro] || [get_property $inst is_memory]} {
     incr memories
-  } elseif {[get_property $inst is_sequential]} {
+  } elseif {[get_property $inst is_sequential] && ![regexp {(^|/)spare_\d+_dff_\d+$} [get_full_name $inst]]} {
     incr sequential
   }
 }

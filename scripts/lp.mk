@@ -45,10 +45,11 @@ port-registers port-registers-check: $(BUILD_DIR)/billow_slice/synth/billow_slic
 	  --lib $(PORT_REGISTER_LIBS) $(BUILD_DIR)/billow_slice/abstract/billow_slice_ss.lib \
 	  $(if $(filter %-check,$@),--check,--out) $(LP_PORT_REGISTERS_TOP)
 
-ifeq ($(GRADE),$(LP_NAME))
+# Release 1.4 is built on release 1.3's settings
+ifneq ($(filter $(LP_NAME) $(SPARE_NAME),$(GRADE)),)
 GRADE_SRC = $(LP_SRC)
 GRADE_XCHECK_SLICE = xcheck-slice-grade
-GRADE_OWN_EXTRA = recover-check recover-check-fault
+GRADE_OWN_EXTRA ?= recover-check recover-check-fault
 SLICE_SOURCES = $(LP_SOURCES)
 TOP_SOURCES = $(LP_SOURCES)
 TOP_INCLUDE_DIRS = $(LP_SRC)/rtl

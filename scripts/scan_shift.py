@@ -11,6 +11,9 @@ import time
 
 import numpy as np
 
+# Spare cells by name, which join no chain
+SPARE = re.compile(r"^\\?spare_")
+
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 KIT_MODELS = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
 KIT_FILES = re.compile(r"^(asap7sc7p5t_.*|empty)\.v$")
@@ -57,7 +60,12 @@ class Netlist:
                 self.masters.setdefault(master, []).append(instance)
 
     def count(self, pattern):
-        return sum(len(names) for master, names in self.masters.items() if re.match(pattern, master))
+        return sum(len([name for name in names if not SPARE.match(name)])
+                   for master, names in self.masters.items() if re.match(pattern, master))
+
+    def spares(self, pattern):
+        return sum(len([name for name in names if SPARE.match(name)])
+                   for master, names in self.masters.items() if re.match(pattern, master))
 
 
 def kit_modules():
@@ -127,6 +135,8 @@ def expected_chains(level, slice_level, config, slice_config):
     chains = int(settings["SCAN_CHAINS"])
     bits = [int(bit) for bit in settings["SCAN_PORT_BITS"].split()]
     flops = level.count(r"^SDF")
+    if level.spares(r"^SDF"):
+        print(f"{level.name}: {level.spares(r'^SDF')} spare flip-flops left out, in no chain")
     if flops == 0:
         fail(f"FAIL: {level.path} has no scan flops")
     lengths = stitch_lengths(flops, chains)
@@ -138,6 +148,8 @@ def expected_chains(level, slice_level, config, slice_config):
         slice_chains = int(slice_settings["SCAN_CHAINS"])
         slice_bits = [int(bit) for bit in slice_settings["SCAN_PORT_BITS"].split()]
         slice_flops = slice_level.count(r"^SDF")
+        if slice_level.spares(r"^SDF"):
+            print(f"{slice_level.name}: {slice_level.spares(r'^SDF')} spare flip-flops left out, in no chain")
         slice_lengths = stitch_lengths(slice_flops, slice_chains)
         instances = sorted(name.lstrip("\\") for name in level.masters.get(slice_level.name, []))
         print(f"{slice_level.name}: {slice_flops} scan flops in {slice_chains} chains, placed as {instances}")

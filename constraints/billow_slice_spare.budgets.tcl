@@ -1,0 +1,24 @@
+# Billow-RFC slice port budgets (release 1.4)
+
+# Rebudgeted once from release 1.3's own flat timing of both levels at all four placements (make GRADE=lp
+# slice-budgets). The scan outputs have no budget with both levels' margins: 695 ps lies between the spine's 696
+# and the slice's 694, and flat timing of both levels judges that group.
+
+# Outside delay by port group in function mode (ps from the mean clock arrival): input max, output max
+set slice_budgets {
+    enc_pix_*  490 615
+    enc_cw_*   565 615
+    cfg_*      655 480
+    ti_req_*   440 625
+    ti_rsp_*   560 545
+    dec_cw_*   560 660
+    dec_pix_*  485 630
+    rst_n      605 545
+    scan_*     680 695
+}
+
+# Least outside delay of every port in both modes (ps)
+set slice_budget_min -5
+
+# Outside delay of every port in shift mode (ps, max)
+set slice_shift_budget 7905

@@ -1,0 +1,16 @@
+# Slice settings of release 1.4: release 1.3's, with spare cells and the chains reordered after the tree
+
+include $(FLOW_ROOT)/flow/billow_slice_lp/config.mk
+
+# Spare clusters after global placement, over the core where the registers are; fixed once legalized
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/spares.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/spares_fix.tcl
+export SPARE_CLUSTERS = 35
+
+# Scan chains reordered by clock leaf before hold repair
+export SCAN_REORDER_TCL = $(FLOW_ROOT)/flow/scan_reorder.tcl
+
+# Each line store's gate clocked from a branch of its own, three tree levels above its leaf, so that the line store
+# is clocked about 15 ps ahead of the registers that write it at FF and its inputs need fewer hold buffers
+export MEMORY_CLOCK_LEVELS = 3
+export MEMORY_BRANCH_CELL = BUFx8_ASAP7_75t_L
