@@ -57,12 +57,38 @@ HANDOFF_13_SIGNOFF_TOP ?= signoff/billow_top_$(LP_NAME).toml
 HANDOFF_13_SIGNOFF_RUNS ?= $(BUILD_DIR)/signoff/billow_slice_$(LP_NAME) $(BUILD_DIR)/signoff/billow_top_$(LP_NAME)
 HANDOFF_13_COMPARE = --same-as-top-def $(HANDOFF_11_TOP).def --same-as-slice-lef $(HANDOFF_11_SLICE_ABSTRACT)/billow_slice.lef
 
-# Power of each level from its sign-off run, as RELEASE:LEVEL=RUN. Release 1.1's runs are compared when they are in
-# the build folder, and the README says so when they are not.
+# Release 1.4: release 1.3 implemented again with spare cells, its top after the timing ECO, held against release
+# 1.1's outline and pins. The spare table of each level comes from its final DEF and is checked against the flow's
+# record of where each spare was placed.
+HANDOFF_14_NAME = 1.4
+HANDOFF_14_TOP ?= $(BUILD_DIR)/billow_top_$(SPARE_NAME)/results/asap7/billow_top/base/7_eco
+HANDOFF_14_TOP_GDS ?= $(HANDOFF_14_TOP)_assembled.gds
+HANDOFF_14_TOP_CONSTRAINTS ?= $(FLOW_ROOT)/constraints/billow_top_$(SPARE_NAME)
+HANDOFF_14_SLICE ?= $(BUILD_DIR)/billow_slice_$(SPARE_NAME)/results/asap7/billow_slice/base/6_final
+HANDOFF_14_SLICE_ABSTRACT ?= $(BUILD_DIR)/billow_slice_$(SPARE_NAME)/abstract
+HANDOFF_14_SLICE_CONSTRAINTS ?= $(FLOW_ROOT)/constraints/billow_slice_$(SPARE_NAME)
+HANDOFF_14_SIGNOFF_SLICE ?= signoff/billow_slice_$(SPARE_NAME).toml
+HANDOFF_14_SIGNOFF_TOP ?= signoff/billow_top_$(SPARE_NAME).toml
+HANDOFF_14_SIGNOFF_RUNS ?= $(BUILD_DIR)/signoff/billow_slice_$(SPARE_NAME) \
+  $(BUILD_DIR)/signoff/billow_top_$(SPARE_NAME)
+HANDOFF_14_COMPARE = $(HANDOFF_13_COMPARE)
+HANDOFF_14_SLICE_SPARES ?= $(dir $(HANDOFF_14_SLICE))3_spares.tsv
+HANDOFF_14_TOP_SPARES ?= $(dir $(HANDOFF_14_TOP))3_spares.tsv
+HANDOFF_14_SPARES = \
+  --spare-def billow_slice=$(HANDOFF_14_SLICE).def --spare-record billow_slice=$(HANDOFF_14_SLICE_SPARES) \
+  --spare-def billow_top=$(HANDOFF_14_TOP).def --spare-record billow_top=$(HANDOFF_14_TOP_SPARES)
+
+# Power of each level from its sign-off run, as RELEASE:LEVEL=RUN. The earlier releases' runs are compared when they
+# are in the build folder, and the README says so when they are not.
 handoff_power_run = $(1):$(2)=$(word $(3),$(HANDOFF_$(subst .,,$(1))_SIGNOFF_RUNS))
 HANDOFF_13_POWER = $(call handoff_power_run,1.3,billow_slice,1) $(call handoff_power_run,1.3,billow_top,2) \
   $(if $(wildcard $(word 1,$(HANDOFF_11_SIGNOFF_RUNS))),$(call handoff_power_run,1.1,billow_slice,1)) \
   $(if $(wildcard $(word 2,$(HANDOFF_11_SIGNOFF_RUNS))),$(call handoff_power_run,1.1,billow_top,2))
+handoff_power_found = $(if $(wildcard $(word $(3),$(HANDOFF_$(subst .,,$(1))_SIGNOFF_RUNS))), \
+  $(call handoff_power_run,$(1),$(2),$(3)))
+HANDOFF_14_POWER = $(call handoff_power_run,1.4,billow_slice,1) $(call handoff_power_run,1.4,billow_top,2) \
+  $(foreach release,1.3 1.1,$(call handoff_power_found,$(release),billow_slice,1) \
+    $(call handoff_power_found,$(release),billow_top,2))
 
 # Folders and views of the release that a rule collects, set by its HANDOFF_RELEASE
 handoff_name = $(HANDOFF_$(HANDOFF_RELEASE)_NAME)
@@ -98,19 +124,26 @@ handoff_resolve = $(PYTHON) $(FLOW_ROOT)/scripts/resolved_sdc.py --pnr $(PNR_EXE
     $(handoff_abstract)_$(call handoff_view,$(corner)).lib)") \
   --out $(handoff_work)/resolved --work $(handoff_work)/sessions --summary $(handoff_work)/$(1).resolved.tsv
 
-.PHONY: handoff handoff-1.1 handoff-1.2 handoff-1.3 handoff-views-1.1 handoff-views-1.2 handoff-views-1.3
+# Check that each level's sign-off run passed and recorded the digests of the layout handed over
+handoff_runs = $(PYTHON) $(FLOW_ROOT)/scripts/handoff_runs.py --root $(FLOW_ROOT)
+
+HANDOFF_RELEASES = 1.1 1.2 1.3 1.4
+.PHONY: handoff handoff-check-fault $(addprefix handoff-,$(HANDOFF_RELEASES)) \
+  $(addprefix handoff-views-,$(HANDOFF_RELEASES))
 
 ifneq ($(GRADE),)
-handoff handoff-1.1 handoff-1.2 handoff-1.3 handoff-views-1.1 handoff-views-1.2 handoff-views-1.3:
+handoff $(addprefix handoff-,$(HANDOFF_RELEASES)) $(addprefix handoff-views-,$(HANDOFF_RELEASES)):
 	@echo "FAIL: make $@ runs without GRADE, because it builds each grade through a make of its own"; exit 1
 else
 
 # Every release in turn, because the 1,200 MHz grade's make and release 1.1's both write release 1.1's sources, and
-# releases 1.2 and 1.3 are compared with release 1.1's views
+# releases 1.2 to 1.4 are compared with release 1.1's views
 handoff:
 	$(MAKE) --no-print-directory handoff-1.1
 	$(MAKE) --no-print-directory handoff-1.2
 	$(MAKE) --no-print-directory handoff-1.3
+	$(MAKE) --no-print-directory handoff-1.4
+	$(MAKE) --no-print-directory handoff-check-fault
 
 # The slice's views are checked against the hashes of release 1.0 first, because the folder's README states that
 # they are unchanged
@@ -125,14 +158,23 @@ handoff-1.3:
 	$(MAKE) --no-print-directory GRADE=$(LP_NAME) final eco-top
 	$(MAKE) --no-print-directory handoff-views-1.3
 
+handoff-1.4:
+	$(MAKE) --no-print-directory GRADE=$(SPARE_NAME) final eco-top
+	$(MAKE) --no-print-directory handoff-views-1.4
+
 # Collect a release's views as they stand into a fresh folder, which appears only when every view is in it
 handoff-views-1.1: HANDOFF_RELEASE = 11
 handoff-views-1.2: HANDOFF_RELEASE = 12
 handoff-views-1.3: HANDOFF_RELEASE = 13
-handoff-views-1.1 handoff-views-1.2 handoff-views-1.3:
+handoff-views-1.4: HANDOFF_RELEASE = 14
+$(addprefix handoff-views-,$(HANDOFF_RELEASES)):
 	@echo "== release $(handoff_name) hand-off into $(handoff_out)"
 	rm -rf $(handoff_out) $(handoff_out).new $(handoff_work)
 	mkdir -p $(handoff_work)/resolved
+	$(handoff_runs) --run billow_slice=$(word 1,$(call handoff_var,SIGNOFF_RUNS)) \
+	  --run billow_top=$(word 2,$(call handoff_var,SIGNOFF_RUNS)) \
+	  --def billow_slice=$(handoff_slice).def --gds billow_slice=$(handoff_slice).gds \
+	  --def billow_top=$(handoff_top).def --gds billow_top=$(call handoff_var,TOP_GDS) --summary $(handoff_work)/runs.tsv
 	@# Remove release 1.1's views from the folder's top level, where they were before each release had its own
 	rm -rf $(addprefix $(HANDOFF_DIR)/,README.rst manifest.csv budgets constraints def gds lef lib netlist pins \
 	  power spef)
@@ -152,8 +194,40 @@ handoff-views-1.1 handoff-views-1.2 handoff-views-1.3:
 	  $(foreach mode,$(HANDOFF_MODES),--budget-sdc $(mode)=$(handoff_work)/billow_slice.$(mode).sdc) \
 	  --budget-groups $(handoff_work)/billow_slice.func.groups --resolved-dir $(handoff_work)/resolved \
 	  $(foreach level,billow_slice billow_top,--resolved-checks $(handoff_work)/$(level).resolved.tsv) \
-	  $(call handoff_var,COMPARE) $(addprefix --power-run ,$(call handoff_var,POWER))
+	  $(call handoff_var,COMPARE) $(addprefix --power-run ,$(call handoff_var,POWER)) \
+	  --run-checks $(handoff_work)/runs.tsv $(call handoff_var,SPARES)
 	mv $(handoff_out).new $(handoff_out)
 	@echo "== release $(handoff_name) hand-off written to $(handoff_out), listed in manifest.csv"
 
 endif
+
+# The run check must fail on release 1.3's slice against release 1.1's slice run, and on a copy of release 1.3's
+# slice run with its DEF digest zeroed, as after a rebuild without a new sign-off
+HANDOFF_FAULT = $(HANDOFF_WORK)/check-fault
+handoff_fault_other = 'did not read the handed DEF of billow_slice: it recorded no digest for \
+  \S*billow_slice_$(LP_NAME)/\S*6_final.def \(sha256 [0-9a-f]{64}\), and its .def inputs are \
+  \S*billow_slice/\S*6_final.def \(sha256 [0-9a-f]{64}\)'
+handoff_fault_changed = 'read another DEF of billow_slice: it recorded sha256 0{64} for \S*6_final.def, where the \
+  handed file \S* has sha256 [0-9a-f]{64}'
+handoff-check-fault:
+	@echo "== sign-off run check on mismatched runs"
+	rm -rf $(HANDOFF_FAULT)
+	mkdir -p $(HANDOFF_FAULT)/run
+	for file in $(HANDOFF_13_SLICE).def $(word 1,$(HANDOFF_11_SIGNOFF_RUNS))/report.json \
+	    $(word 1,$(HANDOFF_13_SIGNOFF_RUNS))/report.json; do \
+	  test -f $$file || { echo "FAIL: $$file is missing, so the check can't be tried on it"; exit 1; }; \
+	done
+	if output=$$($(handoff_runs) --run billow_slice=$(word 1,$(HANDOFF_11_SIGNOFF_RUNS)) \
+	    --def billow_slice=$(HANDOFF_13_SLICE).def --summary $(HANDOFF_FAULT)/other_run.tsv 2>&1); then \
+	  echo "$$output"; echo "FAIL: the check passed release 1.3's slice on release 1.1's run"; exit 1; fi; \
+	$(call expect_failure,$(handoff_fault_other))
+	digest=$$(sha256sum $(HANDOFF_13_SLICE).def | cut -c1-64); \
+	  sed "s/$$digest/$$(echo $$digest | tr 0-9a-f 0)/" $(word 1,$(HANDOFF_13_SIGNOFF_RUNS))/report.json \
+	    > $(HANDOFF_FAULT)/run/report.json; \
+	  ! cmp -s $(word 1,$(HANDOFF_13_SIGNOFF_RUNS))/report.json $(HANDOFF_FAULT)/run/report.json || \
+	  { echo "FAIL: release 1.3's slice run recorded no digest $$digest to change"; exit 1; }
+	if output=$$($(handoff_runs) --run billow_slice=$(HANDOFF_FAULT)/run --def billow_slice=$(HANDOFF_13_SLICE).def \
+	    --summary $(HANDOFF_FAULT)/changed_digest.tsv 2>&1); then \
+	  echo "$$output"; echo "FAIL: the check passed a DEF whose digest differs from its run's"; exit 1; fi; \
+	$(call expect_failure,$(handoff_fault_changed))
+	@echo "== the run check failed on both mismatched runs"

@@ -14,6 +14,8 @@ import sys
 import textwrap
 import tomllib
 
+import handoff_spares
+
 TOP_DEF = "def/billow_top.def"
 LEVELS = ("billow_slice", "billow_top")
 
@@ -88,7 +90,30 @@ RELEASES = {
                   "1.1's row for row and the positions remain a fixed interface.",
         "resolved_names": " They have the names of release 1.1's resolved files, so a script that reads those needs "
                           "no change.",
-        "power_against": "1.1",
+        "power_against": ("1.1",),
+    },
+    "1.4": {
+        "top_stage": "7_eco (release 1.4) of billow_top_spare",
+        "slice_final": "6_final (release 1.4) of billow_slice_spare",
+        "slice_abstract": "6_abstract (release 1.4) of billow_slice_spare",
+        "slice_constraints": "constraints/ of the commit (release 1.4)",
+        "top_constraints": "constraints/ of the commit (release 1.4)",
+        "top_change": "",
+        "period_ps": 909,
+        "intro": [
+            f"{BLOCK} Release 1.4 is release 1.3, with its clock gating and clock period of 909 ps, implemented "
+            "again with clusters of spare cells at both levels for later metal changes. This folder holds the "
+            "views of release 1.4 that you need to integrate it, and the place of every spare cell.",
+            f"Release 1.4 is a drop-in replacement for releases 1.1 and 1.3. {DROP_IN}",
+        ],
+        "origin": "They are release 1.4's own files in ``constraints/`` of the commit, named after the level with "
+                  "the suffix ``_spare``.",
+        "placed": "The top's pins equal release 1.1's pin table row for row, so the positions remain a fixed "
+                  "interface.",
+        "resolved_names": " They have the names of release 1.1's resolved files, so a script that reads those needs "
+                          "no change.",
+        "power_against": ("1.3", "1.1"),
+        "spares": True,
     },
 }
 MODE_WORDS = {"func": "function mode", "shift": "shift mode"}
@@ -98,6 +123,8 @@ BUDGETS = "budgets/billow_slice.port_budgets.csv"
 PINS = "pins/billow_slice.pin_order.csv"
 TOP_PINS = "pins/billow_top.pins.csv"
 POWER = "power/sram_power.csv"
+SPARES = "spares/{level}.spares.csv"
+RUN_CHECK_COLUMNS = ("level", "run", "verdict", "kind", "key", "path", "sha256")
 README = "README.rst"
 MANIFEST = "manifest.csv"
 
@@ -833,7 +860,7 @@ def report_power(folder, level):
 
 
 def read_power(runs, name, release, configs):
-    """Power of each level of the release and of the release it is compared with, with the runs' names."""
+    """Power of each level of the release and of the releases it is compared with, with the runs' names."""
     against = release.get("power_against")
     if against is None:
         if runs:
@@ -842,15 +869,16 @@ def read_power(runs, name, release, configs):
     found = {}
     for label, folder in runs.items():
         run_release, separator, level = label.partition(":")
-        if not separator or run_release not in (name, against) or level not in LEVELS:
-            raise Failure(f"--power-run {label} is not {name}:LEVEL or {against}:LEVEL, with LEVEL one of "
-                          f"{', '.join(LEVELS)}")
+        if not separator or run_release not in (name, *against) or level not in LEVELS:
+            raise Failure(f"--power-run {label} is not RELEASE:LEVEL, with RELEASE one of "
+                          f"{', '.join((name, *against))} and LEVEL one of {', '.join(LEVELS)}")
         found[(run_release, level)] = (report_power(folder, level), os.path.basename(os.path.normpath(folder)))
     for level in LEVELS:
         if (name, level) not in found:
             raise Failure(f"no sign-off run of {level} given for release {name}'s power")
-        if (against, level) not in found:
-            print(f"== no release {against} sign-off run of {level} given, so its power is not compared")
+        for other in against:
+            if (other, level) not in found:
+                print(f"== no release {other} sign-off run of {level} given, so its power is not compared")
     corners = {configs[level].get("power", {}).get("corner", "typical") for level in LEVELS}
     return {"against": against, "figures": found, "corner": " and ".join(sorted(corners))}
 
@@ -858,16 +886,26 @@ def read_power(runs, name, release, configs):
 def power_section(name, power):
     against, figures = power["against"], power["figures"]
     rows = []
+    missing = []
     for level in LEVELS:
         now = figures[(name, level)][0]
-        before = figures.get((against, level))
-        rows.append([f"``{level}``", f"{now:.2f}", f"{before[0]:.2f}" if before else "no run in this build",
-                     f"{(now / before[0] - 1) * 100:+.1f}%" if before else ""])
+        row = [f"``{level}``", f"{now:.2f}"]
+        for other in against:
+            before = figures.get((other, level))
+            row += [f"{before[0]:.2f}" if before else "no run in this build",
+                    f"{(now / before[0] - 1) * 100:+.1f}%" if before else ""]
+            if not before and other not in missing:
+                missing.append(other)
+        rows.append(row)
+    header = ["level", f"release {name} (mW)"]
+    for other in against:
+        header += [f"release {other} (mW)", "change" if len(against) == 1 else f"change from {other}"]
     runs = []
-    for release in (name, against):
+    for release in (name, *against):
         names = [f"``{figures[(release, level)][1]}``" for level in LEVELS if (release, level) in figures]
         if names:
             runs.append(f"{' and '.join(names)} for release {release}")
+    listed = ", and ".join(runs) if len(runs) < 3 else f"{', '.join(runs[:-1])}, and {runs[-1]}"
     lines = [
         "Power",
         "-----",
@@ -876,12 +914,120 @@ def power_section(name, power):
                    f"the activity of the bench's simulated workload at the release's period, at {power['corner']}. "
                    "The top's figure includes its four slices at the figure of the slice's own run. Both figures "
                    "rest on the memories' estimated power (see Memory power), so they are estimates too."),
-        *table(["level", f"release {name} (mW)", f"release {against} (mW)", "change"], rows),
+        *table(header, rows),
         "",
-        *paragraph(f"Each figure is ``power_mw`` in the ``report.json`` of the sign-off runs {', and '.join(runs)}."
-                   + ("" if all(row[3] for row in rows) else
-                      f" A level without a release {against} figure had no release {against} sign-off run in the "
-                      "build folder when this hand-off was written.")),
+        *paragraph(f"Each figure is ``power_mw`` in the ``report.json`` of the sign-off runs {listed}."
+                   + "".join(f" A level without a release {other} figure had no release {other} sign-off run in "
+                             "the build folder when this hand-off was written." for other in missing)),
+    ]
+    return lines
+
+
+def read_run_checks(path):
+    """The files that each level's sign-off run recorded, as the run check listed them, hashed again."""
+    try:
+        with open(path, newline="") as handle:
+            reader = csv.DictReader(handle, delimiter="\t")
+            if tuple(reader.fieldnames or ()) != RUN_CHECK_COLUMNS:
+                raise Failure(f"{path} does not have the columns {', '.join(RUN_CHECK_COLUMNS)}")
+            rows = list(reader)
+    except OSError as error:
+        raise Failure(f"can't read the sign-off run checks from {path}: {error}")
+    for level in LEVELS:
+        if not any(row["level"] == level and row["kind"] == "DEF" for row in rows):
+            raise Failure(f"{path} has no checked DEF of {level}")
+    for row in rows:
+        if row["verdict"] != "PASS":
+            raise Failure(f"{path}: the sign-off run {row['run']} of {row['level']} has the verdict {row['verdict']}")
+        if sha256(row["path"]) != row["sha256"]:
+            raise Failure(f"{row['path']} changed after it was checked against the sign-off run {row['run']}")
+    print(f"== {len(rows)} files are still those that their passing sign-off runs recorded")
+    return rows
+
+
+def check_run_files(rows, sources):
+    """Fail unless the run check hashed the top's DEF and the GDS files that are handed, where it lists them."""
+    handed = {("billow_top", "DEF"): "top_def", ("billow_top", "GDS"): "top_gds", ("billow_slice", "GDS"): "slice_gds"}
+    for row in rows:
+        name = handed.get((row["level"], row["kind"]))
+        if name and os.path.realpath(row["path"]) != os.path.realpath(sources[name]):
+            raise Failure(f"the sign-off run check of {row['level']} hashed {row['path']}, where {sources[name]} is "
+                          f"handed as {name}")
+
+
+def runs_section(rows):
+    return [
+        "Sign-off runs",
+        "-------------",
+        "",
+        *paragraph("``make handoff`` checked each level's sign-off run before it collected the views. Both runs "
+                   "have the verdict PASS, and each recorded the files below with the SHA-256 that they had when "
+                   "this folder was written. The slice's DEF is not handed. It is the routed slice in the build "
+                   "folder, from which the slice's views were written."),
+        *table(["level", "run", "file", "SHA-256"],
+               [[f"``{row['level']}``", f"``{os.path.basename(os.path.normpath(row['run']))}``", f"``{row['key']}``",
+                 f"``{row['sha256']}``"] for row in rows]),
+        "",
+    ]
+
+
+def read_spares(release, name, defs, records, run_rows):
+    """Each level's spare table from the DEF that its sign-off run read, or None for a release without spares."""
+    if not release.get("spares"):
+        if defs or records:
+            raise Failure(f"release {name} has no spare cells, so --spare-def and --spare-record have nothing to "
+                          "go into")
+        return None
+    found = {}
+    for level in LEVELS:
+        if level not in defs or level not in records:
+            raise Failure(f"release {name} needs the DEF and the spare record of {level}")
+        checked = {os.path.realpath(row["path"]) for row in run_rows if row["level"] == level and row["kind"] == "DEF"}
+        if os.path.realpath(defs[level]) not in checked:
+            raise Failure(f"the spares of {level} are taken from {defs[level]}, which is not the DEF that its "
+                          "sign-off run was checked against")
+        found[level] = handoff_spares.spare_table(defs[level], records[level])
+    return found
+
+
+def spares_section(spares):
+    first = spares[LEVELS[0]]
+    same = all((spares[level]["cells"], spares[level]["tie"]) == (first["cells"], first["tie"]) for level in LEVELS)
+    clusters = []
+    for level in LEVELS[:1] if same else LEVELS:
+        functions = {row[0][len("spare_00_"):]: row[1] for row in spares[level]["rows"]}
+        clusters += [
+            f"Every cluster of {'both levels' if same else f'``{level}``'} holds these spares, where CC is the "
+            "cluster's number from 00:",
+            "",
+            *table(["instance", "function", "cell"],
+                   [[f"``spare_CC_{suffix}``", functions[suffix], f"``{cell}``"]
+                    for suffix, cell in sorted(spares[level]["cells"].items())]),
+            "",
+        ]
+    ties = " and ".join(sorted({f"``{spares[level]['tie']}``" for level in LEVELS}))
+    lines = [
+        "Spare cells",
+        "-----------",
+        "",
+        *paragraph("Both levels hold clusters of spare cells for later metal changes. "
+                   "``spares/LEVEL.spares.csv`` lists every spare of the level, one row an instance, with its "
+                   "function, its cell and the lower left corner of the cell (x and y in um), in the level's own "
+                   "coordinates. The slice's table is drawn as R0. In a slice placed MY, the cell's x within the "
+                   "slice becomes the slice's width less x less the cell's width."),
+        *table(["level", "clusters", "spares", "table"],
+               [[f"``{level}``", spares[level]["clusters"], len(spares[level]["rows"]),
+                 f"``{SPARES.format(level=level)}``"] for level in LEVELS]),
+        "",
+        *clusters,
+        *paragraph(f"Each cluster also holds a tie-low cell ``spare_CC_tie`` ({ties}), which holds "
+                   "the inputs of the cluster's spares low and is not in the tables. The flip-flops are the "
+                   "design's scan flip-flop and belong to no scan chain. The routed netlists in ``netlist/`` give "
+                   "every connection."),
+        *paragraph("``make handoff`` wrote each table from the level's final DEF, the one that its sign-off run "
+                   "read, and checked it against the flow's record of where detailed placement put each spare "
+                   "(``3_spares.tsv``). Every spare of the record is in the DEF with its cell, place and orientation, "
+                   "and the DEF holds no other spare."),
     ]
     return lines
 
@@ -899,7 +1045,7 @@ def paragraph(text):
 
 
 def write_readme(out, name, release, head, changes, entries, placements, power, supplies, clock_name, top_rows,
-                 new_pins, top_supplies, die_size, resolved, level_power=None):
+                 new_pins, top_supplies, die_size, resolved, run_rows, level_power=None, spares=None):
     views = [[f"``{path}``", what, stage] for path, what, stage in entries]
     views.append([f"``{MANIFEST}``", "every file with its stage, commit and SHA-256", "written by make handoff"])
     edges = [edge for edge in EDGE_ORDER if any(row["edge"] == edge for row in top_rows)]
@@ -939,6 +1085,7 @@ def write_readme(out, name, release, head, changes, entries, placements, power, 
         "------",
         "",
         *commit,
+        *runs_section(run_rows),
         "Constraints",
         "-----------",
         "",
@@ -1013,6 +1160,7 @@ def write_readme(out, name, release, head, changes, entries, placements, power, 
                    "it for an output, as the timer reads the slice's constraint files. Every figure counts "
                    f"from the mean arrival of ``{clock_name}`` at the slice's own registers. After the tree this is "
                    "the register nearest the mean at each corner, before it the clock edge."),
+        *(spares_section(spares) if spares else []),
         *(power_section(name, level_power) if level_power else []),
         "Memory power",
         "------------",
@@ -1046,6 +1194,11 @@ def main():
     parser.add_argument("--same-as-slice-lef", help="release 1.1's slice LEF, whose outline and pins the slice keeps")
     parser.add_argument("--power-run", action="append", metavar="RELEASE:LEVEL=RUN",
                         help="a sign-off run whose report.json gives the level's power")
+    parser.add_argument("--run-checks", required=True, metavar="TSV",
+                        help="the files that each level's sign-off run recorded, as scripts/handoff_runs.py lists them")
+    parser.add_argument("--spare-def", action="append", metavar="LEVEL=DEF", help="the DEF of a level's spares")
+    parser.add_argument("--spare-record", action="append", metavar="LEVEL=TSV",
+                        help="the flow's record of where a level's spares were placed")
     args = parser.parse_args()
 
     try:
@@ -1074,6 +1227,10 @@ def main():
         check_period(configs, release["period_ps"])
         resolved = read_resolved(args.resolved_dir, args.resolved_checks, release, sources)
         level_power = read_power(power_runs, args.release, release, configs)
+        run_rows = read_run_checks(args.run_checks)
+        check_run_files(run_rows, sources)
+        spares = read_spares(release, args.release, pairs(args.spare_def, "--spare-def"),
+                             pairs(args.spare_record, "--spare-record"), run_rows)
         head, changes = checkout(args.root)
         print(f"== commit {head}{' with uncommitted changes' if changes else ''}")
 
@@ -1144,6 +1301,14 @@ def main():
              f"{release['top_stage']}"),
         ]
 
+        # Write the spare tables
+        for level, found in (spares or {}).items():
+            path = SPARES.format(level=level)
+            handoff_spares.write_table(os.path.join(args.out, path), found["rows"])
+            stage = release["slice_final"] if level == "billow_slice" else release["top_stage"]
+            entries.append((path, f"spare cells of the {level.split('_')[1]} with function, cell and lower-left "
+                                  "corner", f"COMPONENTS of the DEF from {stage}, checked against its 3_spares.tsv"))
+
         supply_pins = [pin for pin in lef_pins.values() if pin["use"] in ("power", "ground")]
         supplies = " and ".join(
             f"{pin['name']} ({len(pin['shapes'])} {'/'.join(sorted({shape[0] for shape in pin['shapes']}))} stripes)"
@@ -1153,7 +1318,8 @@ def main():
             f"{'/'.join(sorted({shape[0] for port in pin['ports'] for shape in port['shapes']}))} stripes)"
             for pin in top_supplies) or "not in the DEF"
         write_readme(args.out, args.release, release, head, changes, entries, slice_placements(top_def), power,
-                     supplies, clock_name, top_rows, new_pins, top_supplies, die_size, resolved, level_power)
+                     supplies, clock_name, top_rows, new_pins, top_supplies, die_size, resolved, run_rows,
+                     level_power, spares)
         entries.append((README, "how to use this folder", "written by make handoff"))
 
         # List every file, and fail on any that is missing or empty
@@ -1166,7 +1332,7 @@ def main():
                     raise Failure(f"{path} is missing or empty in {args.out}")
                 writer.writerow([path, what, stage, head, "dirty" if changes else "clean", sha256(full)])
         print(f"== {len(entries)} files listed in {os.path.join(args.out, MANIFEST)}")
-    except Failure as failure:
+    except (Failure, handoff_spares.Failure) as failure:
         print(f"FAIL: {failure}", file=sys.stderr)
         return 1
     return 0
