@@ -17,8 +17,22 @@ set slice_budgets {
     scan_*     680 695
 }
 
-# Least outside delay of every port in both modes (ps)
+# Least outside delay of every output, and of every input without a group below, in both modes (ps)
 set slice_budget_min -5
+
+# Least input delay by port group in both modes (ps from the mean clock arrival): the least that release 1.4's flat
+# timing shows at any slice pin of the group, at FF in either mode, less the 5 ps hold margin, rounded down to 5 ps
+set slice_input_min {
+    enc_pix_*   10
+    enc_cw_*    75
+    cfg_*       25
+    ti_req_*    45
+    ti_rsp_*    15
+    dec_cw_*    10
+    dec_pix_*   95
+    rst_n       50
+    scan_*     -10
+}
 
 # Outside delay of every port in shift mode (ps, max)
 set slice_shift_budget 7905

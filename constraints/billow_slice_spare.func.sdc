@@ -42,7 +42,7 @@ foreach {ports input output} $slice_budgets {
     }
     if {[llength $inputs]} {
         set_input_delay {*}$outside -max $input $inputs
-        set_input_delay {*}$outside -min $slice_budget_min $inputs
+        set_input_delay {*}$outside -min [dict get $slice_input_min $ports] $inputs
     }
     if {[llength $outputs]} {
         set_output_delay {*}$outside -max $output $outputs

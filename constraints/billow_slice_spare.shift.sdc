@@ -32,6 +32,8 @@ source /opt/signoff/sdc.tcl
 source [file join [file dirname [info script]] billow_slice_spare.budgets.tcl]
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max $slice_shift_budget [all_inputs -no_clocks]
-set_input_delay {*}$outside -min $slice_budget_min [all_inputs -no_clocks]
+foreach {ports least} $slice_input_min {
+    set_input_delay {*}$outside -min $least [get_ports -filter "direction == input" $ports]
+}
 set_output_delay {*}$outside -max $slice_shift_budget [all_outputs]
 set_output_delay {*}$outside -min $slice_budget_min [all_outputs]

@@ -743,3 +743,52 @@ as a group of their own beside the port groups and units.
      - 143
      - +30.4 ps
      - +56.5 ps
+
+Release 1.4
+-----------
+
+Release 1.4 has release 1.3's constraints in files of its own (``billow_slice_spare.*``
+and ``billow_top_spare.*``), with one change in the slice's budgets. The latest delays
+of every group are release 1.3's. The least input delay is no longer -5 ps for every
+port. Each input group gets the least delay that flat timing of release 1.4's first
+layouts shows at any slice pin of the group, at FF in either mode, less the 5 ps hold
+margin and rounded down to 5 ps. Outputs keep -5 ps. With a least delay near the real
+one, the slice pads its inputs for hold only as far as the spine leaves them short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - least in flat timing at FF
+     - least input delay
+   * - ``enc_pix_*``
+     - 17.8 ps
+     - 10 ps
+   * - ``enc_cw_*``
+     - 83.8 ps
+     - 75 ps
+   * - ``cfg_*``
+     - 30.4 ps
+     - 25 ps
+   * - ``ti_req_*``
+     - 51.3 ps
+     - 45 ps
+   * - ``ti_rsp_*``
+     - 20.2 ps
+     - 15 ps
+   * - ``dec_cw_*``
+     - 19.0 ps
+     - 10 ps
+   * - ``dec_pix_*``
+     - 101.2 ps
+     - 95 ps
+   * - ``rst_n``
+     - 59.8 ps
+     - 50 ps
+   * - ``scan_*``
+     - -5.0 ps
+     - -10 ps
+
+The slice's sign-off configuration gives the same least input delays, in both modes.
+Flat timing of both levels still judges every slice pin, so a spine that later delivers
+data earlier than these figures shows as a hold miss over both levels.

@@ -433,3 +433,69 @@ written from release 1.1's synthesized netlists by ``make port-registers``. Ever
 test enable is on ``scan_en``, so shift mode clocks every register. The slice has 164
 gates (158 inferred, 4 memory gates and the 2 noise-table gates of release 1.0) and the
 top 143 (133 inferred and 10 memory gates).
+
+Release 1.4
+-----------
+
+Release 1.4 has release 1.3's RTL, gates and function, implemented again as a base for
+metal-only changes. Each level carries clusters of spare cells, and the scan chains are
+ordered by clock leaf.
+
+Spare cells are grouped in clusters of 12, each with a tie-low cell of its own. The slice
+has 35 clusters (420 spares) and the top 48 (576 spares), about 2% of each level's placed
+cells. The top needs more than the 40 that 2% would give, because the spine's rows run in
+narrow strips between the memories and the slices. Clusters are placed after global
+placement, each on a register, so that every register lies within 20 um (Manhattan) of a
+cluster: the fewest sites that cover every register are chosen first, and the rest where
+they shorten the registers' distances most, which follows the density of registers. In
+the top, the flow reports the distances from the registers of the parser, the stripe
+distribution, the tile index and both fabric masters to their nearest clusters. No
+register stands in a macro halo or in the channels between slices, so no cluster does.
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - instance
+     - cell
+     - function
+   * - ``spare_NN_nand2_0``
+     - NAND2x1, LVT
+     - NAND2
+   * - ``spare_NN_nand2_1``
+     - NAND2x1, RVT
+     - NAND2
+   * - ``spare_NN_nor2_0``, ``spare_NN_nor2_1``
+     - NOR2x1, RVT
+     - NOR2
+   * - ``spare_NN_inv_0``, ``spare_NN_inv_1``
+     - INVx2, RVT
+     - inverter
+   * - ``spare_NN_xor2_0``
+     - XOR2x1, RVT
+     - XOR2
+   * - ``spare_NN_aoi22_0``
+     - AOI22x1, RVT
+     - AOI22
+   * - ``spare_NN_oai22_0``
+     - OAI22x1, RVT
+     - OAI22
+   * - ``spare_NN_buf_0``
+     - BUFx4, LVT
+     - buffer
+   * - ``spare_NN_dff_0``, ``spare_NN_dff_1``
+     - SDFHx1, RVT
+     - scan flip-flop
+   * - ``spare_NN_tie``
+     - TIELOx1, RVT
+     - tie-low for the cluster's inputs (net ``spare_NN_low``)
+
+Every input of a spare is on its cluster's tie-low net, and every output is open. The
+spare flip-flops have their clock, data, scan input and scan enable tied low, so they are
+clocked by nothing and join no chain. Every spare is fixed where it was legalized.
+
+Every chain keeps the length that the stitch after global placement gave it, and its
+first and last flip-flop. After the clock tree is built, the flip-flops between those ends
+are ordered by leaf of the tree, in the order of a walk through the tree that takes the
+nearest branch first, and nearest first within a leaf. The walk is cut into the chains'
+own lengths, so flip-flops move between the chains of a level only one for one. The
+``scan_out`` buffers stay as stitched.

@@ -13,7 +13,7 @@ def main():
     parser.add_argument("--clusters", type=int, required=True)
     parser.add_argument("--dbu", type=int, required=True, help="DEF units per micrometre")
     parser.add_argument("--reach", type=float, required=True, help="distance in um that every register should be within")
-    parser.add_argument("--anchors", help="names of registers that hold a cluster each, one a line")
+    parser.add_argument("--keepout", help="boxes (x0 y0 x1 y1 in DEF units, one a line) that no site may fall in")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -21,63 +21,44 @@ def main():
     if len(rows) < args.clusters:
         sys.exit(f"FAIL: {len(rows)} registers for {args.clusters} clusters")
     points = numpy.array([[float(row[0]), float(row[1])] for row in rows])
-    order = numpy.lexsort((points[:, 0], points[:, 1]))
 
-    # Hold a cluster on each anchor register
-    names = [row[2] for row in rows]
-    anchors = []
-    if args.anchors:
-        for name in open(args.anchors).read().split():
-            if name not in names:
-                sys.exit(f"FAIL: no register {name} for an anchor")
-            anchors.append(names.index(name))
-    free = args.clusters - len(anchors)
-    if free < 1:
-        sys.exit(f"FAIL: {len(anchors)} anchors leave no cluster free of {args.clusters}")
-
-    # Start the free centres on registers spread through the list sorted by place, then move them by k-means
-    picks = [order[int((index + 0.5) * len(points) / free)] for index in range(free)]
-    centres = numpy.concatenate([points[anchors], points[picks]])
-    for _ in range(60):
-        distances = numpy.abs(points[:, None, :] - centres[None, :, :]).sum(axis=2)
-        nearest = distances.argmin(axis=1)
-        moved = 0.0
-        for index in range(len(anchors), args.clusters):
-            members = points[nearest == index]
-            if len(members):
-                new = members.mean(axis=0)
-                moved = max(moved, numpy.abs(new - centres[index]).sum())
-                centres[index] = new
-        if moved < args.dbu / 10:
-            break
-    print(f"k-means: {args.clusters} centres, {len(anchors)} of them on anchors, over {len(points)} registers")
-
-    # Pull the nearest centre toward the register farthest from any, until every register is within reach
+    # Cover every register within reach with as few sites as the greedy choice finds, each site on a register, so
+    # that no cluster lands in a macro halo or in the channels between slices, where no register stands
+    distances = numpy.abs(points[:, None, :] - points[None, :, :]).sum(axis=2).astype(numpy.float32)
     reach = args.reach * args.dbu
-    moves = 0
-    for moves in range(2000):
-        distances = numpy.abs(points[:, None, :] - centres[None, :, :]).sum(axis=2)
-        best = distances.min(axis=1)
-        worst = int(best.argmax())
-        if best[worst] <= reach:
-            break
-        index = len(anchors) + int(distances[worst, len(anchors):].argmin())
-        step = (best[worst] - reach + args.dbu / 2) / best[worst]
-        centres[index] += (points[worst] - centres[index]) * step
-    distances = numpy.abs(points[:, None, :] - centres[None, :, :]).sum(axis=2)
-    best = distances.min(axis=1)
-    print(f"coverage: farthest register {best.max() / args.dbu:.1f} um from a centre after {moves} moves, "
-          f"mean {best.mean() / args.dbu:.1f} um")
+    allowed = numpy.ones(len(points), dtype=bool)
+    if args.keepout:
+        for line in open(args.keepout).read().splitlines():
+            x0, y0, x1, y1 = (float(value) for value in line.split())
+            allowed &= ~((points[:, 0] >= x0) & (points[:, 0] <= x1) & (points[:, 1] >= y0) & (points[:, 1] <= y1))
+        print(f"keep-out: {int((~allowed).sum())} of {len(points)} registers are kept out unless no other site reaches")
+    within = distances <= reach
+    uncovered = numpy.ones(len(points), dtype=bool)
+    picks = []
+    kept_out = 0
+    while uncovered.any():
+        gains = (within & uncovered[None, :]).sum(axis=1)
+        best = int(numpy.where(allowed, gains, 0).argmax())
+        if gains[best] == 0 or not allowed[best]:
+            best = int(gains.argmax())
+            kept_out += 1
+        picks.append(best)
+        uncovered &= ~within[best]
+    if kept_out:
+        print(f"keep-out: {kept_out} sites stand in it, for registers that no other site reaches")
+    print(f"cover: {len(picks)} sites put every register within {args.reach:.0f} um")
+    if len(picks) > args.clusters:
+        sys.exit(f"FAIL: {len(picks)} sites are needed for a reach of {args.reach} um, more than {args.clusters}")
 
-    # Put each centre on the register nearest to it, which keeps clusters out of macro halos and the channels
-    # between slices, where no register stands
-    sites = []
-    for centre in centres:
-        nearest = int(numpy.abs(points - centre).sum(axis=1).argmin())
-        sites.append(points[nearest])
-    sites = numpy.array(sites)
-    best = numpy.abs(points[:, None, :] - sites[None, :, :]).sum(axis=2).min(axis=1)
-    print(f"sites: farthest register {best.max() / args.dbu:.1f} um from a site, mean {best.mean() / args.dbu:.1f} um")
+    # Spend the other sites where they shorten the registers' distances most, which follows their density
+    nearest = distances[picks, :].min(axis=0)
+    while len(picks) < args.clusters:
+        gains = numpy.where(allowed[:, None], numpy.maximum(nearest[None, :] - distances, 0), 0).sum(axis=1)
+        best = int(gains.argmax())
+        picks.append(best)
+        nearest = numpy.minimum(nearest, distances[best])
+    sites = points[sorted(picks)]
+    print(f"sites: farthest register {nearest.max() / args.dbu:.1f} um from a site, mean {nearest.mean() / args.dbu:.1f} um")
     with open(args.out, "w") as handle:
         for x, y in sites:
             handle.write(f"{int(round(x))}\t{int(round(y))}\n")

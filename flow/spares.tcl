@@ -39,38 +39,33 @@ if {$register_count < $cluster_count} {
 }
 puts "Spares: $cluster_count clusters over $register_count registers"
 
-# Anchor a cluster on the register nearest the middle of each named unit's registers
-set anchors_file $::env(RESULTS_DIR)/3_3_spare_anchors.txt
-set channel [open $anchors_file w]
-if {[info exists ::env(SPARE_UNITS)]} {
-  foreach unit $::env(SPARE_UNITS) {
-    set members [lsearch -all -inline -glob -index 2 $registers "$unit.*"]
-    if {![llength $members]} { utl::error FLW 953 "No register of $unit for a spare cluster." }
-    set middle_x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 0 }]] / [llength $members]}]
-    set middle_y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members]}]
-    set best {}
-    set best_distance -1
-    foreach member $members {
-      set distance [expr {abs([lindex $member 0] - $middle_x) + abs([lindex $member 1] - $middle_y)}]
-      if {$best_distance < 0 || $distance < $best_distance} {
-        set best $member
-        set best_distance $distance
-      }
-    }
-    puts $channel [lindex $best 2]
-    puts [format "Spares: %s, %d registers, a cluster on %s" $unit [llength $members] [lindex $best 2]]
-  }
-}
-close $channel
-
 # Find the cluster centres from the registers' places
 set sites_in $::env(RESULTS_DIR)/3_3_spare_registers.tsv
 set sites_out $::env(RESULTS_DIR)/3_3_spare_sites.tsv
 set channel [open $sites_in w]
 foreach register $registers { puts $channel [join $register \t] }
 close $channel
+
+# Keep the sites clear of the memories' pins, which need room for hold buffers
+set keepout $::env(RESULTS_DIR)/3_3_spare_keepout.txt
+set clearance [expr {round($::env(SPARE_MACRO_CLEARANCE) * $dbu)}]
+set channel [open $keepout w]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![regexp {^fake} [[$inst getMaster] getName]]} { continue }
+  set pin_boxes {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} { lappend pin_boxes [$iterm getBBox] }
+  }
+  if {![llength $pin_boxes]} { continue }
+  set x0 [tcl::mathfunc::min {*}[lmap box $pin_boxes { $box xMin }]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $pin_boxes { $box yMin }]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $pin_boxes { $box xMax }]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $pin_boxes { $box yMax }]]
+  puts $channel "[expr {$x0 - $clearance}] [expr {$y0 - $clearance}] [expr {$x1 + $clearance}] [expr {$y1 + $clearance}]"
+}
+close $channel
 puts [exec python3 $::env(FLOW_ROOT)/flow/spare_sites.py --registers $sites_in --clusters $cluster_count \
-  --dbu $dbu --reach 16 --anchors $anchors_file --out $sites_out]
+  --dbu $dbu --reach $::env(SPARE_REACH) --keepout $keepout --out $sites_out]
 set centres {}
 set channel [open $sites_out]
 foreach line [split [string trim [read $channel]] \n] {
@@ -137,5 +132,22 @@ set_dont_touch [get_cells $combinational]
 set_dont_touch [get_nets spare_*_low]
 global_connect
 puts "Spares: [expr {$index * [llength $members] / 3}] cells in $index clusters, recorded in 3_3_spares.tsv"
+
+# Report how near the clusters lie to each named unit's registers
+if {[info exists ::env(SPARE_UNITS)]} {
+  foreach unit $::env(SPARE_UNITS) {
+    set distances {}
+    foreach register [lsearch -all -inline -glob -index 2 $registers "$unit.*"] {
+      lassign $register x y
+      lappend distances [tcl::mathfunc::min {*}[lmap centre $centres {
+        expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}
+      }]]
+    }
+    if {![llength $distances]} { utl::error FLW 953 "No register of $unit for the spare report." }
+    puts [format "Spares: %s, %d registers, nearest cluster at most %.1f um and on average %.1f um away" $unit \
+      [llength $distances] [expr {double([tcl::mathfunc::max {*}$distances]) / $dbu}] \
+      [expr {double([tcl::mathop::+ {*}$distances]) / [llength $distances] / $dbu}]]
+  }
+}
 
 source $::env(FLOW_ROOT)/flow/place_checks.tcl

@@ -1,7 +1,7 @@
 # Spare cell checks
 
 SPARE_CLUSTERS_SLICE = 35
-SPARE_CLUSTERS_TOP = 40
+SPARE_CLUSTERS_TOP = 48
 SPARE_FAULTS = $(CHECKS_DIR)/spares
 spare_check = $(PYTHON) $(FLOW_ROOT)/scripts/spare_check.py --lef $(CELL_LEFS)
 

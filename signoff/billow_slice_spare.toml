@@ -33,7 +33,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan, the chains are stitched after global placement and reordered by clock leaf after the tree"
 
-# Slice port budgets of release 1.4, rebudgeted once from its flat timing; every group below only tightens the first entry
+# Slice port budgets of release 1.4: release 1.3's, with each group's least input delay from release 1.4's flat timing at FF
+# less the 5 ps hold margin (constraints document, section on slice budgets); every group below only tightens the first entry's latest delays
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -45,63 +46,63 @@ load_ff = 5.0
 [[timing.port]]
 name = "enc_pix_*"
 modes = ["func"]
-input_ns = [0.0, 0.490]
+input_ns = [0.010, 0.490]
 output_ns = [0.0, 0.615]
 optional = true
 
 [[timing.port]]
 name = "enc_cw_*"
 modes = ["func"]
-input_ns = [0.0, 0.565]
+input_ns = [0.075, 0.565]
 output_ns = [0.0, 0.615]
 optional = true
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.0, 0.655]
+input_ns = [0.025, 0.655]
 output_ns = [0.0, 0.480]
 optional = true
 
 [[timing.port]]
 name = "ti_req_*"
 modes = ["func"]
-input_ns = [0.0, 0.440]
+input_ns = [0.045, 0.440]
 output_ns = [0.0, 0.625]
 optional = true
 
 [[timing.port]]
 name = "ti_rsp_*"
 modes = ["func"]
-input_ns = [0.0, 0.560]
+input_ns = [0.015, 0.560]
 output_ns = [0.0, 0.545]
 optional = true
 
 [[timing.port]]
 name = "dec_cw_*"
 modes = ["func"]
-input_ns = [0.0, 0.560]
+input_ns = [0.010, 0.560]
 output_ns = [0.0, 0.660]
 optional = true
 
 [[timing.port]]
 name = "dec_pix_*"
 modes = ["func"]
-input_ns = [0.0, 0.485]
+input_ns = [0.095, 0.485]
 output_ns = [0.0, 0.630]
 optional = true
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.605]
+input_ns = [0.050, 0.605]
 output_ns = [0.0, 0.545]
 optional = true
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.680]
+input_ns = [-0.010, 0.680]
 output_ns = [0.0, 0.695]
 optional = true
 
@@ -112,6 +113,60 @@ input_ns = [0.0, 7.905]
 output_ns = [0.0, 7.905]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[[timing.port]]
+name = "enc_pix_*"
+modes = ["shift"]
+input_ns = [0.010, 7.905]
+optional = true
+
+[[timing.port]]
+name = "enc_cw_*"
+modes = ["shift"]
+input_ns = [0.075, 7.905]
+optional = true
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.025, 7.905]
+optional = true
+
+[[timing.port]]
+name = "ti_req_*"
+modes = ["shift"]
+input_ns = [0.045, 7.905]
+optional = true
+
+[[timing.port]]
+name = "ti_rsp_*"
+modes = ["shift"]
+input_ns = [0.015, 7.905]
+optional = true
+
+[[timing.port]]
+name = "dec_cw_*"
+modes = ["shift"]
+input_ns = [0.010, 7.905]
+optional = true
+
+[[timing.port]]
+name = "dec_pix_*"
+modes = ["shift"]
+input_ns = [0.095, 7.905]
+optional = true
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.050, 7.905]
+optional = true
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [-0.010, 7.905]
+optional = true
 
 [frozen]
 start = "build/billow_slice/results/asap7/billow_slice/base/6_final.def"

@@ -6,6 +6,10 @@ include $(FLOW_ROOT)/flow/billow_slice_lp/config.mk
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/spares.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/spares_fix.tcl
 export SPARE_CLUSTERS = 35
+# Every register within this reach (um) of a site, leaving 4 um of the 20 um target for legalization
+export SPARE_REACH = 16
+# No site within this distance (um) of a memory's pins, which need room for hold buffers
+export SPARE_MACRO_CLEARANCE = 5
 
 # Scan chains reordered by clock leaf before hold repair
 export SCAN_REORDER_TCL = $(FLOW_ROOT)/flow/scan_reorder.tcl
