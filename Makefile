@@ -33,9 +33,9 @@ include $(ROOT)/scripts/checks.mk
 include $(ROOT)/scripts/targets.mk
 include $(ROOT)/scripts/handoff.mk
 include $(ROOT)/scripts/eco.mk
+include $(ROOT)/scripts/lp.mk
 include $(ROOT)/scripts/spare.mk
 include $(ROOT)/scripts/spare_check.mk
-include $(ROOT)/scripts/lp.mk
 include $(ROOT)/scripts/grade.mk
 
 .PHONY: help cases test-model bench-slice bench-top early-slice early-top early-eco equiv-slice ci

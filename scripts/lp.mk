@@ -2,6 +2,8 @@
 
 # Its sources are release 1.1's copy with the patches in eco/lp applied on top
 LP_NAME = lp
+# Release 1.4 (scripts/spare.mk) is built on this release's settings
+SPARE_NAME = spare
 LP_DIR = $(BUILD_DIR)/billow_lp
 LP_SRC = $(LP_DIR)/src
 LP_DIGESTS = $(LP_DIR)/digests
@@ -45,7 +47,6 @@ port-registers port-registers-check: $(BUILD_DIR)/billow_slice/synth/billow_slic
 	  --lib $(PORT_REGISTER_LIBS) $(BUILD_DIR)/billow_slice/abstract/billow_slice_ss.lib \
 	  $(if $(filter %-check,$@),--check,--out) $(LP_PORT_REGISTERS_TOP)
 
-# Release 1.4 is built on release 1.3's settings
 ifneq ($(filter $(LP_NAME) $(SPARE_NAME),$(GRADE)),)
 GRADE_SRC = $(LP_SRC)
 GRADE_XCHECK_SLICE = xcheck-slice-grade

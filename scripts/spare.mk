@@ -1,9 +1,8 @@
 # Release 1.4: the tape-out base of the 1,100 MHz grade (make GRADE=spare TARGET, or make spare-TARGET)
 
 # Release 1.3's sources, gates and settings, with spare cells, chains reordered behind the tree and the slice's
-# inputs held to their own minimum delays. The settings of release 1.3 (scripts/lp.mk) apply to this grade too.
-SPARE_NAME = spare
-
+# inputs held to their own minimum delays. The settings of release 1.3 (scripts/lp.mk) apply to this grade too, and
+# this file, included after it, changes some of them.
 spare-%:
 	$(MAKE) GRADE=$(SPARE_NAME) $*
 
@@ -20,6 +19,11 @@ $(SLICE_DIGESTS)/place.sha256 $(TOP_DIGESTS)/place.sha256: DIGEST_INPUTS += $(FL
 $(SLICE_DIGESTS)/cts.sha256 $(TOP_DIGESTS)/cts.sha256: DIGEST_INPUTS += $(FLOW_ROOT)/flow/scan_reorder.tcl
 
 GRADE_OWN_EXTRA = recover-check recover-check-fault spare-check spare-check-fault
+
+# The ECO's floor for the ports' hold in the top's own session. With release 1.3's 12 ps, fab_wready into the write
+# data registers held +2.85 ps at FF over both levels, where that path's setup at SS keeps 21.9 ps.
+ECO_HOLD_FLOOR = 16
+$(TOP_DIGESTS)/eco.sha256: DIGEST_INPUTS += $(FLOW_ROOT)/scripts/spare.mk
 endif
 
 # Internal hold buffers of a grade's layouts, by where the launch and capture clock paths divide and by their skew
