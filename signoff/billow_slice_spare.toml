@@ -34,15 +34,8 @@ stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan, the chains are stitched after global placement and reordered by clock leaf after the tree"
 
 # Slice port budgets of release 1.4: release 1.3's, with each group's least input delay from release 1.4's flat timing at FF
-# less the 5 ps hold margin (constraints document, section on slice budgets); every group below only tightens the first entry's latest delays
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.440]
-output_ns = [0.0, 0.480]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
-
+# less the 5 ps hold margin (constraints document, section on slice budgets). For each key the first entry whose name
+# matches binds, so every group stands ahead of its mode's "*" entry, which gives the rest of the ports and the driver
 [[timing.port]]
 name = "enc_pix_*"
 modes = ["func"]
@@ -108,9 +101,9 @@ optional = true
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
-input_ns = [0.0, 7.905]
-output_ns = [0.0, 7.905]
+modes = ["func"]
+input_ns = [0.0, 0.440]
+output_ns = [0.0, 0.480]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -167,6 +160,14 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [-0.010, 7.905]
 optional = true
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 7.905]
+output_ns = [0.0, 7.905]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
 
 [frozen]
 start = "build/billow_slice/results/asap7/billow_slice/base/6_final.def"
