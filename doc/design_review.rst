@@ -9,7 +9,9 @@ once by reading alone, before its patch was written (E1 to E7). Release 1.2, a
 1,200 MHz grade of release 1.1, was reviewed once by reading alone before its
 implementation started (G1 to G5). Release 1.3, release 1.1 implemented again with
 clock gates for lower power, was reviewed once by reading alone before its trial
-(P1 to P3).
+(P1 to P3). Release 1.4, release 1.3 implemented again with spare cells and fewer hold
+buffers, was reviewed once from the plan and the project's scripts and records, before
+its trial (T1 and T2).
 
 A case is serious when it can hang the block, write outside the buffers, corrupt the
 reference frame or fail timing on silicon, and minor otherwise. Bench runs are named as
@@ -342,3 +344,32 @@ until it passes.
        clock network cell, and a planted clock buffer fails it
        (``recover-check-fault``). Insertion, skew and FF hold are read after the
        recovery in every closure run
+   * - T1
+     - Spare flip-flops with their clock tied low are registers without a clock. The
+       root trim after the top's tree finds no arrival at the first one and stops the
+       top at the tree stage, and flat timing, the insertion check and the placement
+       stage's constraint check each count them as unclocked.
+     - high
+     - Every spare is named ``spare_*``. The root trim, the clock report, the placement
+       stage's constraint check, flat timing's sink list and the chain checks leave out
+       spare flip-flops by that name, print how many they left out, and still fail on
+       any other unclocked register. The spare check fails if a spare flip-flop's clock
+       pin is on a clock net.
+     - the root trim (``Root trim: 96 spare flip-flops left out`` at the top), the
+       constraint check (``check_setup: 70 items of spare flip-flops left out`` in the
+       slice) and flat timing (``sinks_spare 376``, no sink without a clock) on
+       release 1.4's layouts; ``make GRADE=spare spare-check`` and its planted fault
+       (``runs/release-1.4-trial.rst``)
+   * - T2
+     - The slice's chains are 1,490, 1,490, 1,490 and 1,491 flip-flops long. A reorder
+       that moves one flip-flop between chains gives other lengths, and the shift
+       simulation, which expects the stitched lengths, fails. A new last flip-flop can
+       also lengthen the hop to ``scan_out``, where the slice had about 9 ps of setup.
+     - medium
+     - Flip-flops move between the chains of a level only one for one, so every chain
+       keeps its length, and each chain's first and last flip-flop and its ``scan_out``
+       buffer stay as stitched. The reorder traces every chain again afterwards and stops
+       the flow if a length or an end differs.
+     - the reorder's own trace (``Reorder: chain scan_in[3] keeps 1491 flip-flops and
+       its ends``), the scan shift simulation through all 20 chains and the slice's
+       sign-off setup on its scan outputs (``runs/release-1.4-trial.rst``)

@@ -786,6 +786,38 @@ Release 1.3's views are collected in ``build/handoff/release-1.3/``, with resolv
 constraints for each level, mode and corner as for the other releases, and a Power
 section that gives both revisions' figures.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 implemented again as a base that a chip can keep through late
+logic changes. Its function, RTL, gates, memories, outline, pins, pin order, supply pins
+and bump pattern are release 1.3's, and the frozen check compares its outlines, pins and
+pin order with release 1.1's layouts. It is a drop-in replacement for releases 1.1 and
+1.3, with the same requirements on the chip. The 20 chains keep their ports and lengths,
+but the flip-flops between each chain's first and last are in another order (the
+specification, section Release 1.4), so take the scan patterns from release 1.4's own
+netlists.
+
+Each level carries clusters of spare cells for metal-only changes: 35 clusters (420
+spares) in the slice and 48 (576) in the top. A cluster holds two each of NAND2, NOR2
+and inverter, one each of XOR2, AOI22 and OAI22, a buffer of drive 4 and two scan
+flip-flops, with a tie-low cell of its own. The buffer and one NAND2 are LVT, the rest
+RVT. Every register of either level lies within 20 um of a cluster. The hand-off lists
+every spare by instance, function, cell and place in ``spares/billow_slice.spares.csv``
+and ``spares/billow_top.spares.csv``, beside the netlists.
+
+The spares can take these late changes on metal alone: an inverted or gated condition
+(NAND2, NOR2, inverter, AOI22, OAI22), a parity or compare term (XOR2), a long or
+loaded net split by the buffer, and a new register or pipeline stage from the two
+flip-flops. A new flip-flop can join a scan chain beside its neighbours, since it is of
+the design's scan type. To use a spare, take its inputs off the cluster's tie-low net
+``spare_NN_low`` and connect its output. A change that needs a threshold swap, a larger
+drive or more than one cluster's cells of one kind within reach needs new base layers.
+
+Release 1.4's views are collected in ``build/handoff/release-1.4/``, as for release 1.3,
+with the spare tables. For every release, the hand-off checks that each level's sign-off
+run read the DEF and GDS that it hands over, by digest, and passed.
+
 Estimates and open items
 ------------------------
 
