@@ -9,9 +9,36 @@ puts "Held [llength $gates] clock gates as the tree left them"
 # on, so that the memory is clocked ahead of the registers that write it, which shortens the hold padding on its
 # inputs. The branch buffer is small and stands beside the buffer that it is taken from, so that the tree above
 # carries no more than one small pin, and no branch is taken from the clock port's own net.
+#
+# With MEMORY_CLOCK_LEAD set, the branch is taken no higher than keeps the memory's clock at most that many ps ahead
+# of its leaf at the slow corner (estimated parasitics), one level lower at a time, and not at all if even the lowest
+# branch leads by more: memory clock pins count in the skew over both levels, whose limit an unbounded lead breaks.
 if {[info exists ::env(MEMORY_CLOCK_LEVELS)] && $::env(MEMORY_CLOCK_LEVELS) > 1} {
   set block [ord::get_db_block]
   set branches {}
+  set lead_cap ""
+  if {[info exists ::env(MEMORY_CLOCK_LEAD)] && $::env(MEMORY_CLOCK_LEAD) ne ""} {
+    set lead_cap $::env(MEMORY_CLOCK_LEAD)
+    source $::env(ESTIMATE_RULES_TCL)
+    estimate_parasitics -placement
+    set lead_scene [lindex [sta::scenes] 0]
+    foreach scene [sta::scenes] {
+      if {[regexp -nocase {^(slow|ss|wc)} [$scene name]]} { set lead_scene $scene }
+    }
+    set lead_scene [$lead_scene name]
+    proc gate_clock_arrival {gate scene} {
+      set pin {}
+      foreach candidate [get_pins -of_objects $gate] {
+        if {[get_property $candidate lib_pin_name] eq "CLK"} { lappend pin $candidate }
+      }
+      if {[llength $pin] != 1} { utl::error FLW 974 "No single CLK pin on [get_full_name $gate]." }
+      with_output_to_variable text { report_arrival -scene $scene -digits 3 [lindex $pin 0] }
+      if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        utl::error FLW 975 "No clock arrival at [get_full_name $gate] CLK."
+      }
+      expr {($early + $late) / 2}
+    }
+  }
   foreach gate $gates {
     set inst [sta::sta_to_db_inst $gate]
     set output_net [[$inst findITerm GCLK] getNet]
@@ -43,6 +70,7 @@ if {[info exists ::env(MEMORY_CLOCK_LEVELS)] && $::env(MEMORY_CLOCK_LEVELS) > 1}
     set leaf [$clock_pin getNet]
     set net $leaf
     set source NULL
+    set candidates {}
     for {set level 0} {$level < $::env(MEMORY_CLOCK_LEVELS)} {incr level} {
       set driver NULL
       foreach iterm [$net getITerms] {
@@ -53,8 +81,10 @@ if {[info exists ::env(MEMORY_CLOCK_LEVELS)] && $::env(MEMORY_CLOCK_LEVELS) > 1}
       if {[llength [$above getBTerms]]} { break }
       set source $driver
       set net $above
+      lappend candidates [list $driver $above]
     }
     if {$source eq "NULL" || $net eq $leaf} { continue }
+    if {$lead_cap ne ""} { set before [gate_clock_arrival $gate $lead_scene] }
 
     # Branch off beside the source's own buffer
     set name "clock_memory_branch_[llength $branches]"
@@ -69,6 +99,34 @@ if {[info exists ::env(MEMORY_CLOCK_LEVELS)] && $::env(MEMORY_CLOCK_LEVELS) > 1}
     $clock_pin disconnect
     $clock_pin connect $branch_net
     set_dont_touch $gate
+
+    # Bound the lead: step the branch down a level while it leads the leaf by more than the cap
+    if {$lead_cap ne ""} {
+      set level [llength $candidates]
+      while 1 {
+        estimate_parasitics -placement
+        set lead [expr {$before - [gate_clock_arrival $gate $lead_scene]}]
+        puts [format "Memory gate %s: branch %d levels up leads its leaf by %.1f ps" [$inst getName] $level $lead]
+        if {$lead <= $lead_cap || $level <= 1} { break }
+        incr level -1
+        lassign [lindex $candidates [expr {$level - 1}]] source net
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $net
+        $buffer setLocation {*}[$source getLocation]
+      }
+      if {$lead > $lead_cap} {
+        unset_dont_touch $gate
+        $clock_pin disconnect
+        $clock_pin connect $leaf
+        set_dont_touch $gate
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $branch_net
+        estimate_parasitics -placement
+        puts [format "Memory gate %s stays on its leaf: even one level up leads by more than %s ps" \
+          [$inst getName] $lead_cap]
+        continue
+      }
+    }
     lappend branches $name
     puts "Memory gate [$inst getName] clocked by $name from [$net getName]"
   }
@@ -77,7 +135,7 @@ if {[info exists ::env(MEMORY_CLOCK_LEVELS)] && $::env(MEMORY_CLOCK_LEVELS) > 1}
     detailed_placement
     set_dont_touch [get_cells $branches]
   }
-  puts "Clocked [llength $branches] memory gates from branches $::env(MEMORY_CLOCK_LEVELS) levels above their leaves"
+  puts "Clocked [llength $branches] memory gates from branches up to $::env(MEMORY_CLOCK_LEVELS) levels above their leaves"
 }
 
 # Trim the root delay to the registers' planned mean arrival

@@ -79,6 +79,47 @@ puts "held: $clock_cells clock network cells, [expr {[dict size $held] - $clock_
 recover_summary before
 set before_power [lindex [sta::design_power [sta::cmd_scene]] 3]
 
+# Setup floor (RECOVER_SETUP_FLOOR, ps), before recovery: on the worst path to each endpoint under the floor at the
+# slow corner, regular-threshold data cells go to low threshold where hold through them keeps its margin at the fast
+# corner, in rounds until no cell changes. The same twin footprint keeps every wire. Cells changed here are held
+# from recovery, and listed in 5_2_setup_floor.tsv.
+if {[info exists ::env(RECOVER_SETUP_FLOOR)] && $::env(RECOVER_SETUP_FLOOR) ne ""} {
+  set floor $::env(RECOVER_SETUP_FLOOR)
+  set floor_file [open $::env(RESULTS_DIR)/5_2_setup_floor.tsv w]
+  puts $floor_file "instance\tfrom\tto"
+  set raised 0
+  for {set round 0} {$round < 4} {incr round} {
+    set paths [find_timing_paths -path_delay max -corner $slow -slack_max $floor -group_path_count 100000 \
+      -endpoint_path_count 1]
+    set changed 0
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {![llength $cell]} { continue }
+        set name [get_full_name $cell]
+        set master [get_property $cell ref_name]
+        if {[dict exists $held $name] || ![regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} twin]} { continue }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst isDoNotTouch] || [[ord::get_db] findMaster $twin] eq "NULL"} { continue }
+        replace_cell $name $twin
+        set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
+        if {[through_slack min $fast $output] < $hold_target} {
+          replace_cell $name $master
+          continue
+        }
+        puts $floor_file "$name\t$master\t$twin"
+        dict set held $name 1
+        incr raised
+        incr changed
+      }
+    }
+    if {!$changed} { break }
+  }
+  close $floor_file
+  puts "setup floor: $raised regular-threshold data cells to low threshold on paths under $floor ps at $slow"
+  recover_summary floor
+}
+
 # Candidates: low-threshold data cells with a regular twin, the most setup slack first
 set candidates {}
 foreach inst [$block getInsts] {
