@@ -91,7 +91,8 @@ foreach inst [$block getInsts] {
   foreach other [$net getITerms] {
     if {[$other getIoType] eq "OUTPUT"} { set driver [$other getInst] } else { incr loads }
   }
-  if {$driver ne "NULL" && $loads > 1} {
+  # With BLOCK_CLOCK_LEAD set (below), every block gets a buffer of its own, to be sized toward its target
+  if {$driver ne "NULL" && ($loads > 1 || [info exists ::env(BLOCK_CLOCK_LEAD)])} {
     set name "clock_block_buffer_[$inst getName]"
     set buffer [odb::dbInst_create $block [$driver getMaster] $name]
     set net [odb::dbNet_create $block "${name}_clk"]
@@ -116,6 +117,108 @@ set_dont_touch [get_cells $memory_buffers]
 # from the clock arrivals
 source $::env(ESTIMATE_RULES_TCL)
 estimate_parasitics -placement
+
+# With BLOCK_CLOCK_LEAD set, bring each hardened block's clock pin to that many ps ahead of the mean midway arrival of
+# the level's own registers at the slow corner, by sizing its buffer and, where that is not enough, by buffers of
+# BLOCK_CLOCK_DELAY_CELL ahead of it, one at a time. The tree builder balances a block's pin against the registers
+# only as well as its choice of levels allows, which left the slices' registers 13 to 28 ps ahead of the spine's
+# over both levels in one build. A pin later than its target only has its buffer sized.
+if {[info exists ::env(BLOCK_CLOCK_LEAD)] && [llength [get_cells -quiet clock_block_buffer_*]]} {
+  set slow [lindex [sta::scenes] 0]
+  foreach scene [sta::scenes] {
+    if {[regexp -nocase {^(slow|ss|wc)} [$scene name]]} { set slow $scene }
+  }
+  set slow [$slow name]
+  proc block_arrival {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      utl::error FLW 976 "No clock arrival at [get_full_name $pin]."
+    }
+    expr {($early + $late) / 2}
+  }
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[regexp {^spare_\d+_dff_\d+$} [$inst getName]]} { continue }
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} { continue }
+    set sum [expr {$sum + [block_arrival $pin $slow]}]
+    incr count
+  }
+  set register_mean [expr {$sum / $count}]
+  set target [expr {$register_mean - $::env(BLOCK_CLOCK_LEAD)}]
+  puts [format "Block clock pins: register mean at %s %.1f ps over %d pins, pins aimed at %.1f ps" $slow \
+    $register_mean $count $target]
+  # Size one stage to bring the pin nearest the target; returns the gap left
+  proc size_block_stage {name pin corner target} {
+    unset_dont_touch [get_cells $name]
+    set best [get_property [get_cells $name] ref_name]
+    estimate_parasitics -placement
+    set best_gap [expr {abs($target - [block_arrival $pin $corner])}]
+    foreach size {BUFx16f BUFx12f BUFx8 BUFx6f BUFx4f BUFx4 BUFx3 BUFx2} {
+      replace_cell [get_cells $name] ${size}_ASAP7_75t_L
+      estimate_parasitics -placement
+      set gap [expr {abs($target - [block_arrival $pin $corner])}]
+      if {$gap < $best_gap} {
+        set best ${size}_ASAP7_75t_L
+        set best_gap $gap
+      }
+    }
+    replace_cell [get_cells $name] $best
+    set_dont_touch [get_cells $name]
+    estimate_parasitics -placement
+    return $best_gap
+  }
+  foreach buffer_name [lsort [lmap cell [get_cells clock_block_buffer_*] { get_full_name $cell }]] {
+    set head [$block findInst $buffer_name]
+    set pin NULL
+    foreach iterm [[[$head findITerm Y] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {$pin eq "NULL"} { continue }
+    set before [block_arrival $pin $slow]
+    set gap [size_block_stage $buffer_name $pin $slow $target]
+    set added 0
+    set stage $head
+    while {$target - [block_arrival $pin $slow] >= 3.0 && $added < 4} {
+      # One more buffer ahead of the chain, sized, and kept only if it brings the pin nearer the target
+      set delay_name "clock_block_delay_${added}_[string range $buffer_name 19 end]"
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::env(BLOCK_CLOCK_DELAY_CELL)] $delay_name]
+      set delay_net [odb::dbNet_create $block "${delay_name}_clk"]
+      $delay_net setSigType CLOCK
+      set above [[$stage findITerm A] getNet]
+      [$delay findITerm A] connect $above
+      [$delay findITerm Y] connect $delay_net
+      unset_dont_touch [get_cells [$stage getName]]
+      [$stage findITerm A] disconnect
+      [$stage findITerm A] connect $delay_net
+      set_dont_touch [get_cells [$stage getName]]
+      $delay setLocation {*}[$stage getLocation]
+      $delay setPlacementStatus PLACED
+      set new_gap [size_block_stage $delay_name $pin $slow $target]
+      if {$new_gap >= $gap} {
+        unset_dont_touch [get_cells [list $delay_name [$stage getName]]]
+        [$stage findITerm A] disconnect
+        [$stage findITerm A] connect $above
+        set_dont_touch [get_cells [$stage getName]]
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $delay_net
+        estimate_parasitics -placement
+        break
+      }
+      set gap $new_gap
+      incr added
+      set stage $delay
+    }
+    puts [format "%s: %.1f ps to %.1f ps with %d buffers ahead, target %.1f ps" [get_full_name $pin] $before \
+      [block_arrival $pin $slow] $added $target]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 source $::env(FLOW_ROOT)/flow/read_budgets.tcl
 estimate_parasitics -placement

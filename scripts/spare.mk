@@ -20,10 +20,6 @@ $(SLICE_DIGESTS)/cts.sha256 $(TOP_DIGESTS)/cts.sha256: DIGEST_INPUTS += $(FLOW_R
 
 GRADE_OWN_EXTRA = recover-check recover-check-fault spare-check spare-check-fault
 
-# The ECO's floor for the ports' hold in the top's own session. With release 1.3's 12 ps, fab_wready into the write
-# data registers held +2.85 ps at FF over both levels, where that path's setup at SS keeps 21.9 ps.
-ECO_HOLD_FLOOR = 16
-$(TOP_DIGESTS)/eco.sha256: DIGEST_INPUTS += $(FLOW_ROOT)/scripts/spare.mk
 endif
 
 # Internal hold buffers of a grade's layouts, by where the launch and capture clock paths divide and by their skew

@@ -7,9 +7,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/spares.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/spares_fix.tcl
 # The spine's rows run in narrow strips between the memories and the slices, where 40 clusters leave registers
 # up to 30 um from the nearest. 48 clusters (576 spares, about 2.3% of the placed cells) cover every register within
-# 18 um of a site, leaving 2 um of the 20 um target for legalization.
+# 19 um of a site, leaving 1 um of the 20 um target for legalization. At 18 um the greedy cover needed 51 sites once
+# the slice's views had moved the top's placement; at 19 um it needs 44, and the other sites follow the density.
 export SPARE_CLUSTERS = 48
-export SPARE_REACH = 18
+export SPARE_REACH = 19
 # No site within this distance (um) of a memory's pins, which need room for hold buffers
 export SPARE_MACRO_CLEARANCE = 5
 
@@ -17,11 +18,27 @@ export SPARE_MACRO_CLEARANCE = 5
 export SCAN_REORDER_TCL = $(FLOW_ROOT)/flow/scan_reorder.tcl
 export SPARE_UNITS = u_parser u_dist u_index u_axi_read u_axi_write
 
-# Each memory's gate clocked from a branch of its own, three tree levels above its leaf, ahead of the registers that
-# write it
-export MEMORY_CLOCK_LEVELS = 3
-export MEMORY_BRANCH_CELL = BUFx8_ASAP7_75t_L
+# No memory branches in the top. With each memory's gate taken off two or three tree
+# levels above its leaf, the branches loaded the spine's upper tree: the registers' mean came to 490.9 ps at the root
+# trim with every root stage at its fastest (target 485), the write data registers sat 12 ps after the spine's mean,
+# and over both levels fab_wready into them held +0.25 ps at FF with +11.8 ps of setup at SS, and fab_rready kept
+# +8.7 ps of setup, where release 1.3 has +13.1, +14.9 and +17.6. The top's largest internal group is register to
+# output port, not the memories' inputs (release 1.4 counts).
 
-# The memory branches load the tree above the registers, which put the spine's mean and the slices' clock pins about
-# 5 ps later than release 1.3's after routing; a root target 5 ps earlier keeps the port registers' arrivals
-export CLOCK_ROOT_TARGET = 485
+# Each slice's clock pin 160 ps ahead of the spine registers' mean at SS after the tree, release 1.3's figure at the
+# same point (495.6 and 335.3 ps). Without it the tree builder put the pins 172.7 ps ahead, spread over 14.7 ps, and
+# over both levels the slices' registers came 13 to 28 ps ahead of the spine's, which moved the port budgets'
+# reference register with them: fab_wready held +4.8 ps at FF and fab_rready kept +8.8 ps of setup at SS.
+export BLOCK_CLOCK_LEAD = 160
+export BLOCK_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+
+# The root trim's target 10 ps under release 1.3's. At 490 the trim sized the last root stage down to BUFx3 for an
+# estimated 12.6 ps, and after routing that stage drove its 16 fF net with a 74 ps slew: the registers' mean over both
+# levels came to 560.2 ps at SS, against release 1.3's 531.7, and the latest sink to 581.2 ps of the 590 ps allowed.
+# At 480 the trim leaves the chain as the tree builder sized it.
+export CLOCK_ROOT_TARGET = 480
+
+# Threshold recovery keeps 30 ps of setup at SS in the top's own session, not 20: the top's session counts the port
+# budgets from the spine's mean, and over both levels fab_bready, whose path recovery had taken to RVT, kept
+# +8.4 ps of setup at SS against the 10 ps margin
+export RECOVER_SETUP_MARGIN = 30
