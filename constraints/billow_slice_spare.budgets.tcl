@@ -2,7 +2,9 @@
 
 # Rebudgeted once from release 1.3's own flat timing of both levels at all four placements (make GRADE=lp
 # slice-budgets). The scan outputs have no budget with both levels' margins: 695 ps lies between the spine's 696
-# and the slice's 694, and flat timing of both levels judges that group.
+# and the slice's 694, and flat timing of both levels judges that group. The scan inputs' latest delay is 670 ps, not
+# release 1.3's 680: with 680 the slice's sign-off setup at SS was -0.005 ps from scan_in[1] to its chain's first
+# flip-flop, where flat timing of both levels gives that group +33.3 ps at SS.
 
 # Outside delay by port group in function mode (ps from the mean clock arrival): input max, output max
 set slice_budgets {
@@ -14,7 +16,7 @@ set slice_budgets {
     dec_cw_*   560 660
     dec_pix_*  485 630
     rst_n      605 545
-    scan_*     680 695
+    scan_*     670 695
 }
 
 # Least outside delay of every output, and of every input without a group below, in both modes (ps)

@@ -748,8 +748,11 @@ Release 1.4
 -----------
 
 Release 1.4 has release 1.3's constraints in files of its own (``billow_slice_spare.*``
-and ``billow_top_spare.*``), with one change in the slice's budgets. The latest delays
-of every group are release 1.3's. The least input delay is no longer -5 ps for every
+and ``billow_top_spare.*``), with two changes in the slice's budgets. The latest delays
+of every group are release 1.3's but one: the scan inputs' is 670 ps, not 680. With 680
+the slice's sign-off setup at SS was -0.005 ps from ``scan_in[1]`` to its chain's first
+flip-flop, which the reorder keeps, where flat timing of both levels gives the scan inputs
++33.3 ps at SS. The least input delay is no longer -5 ps for every
 port. Each input group gets the least delay that flat timing of release 1.4's first
 layouts shows at any slice pin of the group, at FF in either mode, less the 5 ps hold
 margin and rounded down to 5 ps. Outputs keep -5 ps. With a least delay near the real

@@ -95,7 +95,7 @@ optional = true
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [-0.010, 0.680]
+input_ns = [-0.010, 0.670]
 output_ns = [0.0, 0.695]
 optional = true
 
