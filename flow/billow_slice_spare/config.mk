@@ -18,9 +18,11 @@ export SCAN_REORDER_TCL = $(FLOW_ROOT)/flow/scan_reorder.tcl
 # is clocked about 15 ps ahead of the registers that write it at FF and its inputs need fewer hold buffers
 export MEMORY_CLOCK_LEVELS = 3
 export MEMORY_BRANCH_CELL = BUFx8_ASAP7_75t_L
-# and no more than 40 ps ahead of its leaf at SS: three levels up put the slices' decoder line stores 45 ps ahead of
-# the slice's registers, and the skew over both levels with the memories' clock pins came to 100.2 ps at SS
-export MEMORY_CLOCK_LEAD = 40
+# and no more than 60 ps ahead of its leaf at SS. Three levels up put the decoder line stores 45 ps ahead of the
+# slice's registers, and with the slices' registers also 13 to 28 ps ahead of the spine's the skew over both levels
+# with the memories' clock pins came to 100.2 ps at SS (run 28). A bound of 40 ps took them two levels up and the skew
+# to 53.0 ps once the slices' pins were balanced (run 33), but left each slice 512 internal hold buffers.
+export MEMORY_CLOCK_LEAD = 60
 
 # Before threshold recovery, regular-threshold data cells on the paths under 20 ps of setup at SS go to low
 # threshold. Over both levels an encoder path whose full adders synthesis had mapped to RVT kept +9.47 ps of setup at

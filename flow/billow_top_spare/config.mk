@@ -18,12 +18,13 @@ export SPARE_MACRO_CLEARANCE = 5
 export SCAN_REORDER_TCL = $(FLOW_ROOT)/flow/scan_reorder.tcl
 export SPARE_UNITS = u_parser u_dist u_index u_axi_read u_axi_write
 
-# No memory branches in the top. With each memory's gate taken off two or three tree
-# levels above its leaf, the branches loaded the spine's upper tree: the registers' mean came to 490.9 ps at the root
-# trim with every root stage at its fastest (target 485), the write data registers sat 12 ps after the spine's mean,
-# and over both levels fab_wready into them held +0.25 ps at FF with +11.8 ps of setup at SS, and fab_rready kept
-# +8.7 ps of setup, where release 1.3 has +13.1, +14.9 and +17.6. The top's largest internal group is register to
-# output port, not the memories' inputs (release 1.4 counts).
+# Each memory's gate clocked from a branch of its own, up to three tree levels above its leaf and no more than 40 ps
+# ahead of it at SS. Without branches (runs 30 to 33) the top kept 2,493 internal hold buffers, most of them on its
+# memories' inputs and output ports. The branches had loaded the spine's upper tree while the slices' pins stood
+# 13 to 28 ps early (run 29); with the pins balanced (below) they are tried again (run 34).
+export MEMORY_CLOCK_LEVELS = 3
+export MEMORY_BRANCH_CELL = BUFx8_ASAP7_75t_L
+export MEMORY_CLOCK_LEAD = 40
 
 # Each slice's clock pin 160 ps ahead of the spine registers' mean at SS after the tree, release 1.3's figure at the
 # same point (495.6 and 335.3 ps). Without it the tree builder put the pins 172.7 ps ahead, spread over 14.7 ps, and
