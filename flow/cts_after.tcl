@@ -225,6 +225,26 @@ estimate_parasitics -placement
 set ::clock_report_stem 4_cts_clock_before_repair
 source $::env(FLOW_ROOT)/flow/report_clock.tcl
 
+# With KEEP_PORT_BUFFERS set, hold the buffer on each port's net (the input buffers and the output buffers that the
+# flow put at the ports) through every later repair, whose buffer removal could leave a port meeting logic directly.
+# The reset port's buffer (RESET_LAYERS_PORT) heads a tree that repair sizes, and stays free.
+if {[info exists ::env(KEEP_PORT_BUFFERS)] && $::env(KEEP_PORT_BUFFERS)} {
+  set port_buffers {}
+  set free_ports [expr {[info exists ::env(RESET_LAYERS_PORT)] ? $::env(RESET_LAYERS_PORT) : ""}]
+  foreach port [get_ports *] {
+    if {[get_full_name $port] in $free_ports} { continue }
+    set net [get_nets -quiet -of_objects $port]
+    if {![llength $net]} { continue }
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^BUF} [get_property $cell ref_name]]} { lappend port_buffers $cell }
+    }
+  }
+  set port_buffers [lsort -unique $port_buffers]
+  if {[llength $port_buffers]} { set_dont_touch $port_buffers }
+  puts "Held [llength $port_buffers] port buffers through repair"
+}
+
 # Repair setup and hold at both corners, then legalize
 repair_timing_helper
 detailed_placement

@@ -43,3 +43,9 @@ export CLOCK_ROOT_TARGET = 480
 # budgets from the spine's mean, and over both levels fab_bready, whose path recovery had taken to RVT, kept
 # +8.4 ps of setup at SS against the 10 ps margin
 export RECOVER_SETUP_MARGIN = 30
+
+# Timing repair keeps the ports' buffers: on closure run 34 it took the input buffer off fab_wready, whose port then
+# met an OR2 directly, and the sign-off run failed its port buffer check (electrical: port_buffers). Barring all
+# buffer removal instead (run 35) left rst_n into the read master's error register at -26.4 ps of setup over both
+# levels, and holding the reset port's buffer too (run 36) left it at -20.8 ps, so the reset's tree stays free.
+export KEEP_PORT_BUFFERS = 1
