@@ -443,3 +443,146 @@ error.
      - 0
      - as run 26
      - release-1.3
+   * - 28
+     - 8e5d123, release 1.4 trial (memory branches three levels up)
+     - billow_top_spare with billow_slice_spare
+     - GDS, grade ECO, flat timing
+     - flat +15.19
+     - flat 0
+     - flat +6.12 FF; skew 100.2 ps at SS, over the 100 ps allowed
+     - not kept
+     - not kept
+     - die 99,656.3
+     - release-1.4-trial
+   * - 29
+     - working tree of 8e5d123, closure run 29 (memory branches at most 40 ps ahead)
+     - billow_top_spare with billow_slice_spare
+     - GDS, grade ECO, flat timing
+     - flat +8.71
+     - flat 0
+     - flat +0.25 FF
+     - not kept
+     - not kept
+     - die 99,656.3
+     - release-1.4-closure
+   * - 30
+     - working tree of 8e5d123, closure run 30 (no memory branches in the top)
+     - billow_top_spare with billow_slice_spare
+     - GDS, grade ECO, flat timing
+     - flat +8.75
+     - flat 0
+     - flat +4.76 FF
+     - not kept
+     - not kept
+     - die 99,656.3
+     - release-1.4-closure
+   * - 31
+     - working tree of 8e5d123, closure run 31 (slices' clock pins balanced)
+     - billow_top_spare with billow_slice_spare
+     - GDS, grade ECO, flat timing
+     - flat +8.43
+     - flat 0
+     - flat +12.23 FF
+     - not kept
+     - not kept
+     - die 99,656.3
+     - release-1.4-closure
+   * - 32
+     - working tree of 8e5d123, closure run 32 (root target 480 ps)
+     - billow_slice_spare
+     - GDS, SIGNOFF PASS with --record (rows not kept)
+     - +15.2 (flat +9.47)
+     - 0
+     - +11.2 FF (flat +6.91 FF)
+     - not kept
+     - 0
+     - die 17,636.0, cells 3,665.0
+     - release-1.4-closure
+   * - 33
+     - 5ab923b, closure run 33 (setup floor before the slice's recovery)
+     - billow_slice_spare
+     - GDS, SIGNOFF PASS with --record
+     - +18.9
+     - 0
+     - +11.0 FF
+     - not kept
+     - 0
+     - die 17,636.0, cells 3,665.0
+     - release-1.4-closure
+   * - 33
+     - 5ab923b, closure run 33
+     - billow_top_spare with billow_slice_spare
+     - GDS, grade ECO, SIGNOFF PASS with --record
+     - +27.7 (flat +19.93)
+     - 0 (flat 0)
+     - +12.2 FF (flat +12.15 FF)
+     - not kept
+     - 0
+     - die 99,656.3, cells 3,224.8
+     - release-1.4-closure
+   * - 34
+     - bb1785c, closure run 34 (memory branches at both levels again)
+     - billow_slice_spare
+     - GDS, SIGNOFF PASS with --record
+     - +25.3
+     - 0
+     - +9.6 FF
+     - not kept
+     - 0
+     - die 17,636.0, cells 3,647.2
+     - release-1.4-closure
+   * - 34
+     - bb1785c, closure run 34
+     - billow_top_spare with billow_slice_spare
+     - GDS, grade ECO, SIGNOFF FAIL (electrical: a port without its buffer)
+     - +17.6 (flat +13.64)
+     - 0 (flat 0)
+     - +11.1 FF (flat +9.93 FF)
+     - not kept
+     - 0
+     - die 99,656.3, cells 3,198.7
+     - release-1.4-closure
+   * - 35
+     - working tree of bb1785c, closure run 35 (no buffer removal in the top's repair)
+     - billow_top_spare with billow_slice_spare
+     - GDS, grade ECO, flat timing
+     - flat -26.42
+     - flat -100.33
+     - flat +9.93 FF
+     - not kept
+     - not kept
+     - die 99,656.3
+     - release-1.4-closure
+   * - 36
+     - working tree of bb1785c, closure run 36 (every port buffer held)
+     - billow_top_spare with billow_slice_spare
+     - GDS, grade ECO, flat timing
+     - flat -20.76
+     - flat -112.69
+     - flat +9.93 FF
+     - not kept
+     - not kept
+     - die 99,656.3
+     - release-1.4-closure
+   * - 37
+     - c3fdb75, closure run 37 (port buffers held but the reset's)
+     - billow_slice_spare
+     - GDS, SIGNOFF PASS with --record (the slice of run 34, signed off again on its new GDS)
+     - +25.3
+     - 0
+     - +9.6 FF
+     - not kept
+     - 0
+     - die 17,636.0, cells 3,647.2
+     - release-1.4-closure
+   * - 37
+     - c3fdb75, closure run 37
+     - billow_top_spare with billow_slice_spare
+     - GDS, grade ECO, SIGNOFF PASS with --record
+     - +28.2 (flat +19.74)
+     - 0 (flat 0)
+     - +10.0 FF (flat +9.93 FF)
+     - not kept
+     - 0
+     - die 99,656.3, cells 3,223.4
+     - release-1.4-closure

@@ -26,7 +26,7 @@ one NAND2 in LVT, and a TIELO of its own that ties every input low. The spine's 
 stand only where the spine's units place registers (``SPARE_UNITS``); none stands in a
 macro keep-out or in the channels between slices, where no register stands.
 
-.. list-table:: Spare check on the closure build (run 33, ``make GRADE=spare spare-check``)
+.. list-table:: Spare check on the release's layouts (closure run 34, ``make GRADE=spare spare-check``)
    :header-rows: 1
 
    * - level
@@ -35,12 +35,12 @@ macro keep-out or in the channels between slices, where no register stands.
      - farthest register from a cluster
    * - ``billow_slice``
      - 35
-     - 420 (2.05% of 20,473 placed standard cells)
+     - 420 (2.08% of 20,210 placed standard cells)
      - 16.05 um
    * - ``billow_top`` (spine)
      - 48
-     - 576 (2.36% of 24,405)
-     - 19.65 um
+     - 576 (2.38% of 24,160)
+     - 19.50 um
 
 With 40 clusters in the top, registers stood up to 30 um from the nearest; the spine's
 rows run in narrow strips between the memories and the slices. The planted fault, a
@@ -51,10 +51,12 @@ Spare flip-flops (T1)
 ---------------------
 
 Every script that lists register clock pins leaves out the spare flip-flops by name and
-says how many, on run 33::
+says how many, on closure run 34::
 
+   check_setup: 70 items of spare flip-flops left out      (the slice's placement stage)
    check_setup: 96 items of spare flip-flops left out      (the top's placement stage)
    Root trim: 96 spare flip-flops left out                 (the top's root trim)
+   sinks_spare 376                                         (flat timing's summary: 4 x 70 + 96)
 
 Chains behind the tree (T2)
 ---------------------------

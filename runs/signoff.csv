@@ -47,18 +47,18 @@ billow_slice_lp,wire_length_um,118911
 billow_slice_spare,bench_cycles,396317
 billow_slice_spare,bench_mpixel_s_in,4400.4
 billow_slice_spare,bench_mpixel_s_out,4400.4
-billow_slice_spare,cell_area_um2,3665.02
+billow_slice_spare,cell_area_um2,3647.17
 billow_slice_spare,core_area_um2,17038
 billow_slice_spare,die_area_um2,17636
 billow_slice_spare,excepted_endpoints,0
 billow_slice_spare,exceptions,2
-billow_slice_spare,hold_slack_ns,0.011011
+billow_slice_spare,hold_slack_ns,0.009607
 billow_slice_spare,period_ns,0.909
-billow_slice_spare,power_mw,19.2399
-billow_slice_spare,setup_slack_ns,0.01887
+billow_slice_spare,power_mw,19.239
+billow_slice_spare,setup_slack_ns,0.025325
 billow_slice_spare,synth_cells,17930
 billow_slice_spare,timed_endpoints,25350
-billow_slice_spare,wire_length_um,124009
+billow_slice_spare,wire_length_um,122567
 billow_top,bench_cycles,396317
 billow_top,bench_mpixel_s_in,4400.4
 billow_top,bench_mpixel_s_out,4400.4
@@ -122,15 +122,15 @@ billow_top_lp,wire_length_um,273392
 billow_top_spare,bench_cycles,396317
 billow_top_spare,bench_mpixel_s_in,4400.4
 billow_top_spare,bench_mpixel_s_out,4400.4
-billow_top_spare,cell_area_um2,3224.8
+billow_top_spare,cell_area_um2,3223.4
 billow_top_spare,core_area_um2,24786.6
 billow_top_spare,die_area_um2,99656.3
 billow_top_spare,excepted_endpoints,0
 billow_top_spare,exceptions,2
-billow_top_spare,hold_slack_ns,0.012159
+billow_top_spare,hold_slack_ns,0.009978
 billow_top_spare,period_ns,0.909
-billow_top_spare,power_mw,103.835
-billow_top_spare,setup_slack_ns,0.027707
-billow_top_spare,synth_cells,13512
+billow_top_spare,power_mw,103.762
+billow_top_spare,setup_slack_ns,0.02821
+billow_top_spare,synth_cells,13539
 billow_top_spare,timed_endpoints,17542
-billow_top_spare,wire_length_um,279000
+billow_top_spare,wire_length_um,276367
