@@ -814,6 +814,39 @@ the design's scan type. To use a spare, take its inputs off the cluster's tie-lo
 ``spare_NN_low`` and connect its output. A change that needs a threshold swap, a larger
 drive or more than one cluster's cells of one kind within reach needs new base layers.
 
+Release 1.4's figures beside release 1.3's. Release 1.4's come from closure run 37 and its
+sign-off runs (the README, section Release 1.4); its release run has not been made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - power at SS on the bench's ``test=workload``, slice and top
+     - 19.16 and 103.12 mW
+     - 19.24 and 103.76 mW
+   * - least margin over both levels, setup at SS and hold at FF: ``bl_*`` in, out
+     - +18.8 and +26.4 ps; +62.0 and +44.8 ps
+     - +36.3 and +32.3 ps; +114.6 and +47.6 ps
+   * - the same for ``fab_*`` in, out
+     - +14.9 and +13.1 ps; +17.6 and +35.4 ps
+     - +29.3 and +16.8 ps; +31.4 and +38.7 ps
+   * - the same for ``rst_n``, ``scan_in``, ``scan_out``
+     - +28.6 and +21.5 ps; +38.8 and +15.9 ps; +62.5 and +28.6 ps
+     - +24.9 and +22.6 ps; +23.9 and +18.7 ps; +77.6 and +21.4 ps
+   * - clock insertion at SS (late derate), mean and latest sink; skew at SS and FF
+     - 531.7 and 549.7 ps; 31.8 and 31.9 ps
+     - 553.5 and 572.3 ps; 85.8 and 54.0 ps
+   * - static IR drop in the slice and the top (limits 0.6% and 2.4%)
+     - 0.25% and 0.96%
+     - 0.25% and 0.96%
+
+Release 1.4's registers are clocked about 22 ps later than release 1.3's at SS (mean
+553.5 ps), still under the neighbours' 590 ps, and its memories up to 60 ps ahead of
+their registers, which the skew includes. Its fast-corner mean (360.8 ps) stays under the
+neighbours' 389 ps.
+
 Release 1.4's views are collected in ``build/handoff/release-1.4/``, as for release 1.3,
 with the spare tables. For every release, the hand-off checks that each level's sign-off
 run read the DEF and GDS that it hands over, by digest, and passed.
