@@ -164,12 +164,14 @@ def overlaps(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
 
 
-def utilization(design, cells, settings):
+def utilization(design, cells, settings, spares=True):
     core = area_setting(settings, "CORE_AREA")
     area = 0.0
-    for component in design["components"].values():
+    for name, component in design["components"].items():
         master = component["master"]
         if master.startswith("TAPCELL") or master not in cells:
+            continue
+        if not spares and name.startswith("spare_"):
             continue
         area += cells[master]["width"] * cells[master]["height"]
     return 100.0 * area / ((core[2] - core[0]) * (core[3] - core[1]))
@@ -454,7 +456,13 @@ def main():
                          f" +/- {UTILIZATION_TOLERANCE:.0f}%")
         else:
             report.check("starting utilization", False, "no floorplan layout given")
-    print(f"INFO  placed utilization: {utilization(placed, cells, settings):.1f}% of the core", flush=True)
+    spare_count = sum(1 for name in placed["components"] if name.startswith("spare_"))
+    if spare_count:
+        print(f"INFO  placed utilization: {utilization(placed, cells, settings):.1f}% of the core with the "
+              f"{spare_count} spare cells and ties, {utilization(placed, cells, settings, spares=False):.1f}% "
+              f"without them", flush=True)
+    else:
+        print(f"INFO  placed utilization: {utilization(placed, cells, settings):.1f}% of the core", flush=True)
 
     check_outline(report, placed, cells, args.level)
     check_pins(report, placed, args.level, root)
