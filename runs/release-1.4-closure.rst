@@ -153,8 +153,10 @@ SS, the latest a slice's packer register at 572.3 ps. The spine's sinks lie with
 49.3 ps and each slice's within 72.9 ps, memories included.
 
 The own checks of ``make GRADE=spare own-checks`` all passed on run 37: the floorplan and
-outline checks, flat timing (above), insertion and skew, SLVT (none; 890 LVT of the
-slice's 20,210 cells and 1,569 of the top's 24,054), the scan shift of all 20 chains, the
+outline checks (the slice's starting utilization 52.8%, and placed 53.8% of its core with
+the 455 spares and ties, 53.4% without them, from ``make GRADE=spare check-slice``), flat
+timing (above), insertion and skew, SLVT (none; 890 LVT of the slice's 20,210 cells and
+1,569 of the top's 24,054), the scan shift of all 20 chains, the
 four-state reset checks of both levels' RTL and netlists, the recovery check (``none of
 the 1659 changed cells is a register or in the clock network`` in the slice, 3,828 in the
 top) with its planted clock buffer, and the spare check (farthest register 16.05 um from a
