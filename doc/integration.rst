@@ -814,8 +814,9 @@ the design's scan type. To use a spare, take its inputs off the cluster's tie-lo
 ``spare_NN_low`` and connect its output. A change that needs a threshold swap, a larger
 drive or more than one cluster's cells of one kind within reach needs new base layers.
 
-Release 1.4's figures beside release 1.3's. Release 1.4's come from closure run 37 and its
-sign-off runs (the README, section Release 1.4); its release run has not been made.
+Release 1.4's figures beside release 1.3's. Release 1.4's come from its release run (run 38,
+a clean checkout of 82565f0), whose layouts are those of closure run 37 byte for byte (the
+README, section Release 1.4).
 
 .. list-table::
    :header-rows: 1

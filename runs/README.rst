@@ -586,3 +586,14 @@ error.
      - 0
      - die 99,656.3, cells 3,223.4
      - release-1.4-closure
+   * - 38
+     - 82565f0, release 1.4
+     - all nine
+     - GDS, SIGNOFF PASS with --release on all nine; release 1.4's layouts identical to run 37
+     - slice +25.3, top +28.2 (flat +19.74)
+     - 0 (flat 0)
+     - slice +9.6 FF, top +10.0 FF (flat +31.18 SS, +9.93 FF)
+     - not kept
+     - 0
+     - as run 37
+     - release-1.4
