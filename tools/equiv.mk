@@ -8,11 +8,13 @@ EQUIV_SLICE_SOURCES = $(addprefix $(FLOW_ROOT)/,$(shell $(PYTHON) -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_ROOT)/designs/$(SLICE_LEVEL).json))
 EQUIV_STAGES ?= $(SLICE_DIR)/synth/stages
 
-# Prove the slice after global placement, with scan flops and stitched chains, against its RTL
+# Prove the slice after global placement, with scan flops and stitched chains, against its RTL. A third and fourth
+# argument name another netlist and other sources, a fifth of 0 compares without a planted fault, and a sixth names
+# the synthesis stages that serve as hints.
 equiv_slice = env EQUIV_TOP=billow_slice EQUIV_DIR=$(1) EQUIV_EXPECT=$(2) \
-  EQUIV_NETLIST=$(SLICE_RESULTS)/3_3_place_gp.v EQUIV_STAGES=$(EQUIV_STAGES) \
-  EQUIV_SOURCES="$(EQUIV_SLICE_SOURCES)" EQUIV_LIBS="$(strip $(CELL_LIBS_SS)) $(LIB_NLDM)/fakeram_256x128.lib" \
-  EQUIV_REMOVE_PORTS=scan_out EQUIV_FAULT_PORT=$(EQUIV_FAULT_PORT) \
+  EQUIV_NETLIST=$(or $(3),$(SLICE_RESULTS)/3_3_place_gp.v) EQUIV_STAGES=$(or $(6),$(EQUIV_STAGES)) \
+  EQUIV_SOURCES="$(or $(4),$(EQUIV_SLICE_SOURCES))" EQUIV_LIBS="$(strip $(CELL_LIBS_SS)) $(LIB_NLDM)/fakeram_256x128.lib" \
+  EQUIV_REMOVE_PORTS=scan_out EQUIV_FAULT_PORT=$(EQUIV_FAULT_PORT) EQUIV_PLANT=$(or $(5),1) \
   EQUIV_THREADS=$(FLOW_THREADS) EQUIV_WALL_SECONDS=$(EQUIV_WALL_SECONDS) \
   EQUIV_SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) $(TOOLS_DIR)/equiv/prove.sh
 

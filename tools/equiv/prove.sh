@@ -40,7 +40,8 @@ grep -vE '^(wire|memory|module|file) ' in/ref.findings || true
 
 # Copy the netlist without those outputs, and change one gate where a fault is wanted
 python3 "$tools_dir/equiv/candidate.py" "$EQUIV_NETLIST" in/net.v "${port_options[@]}"
-if [[ $expect == different ]]; then
+# EQUIV_PLANT=0 compares the netlist as it is with sources that it should differ from
+if [[ $expect == different && ${EQUIV_PLANT:-1} == 1 ]]; then
   [[ -n ${EQUIV_FAULT_PORT:-} ]] || { echo "FAIL: no output named for the planted fault"; exit 1; }
   python3 "$tools_dir/equiv/mutate.py" in/net.v "${lib_options[@]}" --port "$EQUIV_FAULT_PORT" ||
     { echo "FAIL: no gate could be changed behind $EQUIV_FAULT_PORT"; exit 1; }
