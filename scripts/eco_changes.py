@@ -62,6 +62,9 @@ def main():
     parser.add_argument("--final", required=True, help="DEF after the ECO")
     parser.add_argument("--out", required=True, help="change list to write")
     parser.add_argument("--config", help="sign-off configuration whose [frozen] except list must match")
+    parser.add_argument("--before-name", default="release 1.0", help="what the DEF before the ECO is called")
+    parser.add_argument("--metal-only", action="store_true",
+                        help="fail unless every cell, fill and taps included, and every port is as it was")
     options = parser.parse_args()
 
     log(f"reading {options.start}")
@@ -103,14 +106,14 @@ def main():
         ("cells added", len(added)), ("cells removed", len(removed)), ("cells resized", len(resized)),
         ("cells moved", len(moved)), ("ports added", len(ports_added)), ("ports removed", len(ports_removed)),
         ("ports moved", len(ports_moved)), ("clock sinks added", len(sinks)), ("nets added", len(nets_added)),
-        ("nets removed", len(nets_removed)), ("release 1.0 nets reconnected", len(reconnected)),
-        ("release 1.0 nets rerouted", len(rerouted)),
+        ("nets removed", len(nets_removed)), (f"{options.before_name} nets reconnected", len(reconnected)),
+        (f"{options.before_name} nets rerouted", len(rerouted)),
     ]
     for label, count in figures:
         lines.append(f"{label}: {count}")
     touched = len(rerouted) + len(nets_added) + len(nets_removed)
     lines.append(f"nets routed anew (rerouted, added or removed): {touched}, "
-                 f"{100.0 * touched / total_nets:.2f}% of the {total_nets} nets of release 1.0")
+                 f"{100.0 * touched / total_nets:.2f}% of the {total_nets} nets of {options.before_name}")
     lines.append("")
     for label, names, describe in (
             ("cell added", added, lambda n: after[n][0]),
@@ -128,6 +131,19 @@ def main():
     for line in lines[2:2 + len(figures) + 1]:
         log(line)
     log(f"wrote {options.out}")
+
+    # A metal-only change keeps every cell, fill and taps included, with its master, place and orientation
+    if options.metal_only:
+        differ = sorted(name for name in set(start_cells) | set(final_cells)
+                        if start_cells.get(name) != final_cells.get(name))
+        for name in differ[:20]:
+            log(f"cell {name}: {start_cells.get(name)} before, {final_cells.get(name)} after")
+        if differ or ports_added or ports_removed or ports_moved:
+            log(f"FAIL: not metal-only: {len(differ)} cells and "
+                f"{len(ports_added) + len(ports_removed) + len(ports_moved)} ports differ")
+            return 1
+        log(f"metal-only: all {len(final_cells)} cells, fill and taps included, and all {len(final_pins)} ports "
+            f"as they were")
 
     # The sign-off configuration must except exactly what the ECO removed, added to the pins and added to the tree
     if options.config:
