@@ -811,8 +811,17 @@ The spares can take these late changes on metal alone: an inverted or gated cond
 loaded net split by the buffer, and a new register or pipeline stage from the two
 flip-flops. A new flip-flop can join a scan chain beside its neighbours, since it is of
 the design's scan type. To use a spare, take its inputs off the cluster's tie-low net
-``spare_NN_low`` and connect its output. A change that needs a threshold swap, a larger
-drive or more than one cluster's cells of one kind within reach needs new base layers.
+``spare_NN_low`` and connect its output. The combinational spares and the tie nets are
+dont_touch in the layout databases, so that repair leaves them alone; clear the mark on
+the cells that a change uses, since a dont_touch cell's pins cannot be reconnected. A
+change that needs a threshold swap, a larger drive or more than one cluster's cells of
+one kind within reach needs new base layers.
+
+One such change was made as a trial in the slice, and belongs to no release (README,
+section Release 1.4): a register's D gated by another register through a NAND2 and an
+inverter of the nearest cluster. It kept every cell where release 1.4 placed it and
+every layer below the first metal, routed five nets again, and passed the sign-off
+command with the frozen check holding the slice's base layers.
 
 Release 1.4's figures beside release 1.3's. Release 1.4's come from its release run (run 38,
 a clean checkout of 82565f0), whose layouts are those of closure run 37 byte for byte (the

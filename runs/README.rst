@@ -597,3 +597,15 @@ error.
      - 0
      - as run 37
      - release-1.4
+   * - 39
+     - 57eafc1, spare trial (a change that no release carries)
+     - billow_slice_spare_trial
+     - metal-only change of run 37's routed slice through two spares, GDS, SIGNOFF PASS
+       with --record (frozen base layers against release 1.4's slice)
+     - +25.3
+     - 0
+     - +9.6 FF
+     - not run (two nets added, three routed again)
+     - 0
+     - die 17,636.0, cells 3,647.2
+     - release-1.4-spare-trial

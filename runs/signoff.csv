@@ -59,6 +59,21 @@ billow_slice_spare,setup_slack_ns,0.025325
 billow_slice_spare,synth_cells,17930
 billow_slice_spare,timed_endpoints,25350
 billow_slice_spare,wire_length_um,122567
+billow_slice_spare_trial,bench_cycles,396317
+billow_slice_spare_trial,bench_mpixel_s_in,4400.4
+billow_slice_spare_trial,bench_mpixel_s_out,4400.4
+billow_slice_spare_trial,cell_area_um2,3647.17
+billow_slice_spare_trial,core_area_um2,17038
+billow_slice_spare_trial,die_area_um2,17636
+billow_slice_spare_trial,excepted_endpoints,0
+billow_slice_spare_trial,exceptions,2
+billow_slice_spare_trial,hold_slack_ns,0.009584
+billow_slice_spare_trial,period_ns,0.909
+billow_slice_spare_trial,power_mw,19.239
+billow_slice_spare_trial,setup_slack_ns,0.025305
+billow_slice_spare_trial,synth_cells,17859
+billow_slice_spare_trial,timed_endpoints,25350
+billow_slice_spare_trial,wire_length_um,122601
 billow_top,bench_cycles,396317
 billow_top,bench_mpixel_s_in,4400.4
 billow_top,bench_mpixel_s_out,4400.4

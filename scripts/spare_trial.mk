@@ -70,6 +70,7 @@ metal-trial-layers: $(METAL_TRIAL_RESULTS)/6_final.gds
 
 metal-trial-layers-fault: $(METAL_TRIAL_RESULTS)/6_final.gds
 	@echo "== base layers of the spare trial against release 1.3's slice"
+	$(MAKE) --no-print-directory GRADE=$(LP_NAME) gds-slice
 	test -s $(BUILD_DIR)/billow_slice_lp/results/asap7/billow_slice/base/6_final.gds || \
 	  { echo "FAIL: no GDS of release 1.3's slice to compare with"; exit 1; }
 	if $(base_layers) --before $(BUILD_DIR)/billow_slice_lp/results/asap7/billow_slice/base/6_final.gds \
@@ -94,7 +95,23 @@ metal-trial-equiv: $(METAL_TRIAL_RESULTS)/6_final.gds $(METAL_TRIAL_SYNTH) $(LP_
 	@echo "== equivalence of the spare trial with release 1.4's RTL"
 	$(call equiv_slice,$(METAL_TRIAL_DIR)/equiv_before,different,$(METAL_TRIAL_RESULTS)/6_final.v,,0)
 
-metal-trial: metal-trial-changes metal-trial-layers metal-trial-layers-fault metal-trial-equiv
+# Picture of the change, with the nets whose pins changed, the two spares and the changed register highlighted
+METAL_TRIAL_IMAGE ?= $(ROOT)/doc/images/billow_slice_spare_trial.png
+.PHONY: metal-trial-image
+metal-trial-image: $(METAL_TRIAL_RESULTS)/6_final.gds metal-trial-changes
+	rm -f $(METAL_TRIAL_IMAGE)
+	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(METAL_TRIAL_RESULTS)/6_final.def IMAGE_OUT=$(METAL_TRIAL_IMAGE) \
+	  IMAGE_WIDTH=600 IMAGE_CHANGES=$(METAL_TRIAL_DIR)/changes.txt IMAGE_CELLS='spare_27_nand2_1 spare_27_inv_1 response_valid$$_SDFF_PP0_' \
+	  IMAGE_LEFS="$(TECH_LEF_FILE) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef" \
+	  $(IMAGE_EXE) -gui -no_splash $(ROOT)/flow/save_trial_image.tcl
+	test -s $(METAL_TRIAL_IMAGE) || { echo "no picture of the trial written"; exit 1; }
+
+# The sign-off command on the trial's layout and changed RTL, held to release 1.4's slice cell for cell
+.PHONY: metal-trial-signoff
+metal-trial-signoff: $(METAL_TRIAL_RESULTS)/6_final.gds $(METAL_TRIAL_SYNTH)
+	$(SIGNOFF) run signoff/billow_slice_spare_trial.toml -j $(SIGNOFF_JOBS)
+
+metal-trial: metal-trial-changes metal-trial-layers metal-trial-layers-fault metal-trial-equiv metal-trial-signoff
 	@echo "== timing of the spare trial and of release 1.4's slice"
 	grep -h "WNS\|failing endpoints\|violations" $(METAL_TRIAL_LOGS)/6_report_final.log
 	grep -h "WNS\|failing endpoints\|violations" $(SLICE_DIR)/logs/asap7/billow_slice/base/6_report_final.log
