@@ -69,6 +69,11 @@ Checks
    * - the sign-off command on the trial's layout and changed RTL
      - SIGNOFF PASS, 29 checks passed (see below)
 
+A second run of ``make spare-metal-trial`` at cc28722, with the trial's folders removed first,
+wrote the same DEF and netlist byte for byte, and its sign-off run passed all 30 checks,
+``record`` against the first run's row included (20 min 53 s in all, release 1.3's slice
+for the failing comparison rebuilt from its tree on).
+
 The first proof against the changed RTL ran with the hints of release 1.4's own synthesis
 and gave no answer after 382 s (no relation between the registers was found). The
 target therefore synthesizes the changed RTL as the slice was synthesized, in a folder of
