@@ -65,7 +65,8 @@ Checks
    * - the same netlist against release 1.4's RTL
      - different (exit 1, 20 s): the designs differ at a line-store write input in frame 133
    * - router
-     - 0 violations, no antenna
+     - 0 violations; check_antennas reports none, but the kit's LEF has no antenna rules,
+       so that step judges nothing here
    * - the sign-off command on the trial's layout and changed RTL
      - SIGNOFF PASS, 29 checks passed (see below)
 
