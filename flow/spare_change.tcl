@@ -9,7 +9,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set_thread_count $::env(NUM_CORES)
 
 set source_dir [file join .. $::env(SPARE_SOURCE_VARIANT)]
-load_design $source_dir/6_final.odb $source_dir/6_final.sdc
+set source_stage [expr {[info exists ::env(SPARE_SOURCE_STAGE)] ? $::env(SPARE_SOURCE_STAGE) : "6_final"}]
+load_design $source_dir/$source_stage.odb $source_dir/$source_stage.sdc
 set_propagated_clock [all_clocks]
 source $::env(SPARE_CHANGE_TCL)
 
@@ -69,6 +70,42 @@ proc spare_free {inst} {
   return 1
 }
 
+# Polarity of a net: the register or port that it carries, and whether inverted, through inverters and buffers
+proc polarity {net {depth 0}} {
+  if {[$net getBTerms] ne "" && [llength [$net getBTerms]] > 0} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return "true port [$bterm getName]" }
+    }
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} { return "undriven" }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  set pin [[$driver getMTerm] getName]
+  if {[regexp {^(SDF|DFF|SDFH|ASYNC)} $master]} {
+    set sense [expr {$pin eq "QN" ? "inverted" : "true"}]
+    return "$sense output $pin of [$inst getName]"
+  }
+  if {$depth < 6 && [regexp {^(INV|BUF|HB)} $master]} {
+    set input [$inst findITerm A]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+      set upstream [polarity [$input getNet] [expr {$depth + 1}]]
+      if {[string match INV* $master]} {
+        if {[string match "true *" $upstream]} {
+          set upstream "inverted [string range $upstream 5 end]"
+        } elseif {[string match "inverted *" $upstream]} {
+          set upstream "true [string range $upstream 9 end]"
+        }
+      }
+      return "$upstream, through [$inst getName] ($master)"
+    }
+  }
+  return "output $pin of [$inst getName] ($master)"
+}
+
 # Resolve every reference before anything changes, so that "pin" names the net as it was
 proc reference {ref} {
   lassign $ref kind name
@@ -100,11 +137,16 @@ foreach {use function pins} $spare_uses {
 set resolved_rewire {}
 foreach {point ref} $spare_rewire { lappend resolved_rewire $point [reference $ref] }
 
-# Take the nearest free spare of each function to the anchor, nearest cluster first
-lassign [centre [$block findInst $spare_anchor]] anchor_x anchor_y
+# Take the nearest free spare of each function to its use's anchor, nearest cluster first. A use without an anchor
+# of its own takes the change's anchor.
 set taken {}
 global_route -start_incremental
 foreach {use function pins} $spare_uses {
+  set anchor $spare_anchor
+  if {[info exists spare_anchors] && [dict exists $spare_anchors $use]} { set anchor [dict get $spare_anchors $use] }
+  set anchor_inst [$block findInst $anchor]
+  if {$anchor_inst eq "NULL"} { utl::error FLW 971 "No anchor cell $anchor for $use." }
+  lassign [centre $anchor_inst] anchor_x anchor_y
   set best ""
   foreach inst [$block getInsts] {
     if {![regexp "^spare_\\d+_${function}_\\d+\$" [$inst getName]] || [$inst getName] in $taken} { continue }
@@ -125,7 +167,7 @@ foreach {use function pins} $spare_uses {
   set low [$block findNet "spare_${cluster}_low"]
   $low setDoNotTouch 0
   puts [format "spare %s (%s) for %s, %.2f um from %s" [$best getName] [[$best getMaster] getName] $use \
-    [expr {$best_distance / double($dbu)}] $spare_anchor]
+    [expr {$best_distance / double($dbu)}] $anchor]
   foreach iterm [$best getITerms] {
     if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} { continue }
     set pin [[$iterm getMTerm] getName]
@@ -136,7 +178,11 @@ foreach {use function pins} $spare_uses {
     set net [reference_net [dict get $resolved $use $pin]]
     $iterm disconnect
     $iterm connect $net
-    puts "  [$best getName]/$pin on [$net getName]"
+    if {[$iterm isInputSignal]} {
+      puts "  [$best getName]/$pin on [$net getName]: [polarity $net]"
+    } else {
+      puts "  [$best getName]/$pin drives [$net getName]"
+    }
   }
 }
 foreach name $taken {
@@ -146,9 +192,22 @@ foreach name $taken {
 foreach {point ref} $resolved_rewire {
   set iterm [find_iterm $point]
   set net [reference_net $ref]
+  set old_net [$iterm getNet]
+  set old_polarity [polarity $old_net]
   $iterm disconnect
   $iterm connect $net
-  puts "rewired $point to [$net getName]"
+  puts "rewired $point from [$old_net getName] ($old_polarity) to [$net getName] ([polarity $net])"
+}
+
+# Distances from each anchor to the spares and to the rewired pins
+foreach name $taken {
+  lassign [centre [$block findInst $name]] x y
+  foreach {point ref} $spare_rewire {
+    set target [[find_iterm $point] getInst]
+    lassign [centre $target] target_x target_y
+    puts [format "distance from %s to %s: %.2f um" $name [$target getName] \
+      [expr {(abs($x - $target_x) + abs($y - $target_y)) / double($dbu)}]]
+  }
 }
 
 # Take the wires off every net whose pins changed, so that the router joins its pins again
@@ -162,6 +221,22 @@ foreach net [$block getNets] {
 puts "nets whose pins changed: [llength $touched]"
 foreach name $touched { puts "  changed net $name" }
 global_route -end_incremental
+
+# Read the new paths on global-route wires before detailed routing: setup at the slow corner, hold at the fast one
+if {[info exists spare_report_through]} {
+  estimate_parasitics -global_routing
+  foreach through $spare_report_through {
+    set nets [get_nets $through]
+    puts "== before detailed routing, paths through $through"
+    report_checks -through $nets -path_delay max -corner slow -format full_clock_expanded -digits 1
+    report_checks -through $nets -path_delay min -corner fast -format full_clock_expanded -digits 1
+  }
+  foreach ports $spare_report_ports {
+    puts "== before detailed routing, ports $ports"
+    report_checks -to [get_ports $ports] -path_delay max -corner slow -digits 1 -group_path_count 3
+    report_checks -to [get_ports $ports] -path_delay min -corner fast -digits 1 -group_path_count 3
+  }
+}
 
 set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
 detailed_route -output_drc $drc_report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \

@@ -24,3 +24,90 @@ $(METAL_SRC)/applied: $(METAL_DIGESTS)/src.sha256
 
 .PHONY: metal-src
 metal-src: $(METAL_SRC)/applied
+
+# Any target of release 1.5's change is made on release 1.4's build: make metal-TARGET, such as metal-layout
+metal-%:
+	$(MAKE) GRADE=$(SPARE_NAME) metal_$*
+
+ifeq ($(GRADE),$(SPARE_NAME))
+METAL_VARIANT = metal
+METAL_RESULTS = $(TOP_DIR)/results/asap7/billow_top/$(METAL_VARIANT)
+METAL_LOGS = $(TOP_DIR)/logs/asap7/billow_top/$(METAL_VARIANT)
+METAL_REPORTS = $(TOP_DIR)/reports/asap7/billow_top/$(METAL_VARIANT)
+METAL_CHANGE = $(ROOT)/eco/metal/reference_error.tcl
+METAL_THREADS ?= 8
+orfs_top_metal = $(orfs_top_routed) FLOW_VARIANT=$(METAL_VARIANT) NUM_CORES=$(METAL_THREADS)
+
+$(METAL_DIGESTS)/layout.sha256: DIGEST_INPUTS = $(FLOW_ROOT)/flow/spare_change.tcl $(METAL_CHANGE) \
+  $(FINAL_SCRIPTS_COMMON)
+
+# The change on release 1.4's final top, the database that its sign-off configuration reads after the timing ECO,
+# with no new synthesis or placement
+$(METAL_RESULTS)/6_final.gds: $(addprefix $(TOP_RESULTS)/7_eco.,odb sdc) $(METAL_DIGESTS)/layout.sha256
+	@echo "== metal-only change of release 1.4's top"
+	rm -rf $(METAL_RESULTS) $(METAL_LOGS) $(METAL_REPORTS)
+	mkdir -p $(METAL_RESULTS)
+	$(orfs_top_metal) run RUN_SCRIPT=$(FLOW_ROOT)/flow/spare_change.tcl RUN_LOG_NAME_STEM=8_metal \
+	  SPARE_SOURCE_VARIANT=base SPARE_SOURCE_STAGE=7_eco SPARE_CHANGE_TCL=$(METAL_CHANGE)
+	test -s $(METAL_RESULTS)/6_final.def || { echo "FAIL: the change wrote no layout"; exit 1; }
+	$(orfs_top_metal) do-gds
+	$(orfs_top_metal) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_final.tcl RUN_LOG_NAME_STEM=6_report_final
+	$(call report_corners,$(orfs_top) FLOW_VARIANT=$(METAL_VARIANT) NUM_CORES=$(METAL_THREADS))
+
+# Assemble it with release 1.4's slice, as release 1.4's top was
+METAL_ASSEMBLED_GDS = $(METAL_RESULTS)/6_final_assembled.gds
+$(METAL_ASSEMBLED_GDS): $(METAL_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.odb $(TOP_DIGESTS)/assembled.sha256
+	@echo "== assembled GDS of release 1.5's top"
+	test -s $(SLICE_RESULTS)/6_final.gds || { echo "FAIL: no GDS of billow_slice"; exit 1; }
+	$(KLAYOUT_PYTHON) $(FLOW_ROOT)/flow/assemble_gds.py --gds $< --block billow_slice \
+	  --block-gds $(SLICE_RESULTS)/6_final.gds --out $(METAL_RESULTS)/6_final_assembled.new.gds
+	$(KLAYOUT_PYTHON) $(FLOW_ROOT)/flow/check_assembly.py --gds $(METAL_RESULTS)/6_final_assembled.new.gds \
+	  --top billow_top --block billow_slice --copies 4 --block-gds $(SLICE_RESULTS)/6_final.gds
+	mv $(METAL_RESULTS)/6_final_assembled.new.gds $@
+
+.PHONY: metal_layout metal_changes metal_layers metal_layers_fault metal_synth metal_equiv metal_checks
+metal_layout: $(METAL_RESULTS)/6_final.gds $(METAL_ASSEMBLED_GDS)
+
+# Cells, ports and nets against release 1.4's top: no cell may differ, fill and taps included
+METAL_CHANGES = $(METAL_DIR)/changes.txt
+metal_changes: $(METAL_RESULTS)/6_final.gds
+	@echo "== change list of release 1.5"
+	mkdir -p $(METAL_DIR)
+	$(PYTHON) $(FLOW_ROOT)/scripts/eco_changes.py --start $(TOP_RESULTS)/7_eco.def \
+	  --final $(METAL_RESULTS)/6_final.def --out $(METAL_CHANGES) --metal-only --before-name "release 1.4"
+
+# The GDS's layers below the first metal against release 1.4's top, and once against release 1.3's, whose cells
+# stand elsewhere, so that the comparison is seen to fail
+metal_base_layers = $(KLAYOUT_PYTHON) $(FLOW_ROOT)/scripts/base_layers.py --top billow_top
+metal_layers: $(METAL_RESULTS)/6_final.gds
+	@echo "== base layers of release 1.5 against release 1.4"
+	$(metal_base_layers) --before $(TOP_RESULTS)/7_eco.gds --after $<
+
+metal_layers_fault: $(METAL_RESULTS)/6_final.gds
+	@echo "== base layers of release 1.5 against release 1.3's top"
+	$(MAKE) --no-print-directory GRADE=$(LP_NAME) eco-top
+	test -s $(BUILD_DIR)/billow_top_lp/results/asap7/billow_top/base/7_eco.gds || \
+	  { echo "FAIL: no GDS of release 1.3's top to compare with"; exit 1; }
+	if $(metal_base_layers) --before $(BUILD_DIR)/billow_top_lp/results/asap7/billow_top/base/7_eco.gds \
+	    --after $<; then echo "FAIL: the comparison passed another placement"; exit 1; fi
+	@echo "== the comparison failed on release 1.3's top, as it should"
+
+# The changed RTL is synthesized as release 1.4's top was, in a folder of its own, for the sign-off command's
+# equivalence checks and as hints of the proof. The inner make builds the same path with the flow's own rule.
+METAL_SYNTH_DIR = $(METAL_DIR)/top
+METAL_SYNTH = $(METAL_SYNTH_DIR)/synth/billow_top.v
+ifndef METAL_INNER
+$(METAL_SYNTH): $(METAL_SRC)/applied FORCE
+	$(MAKE) --no-print-directory GRADE=$(SPARE_NAME) METAL_INNER=1 TOP_DIR=$(METAL_SYNTH_DIR) \
+	  TOP_SOURCES="$(METAL_SOURCES)" TOP_INCLUDE_DIRS=$(METAL_SRC)/rtl $@
+endif
+metal_synth: $(METAL_SYNTH)
+
+# The changed netlist is proved equal to the changed RTL, and found different from release 1.4's RTL
+METAL_EQUIV_SOURCES = $(addprefix $(METAL_SRC)/rtl/,$(notdir $(EQUIV_TOP_SOURCES)))
+metal_equiv: $(METAL_RESULTS)/6_final.gds $(METAL_SYNTH) $(LP_SRC)/applied
+	@echo "== equivalence of release 1.5's top with its RTL"
+	$(call equiv_top,$(METAL_DIR)/equiv,equivalent,$(METAL_RESULTS)/6_final.v,$(METAL_EQUIV_SOURCES),,$(METAL_SYNTH_DIR)/synth/stages,scan_out)
+	@echo "== equivalence of release 1.5's top with release 1.4's RTL"
+	$(call equiv_top,$(METAL_DIR)/equiv_before,different,$(METAL_RESULTS)/6_final.v,,0,$(METAL_SYNTH_DIR)/synth/stages,scan_out)
+endif
