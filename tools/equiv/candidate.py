@@ -16,16 +16,24 @@ def remove_port(text, port):
         sys.exit(f"error: the netlist has no port {port}")
     ports = [item for item in ports if item != port]
     text = text[:header.start(1)] + ",\n    ".join(ports) + text[header.end(1):]
-    text, declared = re.subn(rf"^\s*output\s*(\[[^\]]*\])?\s*{name}\s*;\n", "", text, flags=re.M)
-    text, assigned = re.subn(rf"^\s*assign\s+{name}(\[\d+\])?\s*=[^;]*;\n", "", text, flags=re.M)
-    if not declared:
+    declaration = re.search(rf"^\s*output\s*(\[[^\]]*\])?\s*{name}\s*;\n", text, flags=re.M)
+    if not declaration:
         sys.exit(f"error: {port} is not declared as an output")
+    width = declaration.group(1) or ""
+    text = text[:declaration.start()] + text[declaration.end():]
+    text, assigned = re.subn(rf"^\s*assign\s+{name}(\[\d+\])?\s*=[^;]*;\n", "", text, flags=re.M)
 
-    # Refuse a port that a cell drives directly, since dropping its assigns would not free it
-    left = re.findall(rf"[^\w\\$.]{name}(?![\w$])", text)
-    if left:
-        sys.exit(f"error: {port} is still used {len(left)} times after its assigns were removed")
-    print(f"removed output {port} and its {assigned} assigns")
+    # Leave the pins of cells that drive the port directly on a wire of their own, which nothing reads
+    pattern = rf"(?<=[^\w\\$.]){name}(?![\w$])"
+    driven = len(re.findall(pattern, text))
+    if driven:
+        wire = f"{port}_unread"
+        if re.search(rf"(?<![\w$]){re.escape(wire)}(?![\w$])", text):
+            sys.exit(f"error: the netlist already has a net {wire}")
+        text = re.sub(pattern, wire, text)
+        header = re.search(r"^module\s+\S+\s*\(.*?\)\s*;\n", text, flags=re.M | re.S)
+        text = text[:header.end()] + f" wire {width} {wire};\n" + text[header.end():]
+    print(f"removed output {port}, its {assigned} assigns and {driven} cell pins on it")
     return text
 
 
