@@ -111,3 +111,60 @@ metal_equiv: $(METAL_RESULTS)/6_final.gds $(METAL_SYNTH) $(LP_SRC)/applied
 	@echo "== equivalence of release 1.5's top with release 1.4's RTL"
 	$(call equiv_top,$(METAL_DIR)/equiv_before,different,$(METAL_RESULTS)/6_final.v,,0,$(METAL_SYNTH_DIR)/synth/stages,scan_out)
 endif
+
+ifeq ($(GRADE),$(SPARE_NAME))
+# Every own check of the changed top: flat timing, insertion and threshold voltages over both levels, the chains
+# through the slices, and the reset X check of the changed RTL and its synthesis
+METAL_FLAT_DIR = $(METAL_DIR)/flat
+METAL_CHECKS_DIR = $(METAL_DIR)/checks
+METAL_SCAN_NETLIST = $(METAL_CHECKS_DIR)/netlists/billow_top_metal.v
+$(METAL_SCAN_NETLIST): $(METAL_RESULTS)/6_final.gds
+	mkdir -p $(dir $@)
+	rm -f $@
+	$(orfs_top_metal) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/scan_netlist.tcl RUN_LOG_NAME_STEM=billow_top_metal \
+	  LOG_DIR=$(METAL_CHECKS_DIR)/netlists NUM_CORES=1 NETLIST_DB=$(METAL_RESULTS)/6_final.odb NETLIST_OUT=$@ > /dev/null
+	test -s $@
+
+.PHONY: metal_level_checks metal_scan_check metal_xcheck metal_own_checks
+metal_level_checks: $(METAL_RESULTS)/6_final.gds
+	$(MAKE) -j4 flat-timing clock-insertion vt-share FLAT_DIR=$(METAL_FLAT_DIR) FLAT_FROM=flow \
+	  FLAT_TOP_NETLIST=$(METAL_RESULTS)/6_final.v flat_top_spef=$(METAL_RESULTS)/6_final.spef
+
+metal_scan_check: $(METAL_SCAN_NETLIST)
+	$(MAKE) scan-check-top CHECKS_DIR=$(METAL_CHECKS_DIR) CHECK_TOP_NETLIST=$(METAL_SCAN_NETLIST) \
+	  CHECK_SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v
+
+metal_xcheck: $(METAL_SYNTH)
+	$(MAKE) xcheck-top-grade CHECKS_DIR=$(METAL_CHECKS_DIR) GRADE_SRC=$(METAL_SRC) SYNTH_TOP_NETLIST=$(METAL_SYNTH)
+
+metal_own_checks: metal_changes metal_layers metal_layers_fault metal_level_checks metal_scan_check metal_xcheck \
+  metal_equiv metal_spare_check metal_spare_check_fault
+endif
+
+ifeq ($(GRADE),$(SPARE_NAME))
+# The spares of the changed top: the change list's spares are in use, and every other one is free as placed
+.PHONY: metal_spare_check metal_spare_check_fault
+metal_spare_check: metal_changes
+	$(spare_check) --level billow_top --clusters $(SPARE_CLUSTERS_TOP) --def $(METAL_RESULTS)/6_final.def \
+	  --record $(TOP_RESULTS)/3_spares.tsv --netlist $(METAL_RESULTS)/6_final.v --changes $(METAL_CHANGES)
+
+# Move input A of a spare that the change did not use onto the first net that feeds a register's D pin, in a copy
+# of the changed top, and check the copy with the same change list
+METAL_SPARE_FAULTS = $(METAL_CHECKS_DIR)/spares
+METAL_SPARE_PLANTED = spare_01_nand2_1
+metal_spare_check_fault: metal_changes
+	mkdir -p $(METAL_SPARE_FAULTS)
+	awk '/^NETS / { nets = 1 } \
+	  nets && sub(/ \( $(METAL_SPARE_PLANTED) A \)/, "") { removed++ } \
+	  nets && !moved && !/spare_/ && /\$$_[A-Z]*DFF[A-Z0-9_]* D \).*\+ USE SIGNAL/ { \
+	    sub(/ \+ USE SIGNAL/, " ( $(METAL_SPARE_PLANTED) A ) + USE SIGNAL"); moved = 1; \
+	    print "planted $(METAL_SPARE_PLANTED) A on net " $$2 > "/dev/stderr" } \
+	  { print } \
+	  END { exit !(removed == 1 && moved) }' $(METAL_RESULTS)/6_final.def > $(METAL_SPARE_FAULTS)/planted.def || \
+	  { echo "FAIL: the fault could not be planted in a copy of $(METAL_RESULTS)/6_final.def"; exit 1; }
+	if output=$$($(spare_check) --level billow_top --clusters $(SPARE_CLUSTERS_TOP) \
+	    --def $(METAL_SPARE_FAULTS)/planted.def --record $(TOP_RESULTS)/3_spares.tsv --changes $(METAL_CHANGES)); then \
+	  echo "$$output"; echo "FAIL: the check passed a spare input on a functional net"; exit 1; fi; \
+	$(call expect_failure,'FAIL: $(METAL_SPARE_PLANTED) input A is on functional net')
+	@echo "== the unused spare on a functional net was found"
+endif

@@ -227,6 +227,7 @@ def main():
     parser.add_argument("--status", nargs="+", default=["FIXED", "FIRM"],
                         help="placement status the spares must have in the layout")
     parser.add_argument("--lef", nargs="+", help="cell LEFs, by default the kit's under FLOW_HOME")
+    parser.add_argument("--changes", help="change list of a metal-only change, whose reconnected spares are in use")
     args = parser.parse_args()
 
     print(f"== spare check of {args.level}: {args.def_file} against {args.record}", flush=True)
@@ -286,8 +287,30 @@ def main():
         if found != each * args.clusters:
             problems.append(f"{found} {function} cells, not {each * args.clusters}")
 
-    # Hold every spare input on its cluster's tie net, and every output free
+    # Take the spares that a change list names as reconnected out of the free ones, each wired into logic
+    used = set()
+    if args.changes:
+        text = read_text(args.changes, "change list")
+        used = set(re.findall(r"^cell reconnected (spare_\d{2}_\w+)", text, re.M))
+        if not re.search(r"^cells reconnected: \d+$", text, re.M):
+            problems.append(f"the change list {args.changes} gives no count of reconnected cells")
+        for name in sorted(used):
+            if name not in spares:
+                problems.append(f"the change list names {name}, which is not a spare of this layout")
+                continue
+            cell = components[name][0]
+            low = f"spare_{spares[name][0]:02d}_low"
+            inputs = [pin_nets.get((name, pin)) for pin in signal_pins(macros, cell, "INPUT")]
+            outputs = [pin_nets.get((name, pin)) for pin in signal_pins(macros, cell, "OUTPUT")]
+            if any(net in (None, low) for net in inputs) or any(net is None for net in outputs):
+                problems.append(f"{name} is named as used, but an input is still on {low} or open, "
+                                f"or its output drives nothing")
+        print(f"   spares in use by the change list: {', '.join(sorted(used)) or 'none'}", flush=True)
+
+    # Hold every other spare input on its cluster's tie net, and every output free
     for name, (cluster, member) in sorted(spares.items()):
+        if name in used:
+            continue
         cell = components[name][0]
         low = f"spare_{cluster:02d}_low"
         for pin in signal_pins(macros, cell, "INPUT"):
@@ -429,7 +452,8 @@ def main():
         count = f"{len(problems)} problem{'s' if len(problems) > 1 else ''}"
         print(f"FAIL: {args.level}: {count} with the spares of {args.def_file}")
         sys.exit(1)
-    print(f"PASS: {args.level}: {len(spares)} spares and {len(ties)} ties in {args.clusters} clusters, free and "
+    state = f"{len(used)} in use by the change list and the rest free" if args.changes else "free"
+    print(f"PASS: {args.level}: {len(spares)} spares and {len(ties)} ties in {args.clusters} clusters, {state} and "
           f"placed as recorded, {len(registers)} registers within {args.max_distance:g} um "
           f"(largest {distance[worst]:.2f} um)")
 
