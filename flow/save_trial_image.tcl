@@ -1,5 +1,5 @@
-# Picture of the spare trial's change: the area around the cells that it wired, with those cells and the nets whose
-# pins changed highlighted
+# Picture of a metal-only change: the area around the cells that it wired, with those cells and the nets whose pins
+# changed highlighted
 
 foreach lef $::env(IMAGE_LEFS) {
   if {[file exists $lef]} { read_lef $lef }
@@ -14,8 +14,9 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 set block [ord::get_db_block]
+set pattern [expr {[info exists ::env(IMAGE_NEW_NETS)] ? $::env(IMAGE_NEW_NETS) : "spare_trial_*"}]
 foreach net [$block getNets] {
-  if {[string match spare_trial_* [$net getName]] && [$net getName] ni $nets} { lappend nets [$net getName] }
+  if {[string match $pattern [$net getName]] && [$net getName] ni $nets} { lappend nets [$net getName] }
 }
 puts "nets of the change: $nets"
 

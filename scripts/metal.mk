@@ -168,3 +168,24 @@ metal_spare_check_fault: metal_changes
 	$(call expect_failure,'FAIL: $(METAL_SPARE_PLANTED) input A is on functional net')
 	@echo "== the unused spare on a functional net was found"
 endif
+
+ifeq ($(GRADE),$(SPARE_NAME))
+# Pictures of the change: the whole top with its spare clusters marked, and the area around the change with the
+# used spare, the rewired gate and the nets routed again highlighted
+METAL_IMAGE ?= $(ROOT)/doc/images/billow_top_metal.png
+METAL_IMAGE_TOP ?= $(ROOT)/doc/images/billow_top_metal_spares.png
+METAL_IMAGE_LEFS = $(TECH_LEF_FILE) $(CELL_LEFS) $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef) \
+  $(SLICE_ABSTRACT)/billow_slice.lef
+METAL_IMAGE_CELLS = spare_00_nand2_0 _21680_ u_dist.bl_stat_err\\[0\\]$$_SDFF_PP0_ u_dist.bl_stat_err\\[1\\]$$_SDFF_PP0_
+.PHONY: metal_image
+metal_image: metal_changes
+	rm -f $(METAL_IMAGE) $(METAL_IMAGE_TOP)
+	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(METAL_RESULTS)/6_final.def IMAGE_OUT=$(METAL_IMAGE) \
+	  IMAGE_WIDTH=600 IMAGE_CHANGES=$(METAL_CHANGES) IMAGE_NEW_NETS=reference_error \
+	  IMAGE_CELLS='$(METAL_IMAGE_CELLS)' IMAGE_LEFS="$(METAL_IMAGE_LEFS)" \
+	  $(IMAGE_EXE) -gui -no_splash $(ROOT)/flow/save_trial_image.tcl
+	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(METAL_RESULTS)/6_final.def IMAGE_OUT=$(METAL_IMAGE_TOP) \
+	  IMAGE_WIDTH=600 IMAGE_CHANGES=$(METAL_CHANGES) IMAGE_LEFS="$(METAL_IMAGE_LEFS)" \
+	  $(IMAGE_EXE) -gui -no_splash $(ROOT)/flow/save_spares_image.tcl
+	test -s $(METAL_IMAGE) && test -s $(METAL_IMAGE_TOP) || { echo "no picture of the change written"; exit 1; }
+endif
