@@ -72,10 +72,8 @@ proc spare_free {inst} {
 
 # Polarity of a net: the register or port that it carries, and whether inverted, through inverters and buffers
 proc polarity {net {depth 0}} {
-  if {[$net getBTerms] ne "" && [llength [$net getBTerms]] > 0} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return "true port [$bterm getName]" }
-    }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { return "true, from port [$bterm getName]" }
   }
   set driver ""
   foreach iterm [$net getITerms] {
@@ -87,17 +85,17 @@ proc polarity {net {depth 0}} {
   set pin [[$driver getMTerm] getName]
   if {[regexp {^(SDF|DFF|SDFH|ASYNC)} $master]} {
     set sense [expr {$pin eq "QN" ? "inverted" : "true"}]
-    return "$sense output $pin of [$inst getName]"
+    return "$sense, from $pin of [$inst getName]"
   }
   if {$depth < 6 && [regexp {^(INV|BUF|HB)} $master]} {
     set input [$inst findITerm A]
     if {$input ne "NULL" && [$input getNet] ne "NULL"} {
       set upstream [polarity [$input getNet] [expr {$depth + 1}]]
       if {[string match INV* $master]} {
-        if {[string match "true *" $upstream]} {
-          set upstream "inverted [string range $upstream 5 end]"
-        } elseif {[string match "inverted *" $upstream]} {
-          set upstream "true [string range $upstream 9 end]"
+        if {[string match "true,*" $upstream]} {
+          set upstream "inverted[string range $upstream 4 end]"
+        } elseif {[string match "inverted,*" $upstream]} {
+          set upstream "true[string range $upstream 8 end]"
         }
       }
       return "$upstream, through [$inst getName] ($master)"
@@ -141,6 +139,18 @@ foreach {point ref} $spare_rewire { lappend resolved_rewire $point [reference $r
 # of its own takes the change's anchor.
 set taken {}
 global_route -start_incremental
+
+# Read the named ports on global-route wires before the change, to set beside the same reports after it
+proc report_ports {when} {
+  if {![info exists ::spare_report_ports]} { return }
+  estimate_parasitics -global_routing
+  foreach ports $::spare_report_ports {
+    puts "== $when the change, ports $ports"
+    report_checks -to [get_ports $ports] -path_delay max -corner slow -digits 1 -format end -group_path_count 20
+    report_checks -to [get_ports $ports] -path_delay min -corner fast -digits 1 -format end -group_path_count 20
+  }
+}
+report_ports before
 foreach {use function pins} $spare_uses {
   set anchor $spare_anchor
   if {[info exists spare_anchors] && [dict exists $spare_anchors $use]} { set anchor [dict get $spare_anchors $use] }
@@ -199,11 +209,17 @@ foreach {point ref} $resolved_rewire {
   puts "rewired $point from [$old_net getName] ($old_polarity) to [$net getName] ([polarity $net])"
 }
 
-# Distances from each anchor to the spares and to the rewired pins
+# Distances from each spare to the rewired cells and to any other cells that the change names
 foreach name $taken {
   lassign [centre [$block findInst $name]] x y
-  foreach {point ref} $spare_rewire {
-    set target [[find_iterm $point] getInst]
+  set targets {}
+  foreach {point ref} $spare_rewire { lappend targets [[find_iterm $point] getInst] }
+  foreach other [expr {[info exists spare_report_cells] ? $spare_report_cells : {}}] {
+    set inst [$block findInst $other]
+    if {$inst eq "NULL"} { utl::error FLW 972 "No cell $other to measure to." }
+    lappend targets $inst
+  }
+  foreach target $targets {
     lassign [centre $target] target_x target_y
     puts [format "distance from %s to %s: %.2f um" $name [$target getName] \
       [expr {(abs($x - $target_x) + abs($y - $target_y)) / double($dbu)}]]
@@ -231,12 +247,8 @@ if {[info exists spare_report_through]} {
     report_checks -through $nets -path_delay max -corner slow -format full_clock_expanded -digits 1
     report_checks -through $nets -path_delay min -corner fast -format full_clock_expanded -digits 1
   }
-  foreach ports $spare_report_ports {
-    puts "== before detailed routing, ports $ports"
-    report_checks -to [get_ports $ports] -path_delay max -corner slow -digits 1 -group_path_count 3
-    report_checks -to [get_ports $ports] -path_delay min -corner fast -digits 1 -group_path_count 3
-  }
 }
+report_ports after
 
 set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
 detailed_route -output_drc $drc_report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \

@@ -139,6 +139,32 @@ foreach {kind label} {max setup min hold} {
   close $channel
 }
 
+# Report the paths through named nets and to named ports, for a change that a run has to read
+foreach name [expr {[info exists ::env(FLAT_THROUGH)] ? $::env(FLAT_THROUGH) : {}}] {
+  set nets [get_nets -quiet $name]
+  if {![llength $nets]} { error "flat timing: no net $name to report through" }
+  with_output_to_variable paths {
+    report_checks -through $nets -path_delay [expr {$flat(role) eq "slow" ? "max" : "min"}] \
+      -format full_clock_expanded -fields {slew cap} -digits 2
+  }
+  set channel [open $flat(out)/through_$name.rpt w]
+  puts $channel $paths
+  close $channel
+  regexp -line {^\s*(-?[0-9.]+)\s+slack} $paths -> slack
+  puts "through $name: slack $slack ps"
+}
+foreach pattern [expr {[info exists ::env(FLAT_TO_PORTS)] ? $::env(FLAT_TO_PORTS) : {}}] {
+  set ports [get_ports -quiet $pattern]
+  if {![llength $ports]} { error "flat timing: no port $pattern to report" }
+  with_output_to_variable paths {
+    report_checks -to $ports -path_delay [expr {$flat(role) eq "slow" ? "max" : "min"}] -format end \
+      -group_path_count 100 -digits 2
+  }
+  set channel [open $flat(out)/to_[string map {* all} $pattern].rpt w]
+  puts $channel $paths
+  close $channel
+}
+
 # Read the uncertainty that the constraints put on each check from the worst path
 foreach {kind label} {max setup min hold} {
   with_output_to_variable paths { report_checks -path_delay $kind -format full_clock_expanded -digits 3 }

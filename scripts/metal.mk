@@ -109,7 +109,7 @@ metal_equiv: $(METAL_RESULTS)/6_final.gds $(METAL_SYNTH) $(LP_SRC)/applied
 	@echo "== equivalence of release 1.5's top with its RTL"
 	$(call equiv_top,$(METAL_DIR)/equiv,equivalent,$(METAL_RESULTS)/6_final.v,$(METAL_EQUIV_SOURCES),,$(METAL_SYNTH_DIR)/synth/stages,scan_out)
 	@echo "== equivalence of release 1.5's top with release 1.4's RTL"
-	$(call equiv_top,$(METAL_DIR)/equiv_before,different,$(METAL_RESULTS)/6_final.v,,0,$(METAL_SYNTH_DIR)/synth/stages,scan_out)
+	$(call equiv_top,$(METAL_DIR)/equiv_before,different,$(METAL_RESULTS)/6_final.v,,0,,scan_out)
 endif
 
 ifeq ($(GRADE),$(SPARE_NAME))
@@ -127,8 +127,17 @@ $(METAL_SCAN_NETLIST): $(METAL_RESULTS)/6_final.gds
 
 .PHONY: metal_level_checks metal_scan_check metal_xcheck metal_own_checks
 metal_level_checks: $(METAL_RESULTS)/6_final.gds
-	$(MAKE) -j4 flat-timing clock-insertion vt-share FLAT_DIR=$(METAL_FLAT_DIR) FLAT_FROM=flow \
+	env FLAT_THROUGH=reference_error FLAT_TO_PORTS='bl_*' \
+	  $(MAKE) -j4 flat-timing clock-insertion vt-share FLAT_DIR=$(METAL_FLAT_DIR) FLAT_FROM=flow \
 	  FLAT_TOP_NETLIST=$(METAL_RESULTS)/6_final.v flat_top_spef=$(METAL_RESULTS)/6_final.spef
+	grep -h "^through" $(METAL_FLAT_DIR)/func_*.log
+
+# The blender group's margins of release 1.4's top, beside which the change's stubs are read
+.PHONY: metal_ports_before
+metal_ports_before: $(TOP_RESULTS)/7_eco.v
+	env FLAT_TO_PORTS='bl_*' $(MAKE) -j2 $(METAL_DIR)/flat_before/func_SS/summary.tsv \
+	  $(METAL_DIR)/flat_before/func_FF/summary.tsv FLAT_DIR=$(METAL_DIR)/flat_before FLAT_FROM=flow \
+	  FLAT_TOP_NETLIST=$(TOP_RESULTS)/7_eco.v flat_top_spef=$(TOP_RESULTS)/7_eco.spef
 
 metal_scan_check: $(METAL_SCAN_NETLIST)
 	$(MAKE) scan-check-top CHECKS_DIR=$(METAL_CHECKS_DIR) CHECK_TOP_NETLIST=$(METAL_SCAN_NETLIST) \

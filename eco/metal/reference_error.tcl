@@ -19,4 +19,6 @@ set spare_rewire {
 }
 # Paths read before detailed routing
 set spare_report_through {reference_error}
-set spare_report_ports {bl_stat_err* bl_stat_valid bl_stat_ref}
+set spare_report_ports {bl_*}
+# Cells whose distance from each spare is read
+set spare_report_cells {u_dist.bl_stat_err[0]$_SDFF_PP0_ u_dist.bl_stat_err[1]$_SDFF_PP0_ u_parser.cfg_ref$_DFFE_PP_}
