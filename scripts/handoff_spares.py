@@ -9,8 +9,11 @@ import sys
 
 RECORD_HEADER = ["instance", "function", "cell", "x", "y", "orient", "cluster"]
 TABLE_HEADER = ["instance", "function", "cell", "x", "y"]
+USED_HEADER = TABLE_HEADER + ["used"]
 SPARE = re.compile(r"spare_(\d\d)_([a-z0-9]+)_(\d+)")
 TIE = re.compile(r"spare_(\d\d)_tie")
+RECONNECTED = re.compile(r"^cell reconnected (\S+) (\S+)$", re.M)
+COUNT = re.compile(r"^(cells \w+|ports \w+|nets \w+): (\d+)$", re.M)
 ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
 
 
@@ -169,14 +172,123 @@ def check_clusters(components, clusters, def_path):
     return expected, {suffix: cell for suffix, cell in first.items() if suffix != "tie"}, first["tie"]
 
 
-def spare_table(def_path, record_path, clusters=None):
-    """Rows of the spare table, the number of clusters, the cells of one cluster by instance suffix and the tie
-    cell."""
+def read_changes(path):
+    """Counts of a change list, and the spares that it names as reconnected with their cells."""
+    if not os.path.isfile(path):
+        raise Failure(f"the change list {path} is missing")
+    with open(path) as handle:
+        text = handle.read()
+    counts = {name: int(value) for name, value in COUNT.findall(text)}
+    if "cells reconnected" not in counts:
+        raise Failure(f"{path} gives no count of reconnected cells, so it is not a change list")
+    named = {instance: cell for instance, cell in RECONNECTED.findall(text) if instance.startswith("spare_")}
+    log(f"   {len(named)} spares named as reconnected in {path}: {', '.join(sorted(named)) or 'none'}")
+    return counts, named
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def read_spare_nets(path):
+    """Every net of the DEF that reaches a spare_ component, as its list of (instance, pin)."""
+    with open(path) as handle:
+        text = handle.read()
+    start = re.search(r"^NETS \d+ ;", text, re.M)
+    end = re.search(r"^END NETS", text[start.end():], re.M) if start else None
+    if not start or not end:
+        raise Failure(f"{path} has no complete NETS section")
+    nets = {}
+    for statement in text[start.end():start.end() + end.start()].split(";"):
+        if "spare_" not in statement:
+            continue
+        head = re.split(r"\s\+\s", statement, maxsplit=1)[0]
+        words = head.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        pins = [(unescape(owner), pin) for owner, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+        if any(owner.startswith("spare_") for owner, _ in pins):
+            nets[unescape(words[1])] = pins
+    log(f"   {len(nets)} nets reach a spare in {path}")
+    return nets
+
+
+def spare_use(components, nets, def_path, named=None, change_path=None):
+    """The spares wired into logic, which must be exactly those that the change list names.
+
+    A free spare has every connected pin on its cluster's tie net. A spare in use has none there, each input
+    that its free twins tie low on a net with other pins, and at least one more pin driving a net.
+    """
+    named = named or {}
+    pins_of = {}
+    for net, pins in nets.items():
+        for owner, pin in pins:
+            if owner in components:
+                pins_of.setdefault(owner, {})[pin] = (net, len(pins))
+
+    # Learn each cell's inputs from its free spares
+    spares = {instance: name_parts(instance) for instance in components if name_parts(instance)[1] != "tie"}
+    tied = {}
+    inputs = {}
+    for instance, (cluster, _) in spares.items():
+        low = f"spare_{cluster:02d}_low"
+        connected = {pin: net for pin, (net, count) in pins_of.get(instance, {}).items() if count > 1}
+        tied[instance] = {pin for pin, net in connected.items() if net == low}
+        if tied[instance] and len(tied[instance]) == len(connected):
+            inputs.setdefault(components[instance]["cell"], set()).update(tied[instance])
+
+    problems = []
+    used = set()
+    where = f" in {change_path}" if change_path else ""
+    for name, cell in sorted(named.items()):
+        if name not in spares:
+            problems.append(f"the change list{where} names {name}, which is not a spare of {def_path}")
+        elif components[name]["cell"] != cell:
+            problems.append(f"the change list{where} names {name} as a {cell}, and the DEF has a "
+                            f"{components[name]['cell']}")
+    for instance, (cluster, _) in sorted(spares.items()):
+        cell = components[instance]["cell"]
+        low = f"spare_{cluster:02d}_low"
+        connected = {pin: net for pin, (net, count) in pins_of.get(instance, {}).items() if count > 1}
+        if instance not in named:
+            if len(tied[instance]) != len(connected) or not connected:
+                wired = ", ".join(f"{pin} on {net}" for pin, net in sorted(connected.items()) if net != low)
+                problems.append(f"{instance} is wired into logic in {def_path} ({wired or 'no pin on ' + low}), "
+                                "but no change list names it as reconnected")
+            continue
+        if cell not in inputs:
+            problems.append(f"no free {cell} in {def_path} shows which pins of {instance} are inputs")
+            continue
+        missing = sorted(inputs[cell] - set(connected))
+        on_tie = sorted(tied[instance])
+        outputs = sorted(set(connected) - inputs[cell])
+        if missing or on_tie or not outputs:
+            found = [f"input {pin} {'is on ' + low if pin in on_tie else 'is open'}" for pin in on_tie + missing]
+            found += [] if outputs else ["its output drives nothing"]
+            problems.append(f"the change list{where} names {instance} as reconnected, but {def_path} does not "
+                            f"show it wired: {', '.join(found)}")
+            continue
+        used.add(instance)
+    if problems:
+        more = f"\n  and {len(problems) - 20} more" if len(problems) > 20 else ""
+        raise Failure(f"the spares in use disagree with the change list:\n  " + "\n  ".join(problems[:20]) + more)
+    log(f"   {len(used)} spares wired into logic as the change list names them, {len(spares) - len(used)} free")
+    return used
+
+
+def spare_table(def_path, record_path, clusters=None, mark_used=False, change_path=None):
+    """Rows of the spare table, the number of clusters, the cells of one cluster by instance suffix, the tie cell
+    and, when the use is marked, the spares in use."""
     log(f"== spares of {def_path}")
     record = read_record(record_path)
     units, components = read_components(def_path)
     check_record(record, units, components, def_path, record_path)
     count, cluster_cells, tie_cell = check_clusters(components, clusters, def_path)
+    used = None
+    counts = None
+    if mark_used or change_path:
+        counts, named = read_changes(change_path) if change_path else (None, {})
+        used = spare_use(components, read_spare_nets(def_path), def_path, named, change_path)
     rows = []
     for instance in sorted(components):
         _, function = name_parts(instance)
@@ -184,14 +296,17 @@ def spare_table(def_path, record_path, clusters=None):
             continue
         placed = components[instance]
         rows.append([instance, function, placed["cell"], number(placed["x_um"]), number(placed["y_um"])])
-    return {"rows": rows, "clusters": count, "cells": cluster_cells, "tie": tie_cell}
+        if used is not None:
+            rows[-1].append("yes" if instance in used else "no")
+    return {"rows": rows, "clusters": count, "cells": cluster_cells, "tie": tie_cell, "used": used,
+            "changes": counts}
 
 
 def write_table(path, rows):
     os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
     with open(path, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(TABLE_HEADER)
+        writer.writerow(USED_HEADER if rows and len(rows[0]) == len(USED_HEADER) else TABLE_HEADER)
         writer.writerows(rows)
     log(f"== {len(rows)} spares in {path}")
 
@@ -201,11 +316,15 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="the level's DEF")
     parser.add_argument("--record", required=True, help="the flow's spare record of the same stage or earlier")
     parser.add_argument("--clusters", type=int, help="number of spare clusters of the level, if it is to be checked")
+    parser.add_argument("--changes", help="change list of a metal-only change, whose reconnected spares are in use")
+    parser.add_argument("--mark-used", action="store_true",
+                        help="add the column used, also without a change list, where every spare must be free")
     parser.add_argument("--out", required=True, help="spare table to write")
     args = parser.parse_args()
 
     try:
-        write_table(args.out, spare_table(args.def_path, args.record, args.clusters)["rows"])
+        write_table(args.out, spare_table(args.def_path, args.record, args.clusters, args.mark_used,
+                                          args.changes)["rows"])
     except Failure as failure:
         print(f"FAIL: {failure}", file=sys.stderr)
         return 1
