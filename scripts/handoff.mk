@@ -78,6 +78,25 @@ HANDOFF_14_SPARES = \
   --spare-def billow_slice=$(HANDOFF_14_SLICE).def --spare-record billow_slice=$(HANDOFF_14_SLICE_SPARES) \
   --spare-def billow_top=$(HANDOFF_14_TOP).def --spare-record billow_top=$(HANDOFF_14_TOP_SPARES)
 
+# Release 1.5: release 1.4's final top changed on metal alone through its spares, with release 1.4's slice and
+# constraints. The change list marks which spares of the top are in use, and the slice uses none.
+HANDOFF_15_NAME = 1.5
+HANDOFF_15_TOP ?= $(BUILD_DIR)/billow_top_$(SPARE_NAME)/results/asap7/billow_top/metal/6_final
+HANDOFF_15_TOP_GDS ?= $(HANDOFF_15_TOP)_assembled.gds
+HANDOFF_15_TOP_CONSTRAINTS ?= $(HANDOFF_14_TOP_CONSTRAINTS)
+HANDOFF_15_SLICE ?= $(HANDOFF_14_SLICE)
+HANDOFF_15_SLICE_ABSTRACT ?= $(HANDOFF_14_SLICE_ABSTRACT)
+HANDOFF_15_SLICE_CONSTRAINTS ?= $(HANDOFF_14_SLICE_CONSTRAINTS)
+HANDOFF_15_SIGNOFF_SLICE ?= $(HANDOFF_14_SIGNOFF_SLICE)
+HANDOFF_15_SIGNOFF_TOP ?= signoff/billow_top_metal.toml
+HANDOFF_15_SIGNOFF_RUNS ?= $(word 1,$(HANDOFF_14_SIGNOFF_RUNS)) $(BUILD_DIR)/signoff/billow_top_metal
+HANDOFF_15_COMPARE = $(HANDOFF_14_COMPARE)
+HANDOFF_15_CHANGES ?= $(METAL_DIR)/changes.txt
+HANDOFF_15_SPARES = \
+  --spare-def billow_slice=$(HANDOFF_15_SLICE).def --spare-record billow_slice=$(HANDOFF_14_SLICE_SPARES) \
+  --spare-def billow_top=$(HANDOFF_15_TOP).def --spare-record billow_top=$(HANDOFF_14_TOP_SPARES) \
+  --spare-changes billow_top=$(HANDOFF_15_CHANGES)
+
 # Power of each level from its sign-off run, as RELEASE:LEVEL=RUN. The earlier releases' runs are compared when they
 # are in the build folder, and the README says so when they are not.
 handoff_power_run = $(1):$(2)=$(word $(3),$(HANDOFF_$(subst .,,$(1))_SIGNOFF_RUNS))
@@ -89,6 +108,8 @@ handoff_power_found = $(if $(wildcard $(word $(3),$(HANDOFF_$(subst .,,$(1))_SIG
 HANDOFF_14_POWER = $(call handoff_power_run,1.4,billow_slice,1) $(call handoff_power_run,1.4,billow_top,2) \
   $(foreach release,1.3 1.1,$(call handoff_power_found,$(release),billow_slice,1) \
     $(call handoff_power_found,$(release),billow_top,2))
+HANDOFF_15_POWER = $(call handoff_power_run,1.5,billow_slice,1) $(call handoff_power_run,1.5,billow_top,2) \
+  $(call handoff_power_found,1.4,billow_slice,1) $(call handoff_power_found,1.4,billow_top,2)
 
 # Folders and views of the release that a rule collects, set by its HANDOFF_RELEASE
 handoff_name = $(HANDOFF_$(HANDOFF_RELEASE)_NAME)
@@ -127,7 +148,7 @@ handoff_resolve = $(PYTHON) $(FLOW_ROOT)/scripts/resolved_sdc.py --pnr $(PNR_EXE
 # Check that each level's sign-off run passed and recorded the digests of the layout handed over
 handoff_runs = $(PYTHON) $(FLOW_ROOT)/scripts/handoff_runs.py --root $(FLOW_ROOT)
 
-HANDOFF_RELEASES = 1.1 1.2 1.3 1.4
+HANDOFF_RELEASES = 1.1 1.2 1.3 1.4 1.5
 .PHONY: handoff handoff-check-fault $(addprefix handoff-,$(HANDOFF_RELEASES)) \
   $(addprefix handoff-views-,$(HANDOFF_RELEASES))
 
@@ -137,12 +158,13 @@ handoff $(addprefix handoff-,$(HANDOFF_RELEASES)) $(addprefix handoff-views-,$(H
 else
 
 # Every release in turn, because the 1,200 MHz grade's make and release 1.1's both write release 1.1's sources, and
-# releases 1.2 to 1.4 are compared with release 1.1's views
+# releases 1.2 to 1.5 are compared with release 1.1's views
 handoff:
 	$(MAKE) --no-print-directory handoff-1.1
 	$(MAKE) --no-print-directory handoff-1.2
 	$(MAKE) --no-print-directory handoff-1.3
 	$(MAKE) --no-print-directory handoff-1.4
+	$(MAKE) --no-print-directory handoff-1.5
 	$(MAKE) --no-print-directory handoff-check-fault
 
 # The slice's views are checked against the hashes of release 1.0 first, because the folder's README states that
@@ -162,11 +184,17 @@ handoff-1.4:
 	$(MAKE) --no-print-directory GRADE=$(SPARE_NAME) final eco-top
 	$(MAKE) --no-print-directory handoff-views-1.4
 
+handoff-1.5:
+	$(MAKE) --no-print-directory GRADE=$(SPARE_NAME) final eco-top
+	$(MAKE) --no-print-directory metal-layout metal-changes
+	$(MAKE) --no-print-directory handoff-views-1.5
+
 # Collect a release's views as they stand into a fresh folder, which appears only when every view is in it
 handoff-views-1.1: HANDOFF_RELEASE = 11
 handoff-views-1.2: HANDOFF_RELEASE = 12
 handoff-views-1.3: HANDOFF_RELEASE = 13
 handoff-views-1.4: HANDOFF_RELEASE = 14
+handoff-views-1.5: HANDOFF_RELEASE = 15
 $(addprefix handoff-views-,$(HANDOFF_RELEASES)):
 	@echo "== release $(handoff_name) hand-off into $(handoff_out)"
 	rm -rf $(handoff_out) $(handoff_out).new $(handoff_work)

@@ -115,7 +115,50 @@ RELEASES = {
         "power_against": ("1.3", "1.1"),
         "spares": True,
     },
+    "1.5": {
+        "top_stage": "metal 6_final (release 1.5) of billow_top_spare",
+        "slice_final": "6_final (release 1.4) of billow_slice_spare",
+        "slice_abstract": "6_abstract (release 1.4) of billow_slice_spare",
+        "slice_constraints": "constraints/ of the commit (release 1.4)",
+        "top_constraints": "constraints/ of the commit (release 1.4)",
+        "top_change": " with the release 1.5 metal change",
+        "period_ps": 909,
+        "intro": [
+            f"{BLOCK} Release 1.5 is release 1.4 with one change of function, made on the metal and via layers "
+            "of the top alone. This folder holds the views of release 1.5 that you need to integrate it, and the "
+            "place and use of every spare cell.",
+            "Release 1.5 is a drop-in replacement for release 1.4. Its top has the same cells in the same places "
+            "as release 1.4's top after the timing ECO, and only the metal and via layers differ. The change "
+            "list that ``make handoff`` read counts no cell added, removed, resized or moved. The slice is "
+            f"release 1.4's, unchanged. {DROP_IN}",
+            "In release 1.4, only an error response to a write (``bl_stat_err[0]``) forced ``bl_stat_ref`` to 0 "
+            "for the next frame. In release 1.5, an error response to a read (``bl_stat_err[1]``) does so too, "
+            "so a read error in frame n takes the reference away from frame n+1, as a write error does. The "
+            "error bits themselves keep their timing and meaning.",
+        ],
+        "origin": "They are release 1.4's own files in ``constraints/`` of the commit, named after the level with "
+                  "the suffix ``_spare``, because the metal change needs no new constraint.",
+        "placed": "The top's pins equal release 1.1's pin table row for row, so the positions remain a fixed "
+                  "interface.",
+        "resolved_names": " They have the names of release 1.1's resolved files, so a script that reads those needs "
+                          "no change.",
+        "power_against": ("1.4",),
+        "spares": True,
+        "metal_only": True,
+        "spare_uses": {
+            "billow_slice": {},
+            "billow_top": {
+                "spare_00_nand2_0": "ORs the two error bits (``bl_stat_err``) into the parser's reference "
+                                    "register. It takes the inverted outputs (``QN``) of both error registers and "
+                                    "drives pin C of the parser's OR5 (``_21680_``), which read bit 0 alone in "
+                                    "release 1.4",
+            },
+        },
+    },
 }
+# Counts of a metal-only change list that must be zero
+METAL_ONLY_COUNTS = ("cells added", "cells removed", "cells resized", "cells moved", "ports added",
+                     "ports removed", "ports moved")
 MODE_WORDS = {"func": "function mode", "shift": "shift mode"}
 CORNERS = ("SS", "TT", "FF")
 
@@ -971,13 +1014,16 @@ def runs_section(rows):
     ]
 
 
-def read_spares(release, name, defs, records, run_rows):
+def read_spares(release, name, defs, records, changes, run_rows):
     """Each level's spare table from the DEF that its sign-off run read, or None for a release without spares."""
     if not release.get("spares"):
-        if defs or records:
-            raise Failure(f"release {name} has no spare cells, so --spare-def and --spare-record have nothing to "
-                          "go into")
+        if defs or records or changes:
+            raise Failure(f"release {name} has no spare cells, so --spare-def, --spare-record and --spare-changes "
+                          "have nothing to go into")
         return None
+    uses = release.get("spare_uses")
+    if changes and uses is None:
+        raise Failure(f"release {name} uses no spare, so --spare-changes has nothing to go into")
     found = {}
     for level in LEVELS:
         if level not in defs or level not in records:
@@ -986,7 +1032,28 @@ def read_spares(release, name, defs, records, run_rows):
         if os.path.realpath(defs[level]) not in checked:
             raise Failure(f"the spares of {level} are taken from {defs[level]}, which is not the DEF that its "
                           "sign-off run was checked against")
-        found[level] = handoff_spares.spare_table(defs[level], records[level])
+        if uses is not None and uses.get(level) and level not in changes:
+            raise Failure(f"release {name} uses spares of {level}, so it needs the change list of {level}")
+        found[level] = handoff_spares.spare_table(defs[level], records[level], mark_used=uses is not None,
+                                                  change_path=changes.get(level))
+        if uses is None:
+            continue
+
+        # Hold the spares in use to those that the README describes, and the change to metal alone
+        described = set(uses.get(level, {}))
+        if found[level]["used"] != described:
+            raise Failure(f"{level} has the spares {', '.join(sorted(found[level]['used'])) or 'none'} in use, "
+                          f"where release {name} describes {', '.join(sorted(described)) or 'none'}")
+        counts = found[level]["changes"]
+        if counts is not None and release.get("metal_only"):
+            changed = [f"{counts[key]} {key}" for key in METAL_ONLY_COUNTS if counts.get(key)]
+            missing = [key for key in METAL_ONLY_COUNTS if key not in counts]
+            if changed or missing:
+                raise Failure(f"release {name} is a metal-only change, but the change list {changes[level]} "
+                              f"counts {', '.join(changed) or 'nothing for ' + ', '.join(missing)}")
+            print(f"== the change list {changes[level]} counts no cell or port added, removed, resized or moved")
+        found[level]["uses"] = uses.get(level, {})
+        found[level]["change_list"] = changes.get(level)
     return found
 
 
@@ -1006,29 +1073,47 @@ def spares_section(spares):
             "",
         ]
     ties = " and ".join(sorted({f"``{spares[level]['tie']}``" for level in LEVELS}))
+    marked = all(spares[level]["used"] is not None for level in LEVELS)
+    columns = "function, its cell and the lower left corner of the cell (x and y in um)"
+    uses = [f"``{instance}`` of the {level.split('_')[1]} {what}" for level in LEVELS
+            for instance, what in sorted(spares[level].get("uses", {}).items())] if marked else []
     lines = [
         "Spare cells",
         "-----------",
         "",
         *paragraph("Both levels hold clusters of spare cells for later metal changes. "
                    "``spares/LEVEL.spares.csv`` lists every spare of the level, one row an instance, with its "
-                   "function, its cell and the lower left corner of the cell (x and y in um), in the level's own "
-                   "coordinates. The slice's table is drawn as R0. In a slice placed MY, the cell's x within the "
+                   + (f"{columns}, in the level's own coordinates, and in the column ``used`` whether the "
+                      "release uses it (``yes``) or leaves it free (``no``)." if marked else
+                      f"{columns}, in the level's own coordinates.")
+                   + " The slice's table is drawn as R0. In a slice placed MY, the cell's x within the "
                    "slice becomes the slice's width less x less the cell's width."),
-        *table(["level", "clusters", "spares", "table"],
+        *table(["level", "clusters", "spares", *(["in use"] if marked else []), "table"],
                [[f"``{level}``", spares[level]["clusters"], len(spares[level]["rows"]),
-                 f"``{SPARES.format(level=level)}``"] for level in LEVELS]),
+                 *([len(spares[level]["used"])] if marked else []), f"``{SPARES.format(level=level)}``"]
+                for level in LEVELS]),
         "",
+        *(paragraph(f"The release uses {'one spare' if len(uses) == 1 else f'{len(uses)} spares'}. "
+                    + " ".join(f"{use[0].upper()}{use[1:]}." for use in uses)) if uses else []),
         *clusters,
         *paragraph(f"Each cluster also holds a tie-low cell ``spare_CC_tie`` ({ties}), which holds "
-                   "the inputs of the cluster's spares low and is not in the tables. The flip-flops are the "
-                   "design's scan flip-flop and belong to no scan chain. The routed netlists in ``netlist/`` give "
-                   "every connection."),
+                   f"the inputs of the cluster's {'free ' if marked else ''}spares low and is not in the tables. "
+                   "The flip-flops are the design's scan flip-flop and belong to no scan chain. The routed "
+                   "netlists in ``netlist/`` give every connection."),
         *paragraph("``make handoff`` wrote each table from the level's final DEF, the one that its sign-off run "
                    "read, and checked it against the flow's record of where detailed placement put each spare "
                    "(``3_spares.tsv``). Every spare of the record is in the DEF with its cell, place and orientation, "
                    "and the DEF holds no other spare."),
     ]
+    if marked:
+        lists = [f"``{spares[level]['change_list']}`` for the {level.split('_')[1]}"
+                 for level in LEVELS if spares[level]["change_list"]]
+        lines += paragraph("It took the use of each spare from the nets of the same DEF. A spare in use has no "
+                           "input on its cluster's tie net, every input on a net of the design and its output "
+                           "driving one, and a free spare has every connected pin on the tie net. The spares in "
+                           "use must be exactly those that the change list names as reconnected "
+                           f"({' and '.join(lists) or 'none given'}). A level without a change list must have "
+                           "every spare free.")
     return lines
 
 
@@ -1199,6 +1284,8 @@ def main():
     parser.add_argument("--spare-def", action="append", metavar="LEVEL=DEF", help="the DEF of a level's spares")
     parser.add_argument("--spare-record", action="append", metavar="LEVEL=TSV",
                         help="the flow's record of where a level's spares were placed")
+    parser.add_argument("--spare-changes", action="append", metavar="LEVEL=TXT",
+                        help="the change list of a level whose spares the release uses")
     args = parser.parse_args()
 
     try:
@@ -1230,7 +1317,12 @@ def main():
         run_rows = read_run_checks(args.run_checks)
         check_run_files(run_rows, sources)
         spares = read_spares(release, args.release, pairs(args.spare_def, "--spare-def"),
-                             pairs(args.spare_record, "--spare-record"), run_rows)
+                             pairs(args.spare_record, "--spare-record"), pairs(args.spare_changes, "--spare-changes"),
+                             run_rows)
+        for found in (spares or {}).values():
+            if found.get("change_list"):
+                found["change_list"] = os.path.relpath(os.path.abspath(found["change_list"]),
+                                                       os.path.abspath(args.root))
         head, changes = checkout(args.root)
         print(f"== commit {head}{' with uncommitted changes' if changes else ''}")
 
@@ -1306,8 +1398,11 @@ def main():
             path = SPARES.format(level=level)
             handoff_spares.write_table(os.path.join(args.out, path), found["rows"])
             stage = release["slice_final"] if level == "billow_slice" else release["top_stage"]
+            marked = found["used"] is not None
             entries.append((path, f"spare cells of the {level.split('_')[1]} with function, cell and lower-left "
-                                  "corner", f"COMPONENTS of the DEF from {stage}, checked against its 3_spares.tsv"))
+                                  f"corner{', and whether the release uses each' if marked else ''}",
+                            f"COMPONENTS of the DEF from {stage}, checked against its 3_spares.tsv"
+                            f"{'; use from its NETS' if marked else ''}"))
 
         supply_pins = [pin for pin in lef_pins.values() if pin["use"] in ("power", "ground")]
         supplies = " and ".join(
