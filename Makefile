@@ -40,7 +40,7 @@ include $(ROOT)/scripts/spare_trial.mk
 include $(ROOT)/scripts/metal.mk
 include $(ROOT)/scripts/grade.mk
 
-.PHONY: help cases test-model bench-slice bench-top early-slice early-top early-eco equiv-slice ci
+.PHONY: help cases test-model test-handoff bench-slice bench-top early-slice early-top early-eco equiv-slice ci
 
 help:
 	@echo "make ci          what continuous integration runs"
@@ -56,6 +56,10 @@ help:
 # Regenerate the bench's case files from the reference model
 cases:
 	$(PYTHON) model/gen_cases.py
+
+# Test the hand-off's spare tables
+test-handoff:
+	$(PYTHON) -m pytest -q tests/test_handoff_spares.py
 
 # Test the reference model
 test-model:
@@ -100,7 +104,7 @@ early-eco: synth-eco
 	$(SIGNOFF) run signoff/billow_top_eco.toml -j $(SIGNOFF_JOBS) \
 	  --early $(ECO_SYNTH) --out $(BUILD_DIR)/signoff/early_eco
 
-ci: test-model xcheck-slice-rtl xcheck-top-rtl eco-src test-model-eco
+ci: test-model test-handoff xcheck-slice-rtl xcheck-top-rtl eco-src test-model-eco
 	mkdir -p $(BUILD_DIR)/signoff
 	$(MAKE) -j3 ci-function
 	$(MAKE) eco-unit ci-slice equiv-slice scan-check-slice early-slice early-top early-eco

@@ -149,7 +149,7 @@ handoff_resolve = $(PYTHON) $(FLOW_ROOT)/scripts/resolved_sdc.py --pnr $(PNR_EXE
 handoff_runs = $(PYTHON) $(FLOW_ROOT)/scripts/handoff_runs.py --root $(FLOW_ROOT)
 
 HANDOFF_RELEASES = 1.1 1.2 1.3 1.4 1.5
-.PHONY: handoff handoff-check-fault $(addprefix handoff-,$(HANDOFF_RELEASES)) \
+.PHONY: handoff handoff-check-fault handoff-spares-fault $(addprefix handoff-,$(HANDOFF_RELEASES)) \
   $(addprefix handoff-views-,$(HANDOFF_RELEASES))
 
 ifneq ($(GRADE),)
@@ -166,6 +166,7 @@ handoff:
 	$(MAKE) --no-print-directory handoff-1.4
 	$(MAKE) --no-print-directory handoff-1.5
 	$(MAKE) --no-print-directory handoff-check-fault
+	$(MAKE) --no-print-directory handoff-spares-fault
 
 # The slice's views are checked against the hashes of release 1.0 first, because the folder's README states that
 # they are unchanged
@@ -259,3 +260,19 @@ handoff-check-fault:
 	  echo "$$output"; echo "FAIL: the check passed a DEF whose digest differs from its run's"; exit 1; fi; \
 	$(call expect_failure,$(handoff_fault_changed))
 	@echo "== the run check failed on both mismatched runs"
+
+# The spare table must fail on release 1.4's top with release 1.5's change list, which names spare_00_nand2_0 where
+# that DEF still ties both its inputs low
+handoff_fault_spare = 'names spare_00_nand2_0 as reconnected, but \S*7_eco.def does not show it wired: input A is on \
+  spare_00_low, input B is on spare_00_low, its output drives nothing'
+handoff-spares-fault:
+	@echo "== spare table of release 1.4's top with release 1.5's change list"
+	mkdir -p $(HANDOFF_FAULT)
+	for file in $(HANDOFF_14_TOP).def $(HANDOFF_14_TOP_SPARES) $(HANDOFF_15_CHANGES); do \
+	  test -f $$file || { echo "FAIL: $$file is missing, so the check can't be tried on it"; exit 1; }; \
+	done
+	if output=$$($(PYTHON) $(FLOW_ROOT)/scripts/handoff_spares.py --def $(HANDOFF_14_TOP).def \
+	    --record $(HANDOFF_14_TOP_SPARES) --changes $(HANDOFF_15_CHANGES) --out $(HANDOFF_FAULT)/spares.csv 2>&1); then \
+	  echo "$$output"; echo "FAIL: the table marked a spare as used that the DEF leaves tied low"; exit 1; fi; \
+	$(call expect_failure,$(handoff_fault_spare))
+	@echo "== the spare table failed on a change list that its DEF does not show"
