@@ -504,7 +504,8 @@ stripe of 2,048 columns, at one pixel per cycle each way. It must do the followi
   ``bl_stat_ref`` telling whether reference pixels follow. The block forces
   ``bl_stat_ref`` to 0 for the first frame after reset and after a height change, so
   the blender must go by ``bl_stat_ref`` and not by the flag it sent. In release 1.1 it
-  also forces it to 0 for the frame after one whose writes got an error response.
+  also forces it to 0 for the frame after one whose writes got an error response, and in
+  release 1.5 after one whose reads got an error response as well.
 - In release 1.1, read ``bl_stat_err`` with each ``bl_stat_valid``. Bit 0 set means that
   a write of the previous frame was refused, so the frame now applied has no reference
   (``bl_stat_ref`` is 0 as well). Bit 1 set means that a read of the previous frame got
@@ -860,6 +861,15 @@ neighbours' 389 ps.
 Release 1.4's views are collected in ``build/handoff/release-1.4/``, as for release 1.3,
 with the spare tables. For every release, the hand-off checks that each level's sign-off
 run read the DEF and GDS that it hands over, by digest, and passed.
+
+Release 1.5's views are collected in ``build/handoff/release-1.5/``. Release 1.5 is a
+drop-in replacement for release 1.4: its top has the same cells in the same places, only
+the metal and via layers differ, and the slice and the constraints are release 1.4's. A
+read error in frame n now forces ``bl_stat_ref`` to 0 for frame n+1, as a write error
+does. A blender that goes by ``bl_stat_ref``, as the interface requires, needs no change.
+The spare tables
+have a column ``used``, which marks the one spare in use (``spare_00_nand2_0`` of the
+top, which ORs both error bits into the parser's reference register).
 
 Estimates and open items
 ------------------------
