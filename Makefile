@@ -48,10 +48,11 @@ help:
 	@echo "make test-model  the reference model's own tests"
 	@echo "make final       both levels to GDS; make eco-top, the top's timing ECO"
 	@echo "make eco-release11  the release 1.1 ECO of the routed top; make eco-checks, its own checks"
-	@echo "make signoff     every level from a clean build, both grades and releases 1.3 and 1.4, the sign-off command and the own checks"
+	@echo "make signoff     every level from a clean build, both grades and releases 1.3 to 1.5, the sign-off command and the own checks"
 	@echo "make handoff     the views for chip integration, one folder for each release in build/handoff"
 	@echo "make grade-TARGET  TARGET for the 1,200 MHz grade, such as grade-final or grade-own-checks"
 	@echo "make lp-TARGET, make spare-TARGET  TARGET for release 1.3 or release 1.4"
+	@echo "make metal-layout, make metal-own_checks  release 1.5's change of release 1.4's top on metal, its checks"
 
 # Regenerate the bench's case files from the reference model
 cases:
@@ -118,7 +119,7 @@ bumps: $(TOP_RESULTS)/6_final.def
 	$(PYTHON) scripts/bump_sources.py --def $< --out signoff/billow_top.bumps.toml
 
 # Build every level to GDS, the top's timing ECO and the release 1.1 ECO included, and run the sign-off command and
-# the project's own checks on release 1.0, the release 1.1 ECO, the 1,200 MHz grade and releases 1.3 and 1.4
+# the project's own checks on release 1.0, the release 1.1 ECO, the 1,200 MHz grade and releases 1.3 to 1.5
 ECO_NETLIST = $(TOP_RESULTS)/7_eco.v
 ECO_SPEF = $(TOP_RESULTS)/7_eco.spef
 .PHONY: signoff
@@ -142,3 +143,6 @@ signoff: final eco-top eco-release11
 	$(SIGNOFF) run signoff/billow_slice_spare.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/billow_top_spare.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) GRADE=spare own-checks
+	$(MAKE) metal-layout metal-synth
+	$(SIGNOFF) run signoff/billow_top_metal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) metal-own_checks

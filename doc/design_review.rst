@@ -11,7 +11,10 @@ implementation started (G1 to G5). Release 1.3, release 1.1 implemented again wi
 clock gates for lower power, was reviewed once by reading alone before its trial
 (P1 to P3). Release 1.4, release 1.3 implemented again with spare cells and fewer hold
 buffers, was reviewed once from the plan and the project's scripts and records, before
-its trial (T1 and T2).
+its trial (T1 and T2). Release 1.5, a change of release 1.4's routed top on metal alone
+that lets a read error take the next frame's reference away, was reviewed twice from the
+plan and the built project's documents, RTL, records, build files and bench, before its
+change was made (M1 to M5).
 
 A case is serious when it can hang the block, write outside the buffers, corrupt the
 reference frame or fail timing on silicon, and minor otherwise. Bench runs are named as
@@ -373,3 +376,59 @@ until it passes.
      - the reorder's own trace (``Reorder: chain scan_in[3] keeps 1491 flip-flops and
        its ends``), the scan shift simulation through all 20 chains and the slice's
        sign-off setup on its scan outputs (``runs/release-1.4-trial.rst``)
+   * - M1
+     - The status registers are the kit's scan flip-flops, which have only QN, so the nets
+       at the registers carry the inverted error bits. A NOR2 of those nets gives the AND
+       of the errors: with no error it reads as an error, and after two clean frames of
+       the same height ``bl_stat_ref`` would be 0.
+     - medium
+     - The gate follows the polarity of the nets that are there. The parser's OR5 reads
+       the true bit 0 on its pin C, so one NAND2 of the two QN nets gives the OR. The
+       change script traces each net it connects to its register and prints the
+       polarity (``inverted, from QN of u_dist.bl_stat_err[0]``).
+     - the proof of the changed netlist against release 1.5's RTL (``make
+       metal-equiv``), and the bench run ``test=reads`` on the routed netlist in the
+       sign-off command's gate-level simulation (run 40)
+   * - M2
+     - A grade name builds both levels again, so a new grade would have synthesized and
+       laid out a new top. The trial's script read ``6_final``, which for the top is the
+       layout before its timing ECO, so the ECO's hold buffers would count as removed
+       cells, and the levels check would find a slice GDS that no run had read.
+     - high
+     - The change is a flow variant (``metal``) of release 1.4's top that reads
+       ``7_eco``, the database that ``billow_top_spare`` signs off. The [frozen] start of
+       ``billow_top_metal`` is that DEF, and its slice entry is ``billow_top_spare``'s.
+     - the change list against ``7_eco.def`` (0 of 86,437 cells changed) and the
+       frozen and levels checks of ``billow_top_metal`` (run 40)
+   * - M3
+     - One case file cannot serve both rules. ``errors.hex`` expects the reference on
+       after record 1's read errors, so release 1.5 fails it, and writing it again from
+       the changed model breaks it for releases 1.1 to 1.4.
+     - high
+     - ``errors.hex`` stays. Release 1.5 runs ``referrors.hex``, the same stimulus with
+       the changed model's expectations, and its new cases, from its own design file.
+     - ``billow_top_spare`` passes with ``errors.hex``; the [[fault]]
+       ``release15_on_errors_case`` of ``billow_top_metal`` (release 1.5's RTL on
+       ``errors.hex``) fails the bench (run 40)
+   * - M4
+     - With the gate beside the parser, the whole new route would load the QN of
+       ``bl_stat_err[1]``'s flip-flop, which also drives its pin path (94.5 ps clock to
+       output in the port margins record), against the group's least margin of 114.6 ps.
+     - medium
+     - The gate is a spare beside the status registers (``spare_00_nand2_0``, 9.2 and
+       15.5 um away), so the registers take short stubs, and the gate's own output drives
+       the 22 um route to the parser. The script takes an anchor for each spare.
+     - flat timing over both levels: the new path +510.5 ps setup at SS and +80.3 ps
+       hold at FF; ``bl_stat_err[1]`` +95.2 ps at SS against release 1.4's +135.3 ps
+       (run 40)
+   * - M5
+     - The status is sampled at one edge and the bits clear at the next. The first read
+       address is taken at that next edge and its first beat one edge later, so its bit
+       rises three edges after the clear, and a mutant in which the clear beats the set
+       passes the first-beat case.
+     - low
+     - The specification gives the margin. The bench asserts that no read beat is
+       transferred from a packet's check to the edge after its status, and the status
+       register's unit test keeps the race with that mutant.
+     - ``make metal-unit`` (the mutant fails the unit test) and the bench with the
+       assertion (run 40)
