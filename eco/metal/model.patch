@@ -3,7 +3,7 @@ Release 1.5 model: a read error forces the next frame's reference off, and the c
 diff -ruN a/model/README.rst b/model/README.rst
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -21,6 +21,12 @@
+@@ -21,6 +21,13 @@
  Errors). A region that took a refused write is dropped from the model's memory, so that
  no later frame can decode it.
  
@@ -11,12 +11,13 @@ diff -ruN a/model/README.rst b/model/README.rst
 +bits that force it (``FORCING_RELEASE_15`` by default, ``FORCING_RELEASE_11`` for release
 +1.1's rule), and the generator writes ``errors`` by release 1.1's rule and every other
 +error run by release 1.5's. A record can also ask for a reset of the block before its
-+packet (flag bit 3), which the bench applies once the block is idle.
++packet (flag bit 3), which the bench applies once the block is idle, and for its reads to
++be answered at the fabric's least latency of one cycle (flag bit 4).
 +
  Stripe dump
  -----------
  
-@@ -122,6 +128,13 @@
+@@ -122,6 +129,13 @@
       - release 1.1 only: frames from 0xC00 of 32 rows, in the case file format with error
         words; a negative error index in the run's code counts back from the frame's last
         write response or read beat
@@ -47,19 +48,20 @@ diff -ruN a/model/block.py b/model/block.py
  
      def __init__(self, style, seed, rows, header, packet, sofs=None, reset_point=0,
 -                 damage=None, errors=()):
-+                 damage=None, errors=(), reset_before=False):
++                 damage=None, errors=(), reset_before=False, least_latency=False):
          self.style = style
          self.seed = seed & bm.MASK32
          self.rows = rows
-@@ -23,6 +27,7 @@
+@@ -23,6 +27,8 @@
          self.reset_point = reset_point
          self.damage = damage
          self.errors = list(errors)
 +        self.reset_before = reset_before
++        self.least_latency = least_latency
  
      def packet_words(self):
          return [(sof << 14) | word for word, sof in zip(self.packet, self.sofs)]
-@@ -106,17 +111,23 @@
+@@ -106,17 +112,26 @@
          self.words_taken = None
          self.status = 0
          self.errors = []
@@ -70,7 +72,10 @@ diff -ruN a/model/block.py b/model/block.py
          return int(self.accepted) | int(self.reference) << 1 | int(self.checked) << 2
  
  
++# Bench controls in the flags: a reset before the packet, and reads answered at the
++# fabric's least latency
 +RESET_BEFORE_FLAG = 1 << 3
++LEAST_LATENCY_FLAG = 1 << 4
 +
 +
  class Block:
@@ -84,7 +89,7 @@ diff -ruN a/model/block.py b/model/block.py
          self.index = bm.TileIndex()
          self.memory = {}
          self.reset()
-@@ -129,6 +140,8 @@
+@@ -129,6 +144,8 @@
  
      def run(self, record):
          result = FrameResult()
@@ -93,7 +98,7 @@ diff -ruN a/model/block.py b/model/block.py
          if record.damage is not None and record.reset_point:
              raise ValueError("read damage in a frame cut by a reset")
          packet, reason = bm.check_packet(record.packet, record.sofs, self.segments)
-@@ -146,14 +159,15 @@
+@@ -146,14 +163,15 @@
          if packet.frame != record.header & 0x3FFF:
              raise ValueError("header word differs from the packet's frame number")
  
@@ -112,7 +117,7 @@ diff -ruN a/model/block.py b/model/block.py
          self.error_bits = 0
          result.buffer = self.applied % 2
          self.applied += 1
-@@ -241,6 +255,9 @@
+@@ -241,6 +259,9 @@
          placed = []
          for error in record.errors:
              stream = error.slice_number
@@ -132,7 +137,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 -from model.block import (DECERR, EXOKAY, SLVERR, Block, ErrorResponse,  # noqa: E402
 -                         FrameRecord, ReadDamage)
 +from model.block import (DECERR, EXOKAY, FORCING_RELEASE_11, FORCING_RELEASE_15,  # noqa: E402
-+                         RESET_BEFORE_FLAG, SLVERR, Block, ErrorResponse, FrameRecord,
++                         LEAST_LATENCY_FLAG, RESET_BEFORE_FLAG, SLVERR, Block, ErrorResponse, FrameRecord,
 +                         ReadDamage)
  
  
@@ -176,12 +181,12 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
 -    def add(self, style, seed, rows, packet, sofs=None, reset_point=0, damage=None, errors=()):
 +    def add(self, style, seed, rows, packet, sofs=None, reset_point=0, damage=None, errors=(),
-+            reset_before=False):
++            reset_before=False, least_latency=False):
          if errors and not self.error_words:
              raise ValueError(f"{self.name}: error responses need the release 1.1 case file")
          record = FrameRecord(style, seed, rows, self.frame, packet, sofs, reset_point, damage,
 -                             errors)
-+                             errors, reset_before)
++                             errors, reset_before, least_latency)
          result = self.block.run(record)
          self.records.append(record)
          self.results.append(result)
@@ -196,25 +201,27 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
      def add_frame(self, style, seed, rows, budget, qstart, reference, reset_point=0, dark=False,
 -                  damage=None, errors=()):
-+                  damage=None, errors=(), reset_before=False):
++                  damage=None, errors=(), reset_before=False, least_latency=False):
          packet = self.packet(rows // bm.TILE_HEIGHT, budget, qstart, reference,
                               self.tables(dark))
          return self.add(style, seed, rows, packet, reset_point=reset_point, damage=damage,
 -                        errors=errors)
-+                        errors=errors, reset_before=reset_before)
++                        errors=errors, reset_before=reset_before, least_latency=least_latency)
  
      def write(self, folder):
          magic = bm.CASE_MAGIC_ERRORS if self.error_words else bm.CASE_MAGIC
-@@ -90,6 +102,8 @@
+@@ -90,6 +102,10 @@
          for record, result in zip(self.records, self.results):
              packet = record.packet_words()
              flags = result.flags | record.style << 8 | record.damage_flags()
 +            if record.reset_before:
 +                flags |= RESET_BEFORE_FLAG
++            if record.least_latency:
++                flags |= LEAST_LATENCY_FLAG
              words += [flags, record.seed, record.rows, record.header, record.reset_point,
                        len(packet)]
              words += packet
-@@ -100,7 +114,10 @@
+@@ -100,7 +116,10 @@
                  words += [error.word() for error in result.errors]
          path = os.path.join(folder, f"{self.name}.hex")
          with open(path, "w") as out:
@@ -226,7 +233,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
              for word in words:
                  out.write(f"{word & bm.MASK32:08x}\n")
          return path, len(words)
-@@ -296,22 +313,24 @@
+@@ -296,22 +315,24 @@
      return case
  
  
@@ -261,7 +268,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
      # Both bits stay up across a rejected packet
      packet = case.packet(1, 300, 6, True)
-@@ -321,28 +340,123 @@
+@@ -321,28 +342,124 @@
      # The write errors force the reference off once, and the next frame reads again
      case.add_frame(bm.STYLE_BANDED, 0xC004, 32, 300, 6, True)
      case.add_frame(bm.STYLE_SMOOTH, 0xC005, 32, 300, 6, True,
@@ -344,10 +351,11 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +
 +def firstbeat():
 +    """Read errors on beat 0 of every slice, so that the frame's first beat at the pins
-+    carries one, whichever slice the fabric serves first."""
++    carries one, whichever slice the fabric serves first, with the frame's reads answered
++    at the fabric's least latency."""
 +    case = metal_case("firstbeat", 0xF00)
 +    case.add_frame(bm.STYLE_BANDED, 0xF000, 32, 300, 6, False)
-+    case.add_frame(bm.STYLE_BANDED, 0xF001, 32, 300, 6, True,
++    case.add_frame(bm.STYLE_BANDED, 0xF001, 32, 300, 6, True, least_latency=True,
 +                   errors=[read_error(s, 0, SLVERR) for s in range(bm.SLICES)])
 +    case.add_frame(bm.STYLE_BANDED, 0xF002, 32, 300, 6, True)
 +    case.add_frame(bm.STYLE_BANDED, 0xF003, 32, 300, 6, True)
@@ -394,7 +402,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  def main():
-@@ -355,7 +469,7 @@
+@@ -355,7 +472,7 @@
      names = args.run or RUN_NAMES
      os.makedirs(args.out, exist_ok=True)
      start = time.perf_counter()
