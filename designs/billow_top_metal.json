@@ -68,12 +68,7 @@
       "+test=firstcycle",
       "+test=corrupt",
       "+test=stalls",
-      "+test=referrors",
-      "+test=readerror",
-      "+test=readwrite",
-      "+test=firstbeat",
-      "+test=readreset",
-      "+test=readbadpacket"
+      "+test=reads +cases=referrors,readerror,readwrite,firstbeat,readreset,readbadpacket"
     ],
     "timescale": "1ns/1ps"
   },
