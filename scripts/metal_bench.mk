@@ -44,3 +44,21 @@ metal-unit: $(METAL_SRC)/applied
 	    echo "FAIL: the unit test does not catch the mutant with +seed=$$seed"; exit 1; fi; \
 	  echo "mutant +seed=$$seed: $$(grep -c '^FAIL' $(METAL_UNIT_DIR)/mutant.$$seed.log) checks failed, as expected"; \
 	done
+
+# Planted faults, each of which the bench must catch (the [[fault]] entries of the
+# configuration): release 1.5's RTL on errors.hex, release 1.4's RTL on readerror.hex and
+# a mutant that drops bit 1 from the reference condition, on the release 1.5 cases
+.PHONY: metal-bench-faults
+metal-bench-faults: $(METAL_SRC)/applied $(LP_SRC)/applied
+	mkdir -p $(BUILD_DIR)/signoff
+	$(SIGNOFF) run signoff/billow_top_metal.toml -j $(CI_FUNCTION_JOBS) --only faults \
+	  --out $(BUILD_DIR)/signoff/metal_bench_faults > $(BUILD_DIR)/signoff/metal_bench_faults.log 2>&1; \
+	  status=$$?; cat $(BUILD_DIR)/signoff/metal_bench_faults.log; exit $$status
+
+# Function checks of release 1.5 for continuous integration
+.PHONY: ci-function-metal
+ci-function-metal: $(METAL_SRC)/applied
+	mkdir -p $(BUILD_DIR)/signoff
+	$(SIGNOFF) run signoff/billow_top_metal.toml -j $(CI_FUNCTION_JOBS) --only lock,design,bench \
+	  --out $(BUILD_DIR)/signoff/ci_metal_function > $(BUILD_DIR)/signoff/ci_metal_function.log 2>&1; \
+	  status=$$?; cat $(BUILD_DIR)/signoff/ci_metal_function.log; exit $$status

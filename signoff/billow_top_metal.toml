@@ -105,3 +105,19 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 123
+
+# Planted faults of release 1.5's function, each caught by the bench
+[[fault]]
+name = "release15_on_errors_case"
+build = "make metal-src && sed -i 's#\"+test=reads [^\"]*\"#\"+test=errors\"#' designs/billow_top_metal.json"
+fails = "bench:run/test=errors"
+
+[[fault]]
+name = "release14_on_readerror_case"
+build = "make lp-src metal-src && sed -i -e 's#build/billow_metal/src/rtl/#build/billow_lp/src/rtl/#' -e 's#\"+test=reads [^\"]*\"#\"+test=readerror\"#' designs/billow_top_metal.json"
+fails = "bench:run/test=readerror"
+
+[[fault]]
+name = "read_error_dropped"
+build = "make metal-src && patch -d build/billow_metal/src -p1 --batch < tests/faults/read_error_dropped.patch"
+fails = "bench:run/test=reads,cases=referrors,readerror,readwrite,firstbeat,readreset,readbadpacket"
