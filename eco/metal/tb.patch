@@ -435,7 +435,7 @@ diff -ruN a/tb/stream_monitor.sv b/tb/stream_monitor.sv
  
    // Cycle model of bl_stat_err: the value due at the coming edge, and the errors
    // transferred at the last edge, which show one edge later
-@@ -53,6 +62,22 @@
+@@ -53,6 +62,25 @@
    int clear_collisions;
    int status_edges;
  
@@ -447,6 +447,9 @@ diff -ruN a/tb/stream_monitor.sv b/tb/stream_monitor.sv
 +  bit window_open;
 +  bit window_last;
 +  int windows_closed;
++  longint last_beat_cycle;
++  longint least_check_gap;
++  longint least_first_beat;
 +
 +  // Edges from the status of a frame to its first read address, first read beat and the
 +  // rise of that beat's error bit
@@ -458,7 +461,7 @@ diff -ruN a/tb/stream_monitor.sv b/tb/stream_monitor.sv
    bit [3:0] waiting;
    bit [14:0] waiting_word [STREAMS];
    int first_cycles_checked;
-@@ -70,6 +95,19 @@
+@@ -70,6 +98,22 @@
      stat_frame_sample = '0;
      stat_err_sample = '0;
      error_taken_sample = '0;
@@ -471,6 +474,9 @@ diff -ruN a/tb/stream_monitor.sv b/tb/stream_monitor.sv
 +    window_open = 1'b0;
 +    window_last = 1'b0;
 +    windows_closed = 0;
++    last_beat_cycle = -1;
++    least_check_gap = -1;
++    least_first_beat = -1;
 +    first_address_cycle = -1;
 +    first_beat_cycle = -1;
 +    first_beat_error = 1'b0;
@@ -478,7 +484,7 @@ diff -ruN a/tb/stream_monitor.sv b/tb/stream_monitor.sv
      status_known = 1'b0;
      status_due = '0;
      status_rise = '0;
-@@ -98,6 +136,10 @@
+@@ -98,6 +142,10 @@
      stat_err_sample <= stat_err;
      error_taken_sample <= {rvalid === 1'b1 && rready === 1'b1 && rresp != 2'b00,
                             bvalid === 1'b1 && bready === 1'b1 && bresp != 2'b00};
@@ -489,7 +495,7 @@ diff -ruN a/tb/stream_monitor.sv b/tb/stream_monitor.sv
    end
  
    always @(posedge clk) begin
-@@ -163,6 +205,63 @@
+@@ -163,6 +211,71 @@
      if (stat_valid_sample === 1'b1)
        status_cycle = edge_cycle;
  
@@ -505,8 +511,14 @@ diff -ruN a/tb/stream_monitor.sv b/tb/stream_monitor.sv
 +        packet_words_taken = 0;
 +        window_open = 1'b1;
 +        check_cycle = edge_cycle;
++        if (last_beat_cycle >= 0 && (least_check_gap < 0 || check_cycle - last_beat_cycle < least_check_gap))
++          least_check_gap = check_cycle - last_beat_cycle;
++        last_beat_cycle = -1;
 +      end
 +    end
++
++    if (read_beat_sample && !edge_reset)
++      last_beat_cycle = edge_cycle;
 +
 +    // Check that no read beat moves from a packet's check to one edge after its status
 +    if (edge_reset) begin
@@ -537,6 +549,8 @@ diff -ruN a/tb/stream_monitor.sv b/tb/stream_monitor.sv
 +      if (read_beat_sample && first_beat_cycle < 0) begin
 +        first_beat_cycle = edge_cycle;
 +        first_beat_error = error_taken_sample[1];
++        if (least_first_beat < 0 || first_beat_cycle - status_cycle < least_first_beat)
++          least_first_beat = first_beat_cycle - status_cycle;
 +      end
 +      if (first_beat_error && edge_cycle == first_beat_cycle + 2) begin
 +        if (stat_err_sample[1] !== 1'b1)
@@ -553,12 +567,15 @@ diff -ruN a/tb/stream_monitor.sv b/tb/stream_monitor.sv
      // Check that a waiting output pixel is held
      for (int i = 0; i < STREAMS; i++) begin
        word = {out_sof_sample[i], out_data_sample[14 * i +: 14]};
-@@ -200,6 +299,10 @@
+@@ -200,6 +313,13 @@
          fail("bl_stat_err was never compared with its cycle model");
        $display("bl_stat_err matched its cycle model at %0d edges, %b at the end; %0d errors rose in a clearing cycle",
                 status_edges, stat_err_sample, clear_collisions);
 +      $display("%0d packet checks passed with no read beat up to the edge after their status",
 +               windows_closed);
++      if (least_check_gap >= 0)
++        $display("read beats of a frame ended at least %0d edges before the next packet check, and began at least %0d edges after a status",
++                 least_check_gap, least_first_beat);
 +      if (first_beat_check && first_beats_checked == 0)
 +        fail("no frame had an error on its first read beat");
        if (first_cycle_check && first_cycles_checked < 2)
