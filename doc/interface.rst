@@ -433,6 +433,50 @@ The blender should treat the reference pixels of frame *n* as suspect when the s
 of frame *n+1* has bit 1 set, and the reference of frame *n+1* as missing when that
 status has bit 0 set, which ``bl_stat_ref`` = 0 also tells it.
 
+Read errors in release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.5 a read error also takes the next frame's reference away. When the
+status of packet *n+1* has either bit set, packet *n+1* is applied with ``bl_stat_ref`` =
+0 whatever its reference flag, exactly as after a write error: no output pixel is sent for
+frame *n+1*, its rate controller starts every tile at the packet's start level, and frame
+*n+2* uses frame *n+1*'s image. The bits, their latency and their clear are those of
+release 1.1, and a packet that fails its checks again changes nothing.
+
+.. list-table:: Error responses by release
+   :header-rows: 1
+
+   * - release
+     - write error in frame *n*
+     - read error in frame *n*
+   * - 1.0
+     - ignored
+     - ignored
+   * - 1.1, 1.3, 1.4 and the 1,200 MHz grade
+     - bit 0 with the status of packet *n+1*, and no reference in frame *n+1*
+     - bit 1 with the status of packet *n+1*
+   * - 1.5
+     - bit 0 with the status of packet *n+1*, and no reference in frame *n+1*
+     - bit 1 with the status of packet *n+1*, and no reference in frame *n+1*
+
+The reads of frame *n* start only after the status of packet *n*, so none of their errors
+is cleared by that status. With that status sampled at edge *s*, the bits are cleared at
+edge *s* + 1, the first read address of frame *n* is taken at edge *s* + 1, and at the
+least read latency of one cycle its first beat is transferred at edge *s* + 2. An error on
+that beat is sampled high at edge *s* + 4, three edges after the clear. Every read
+response of frame *n* is transferred before frame *n* ends, and packet *n+1* is checked
+only after its 266 words have been taken, so every read error of frame *n* counts for
+frame *n+1*.
+
+In release 1.5 you can tell the cases apart from the status of packet *n+1* alone:
+
+- ``bl_stat_ref`` = 1: frame *n+1* has a reference. Its status shows ``00``.
+- ``bl_stat_ref`` = 0 with ``bl_stat_err`` other than ``00``: the reference was forced
+  off by an error in frame *n*. Bit 1 also tells you that the reference pixels sent
+  during frame *n* are suspect, and bit 0 that frame *n*'s image was not stored intact.
+- ``bl_stat_ref`` = 0 with ``bl_stat_err`` = ``00``: the reference is missing for the
+  usual reasons, such as a reset, a height change or a packet that asked for none.
+
 Errors and reset
 ~~~~~~~~~~~~~~~~
 

@@ -247,6 +247,8 @@ It is still 1 at that check, because it falls only after the status of packet *n
 A forced-off reference therefore needs no register of its own, and a reset, which
 clears the bit, also cancels it.
 
+Release 1.5 gates the same register with bit 1 as well (section Release 1.5).
+
 Pipelines and fixed latencies
 -----------------------------
 
@@ -499,3 +501,68 @@ are ordered by leaf of the tree, in the order of a walk through the tree that ta
 nearest branch first, and nearest first within a leaf. The walk is cut into the chains'
 own lengths, so flip-flops move between the chains of a level only one for one. The
 ``scan_out`` buffers stay as stitched.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with one change of function, made on metal alone through
+release 1.4's spare cells: a read error in frame *n* takes the reference of frame *n+1*
+away, as a write error does. The patch ``eco/metal/rtl.patch`` is applied after release
+1.3's patches to a copy (``make metal-src``). The parser's reference register becomes:
+
+.. code-block:: text
+
+   cfg_ref <= reference_request && completed && cfg_height == last_height && !(bl_stat_err[0] | bl_stat_err[1])
+
+Everything downstream of ``cfg_ref`` is release 1.1's. Frame *n+1* is applied with
+``bl_stat_ref`` = 0, sends no output pixel, and its rate controller starts every tile at
+the packet's start level. Frame *n+2* uses frame *n+1*'s image. The status register and its
+clear are unchanged, so the status of packet *n+1* still carries both bits, and a reset
+clears them and the forced-off reference with them.
+
+.. list-table:: Error responses by release
+   :header-rows: 1
+
+   * - release
+     - write error in frame *n*
+     - read error in frame *n*
+   * - 1.0
+     - ignored
+     - ignored
+   * - 1.1, 1.3, 1.4 and the 1,200 MHz grade
+     - bit 0 with the status of packet *n+1*, and no reference in frame *n+1*
+     - bit 1 with the status of packet *n+1*
+   * - 1.5
+     - bit 0 with the status of packet *n+1*, and no reference in frame *n+1*
+     - bit 1 with the status of packet *n+1*, and no reference in frame *n+1*
+
+Bit 1 can gate ``cfg_ref`` as bit 0 does because it is settled, and not yet cleared, when
+packet *n+1* is checked. Take the status of packet *n* as sampled at edge *s*:
+
+.. list-table:: First read of frame *n* after its status
+   :header-rows: 1
+
+   * - event
+     - edge
+   * - status of packet *n* sampled high
+     - *s*
+   * - both bits cleared
+     - *s* + 1
+   * - first read address of frame *n* (tile row 0) taken
+     - *s* + 1
+   * - its first beat at the pins, at the fabric's least read latency of one cycle
+     - *s* + 2
+   * - that beat's error bit sampled high
+     - *s* + 4
+
+An error on the earliest read of frame *n* is therefore seen three edges after the clear,
+and no read error of frame *n* can be lost to the clear that follows the status of
+packet *n*. The bench measures these edges in its ``firstbeat`` case.
+
+At the other end, every read response of frame *n* arrives before frame *n* ends, and
+packet *n+1* is searched for only after that. Its check comes at least the packet's
+length later (266 cycles at 64 noise segments), so the bit has settled long before it.
+In the bench runs the last read beat of a frame came at least 1,752 cycles before the next
+check (``test=latency``, at a read latency of 190 cycles). The bench also asserts, from the port signals alone, that no read beat is
+transferred from the edge that takes a packet's last word to the edge after its status.
+

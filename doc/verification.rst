@@ -434,3 +434,54 @@ latency and the stickiness, and hold the flags high through a pin reset. A rando
 wins over a set failed with ``FAIL flags 01 in the clearing cycle, bits 00 before: set
 wins over the clear``, and one with an extra register on the flags failed with ``FAIL
 bit 0 set by that edge``. Continuous integration runs it.
+
+Release 1.5
+-----------
+
+Release 1.5's bench is release 1.1's with the patch ``eco/metal/tb.patch``, and its case
+files come from the release 1.5 model (``make metal-cases``). The design keeps twelve runs,
+so the six release 1.5 cases run one after another in ``test=reads``, in about 13 s.
+Before each case file after the first, and before a record with flag bit 3, the blender
+waits until the block has been idle for 2,000 cycles and resets it, so every file meets
+the block as the model that wrote it did. A record with flag bit 4 has its reads answered
+at the fabric's least latency of one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - covers
+   * - ``referrors``
+     - the packets, pixels and error responses of ``errors.hex`` with release 1.5's
+       expectations. Record 2 now reads no reference, so its read error on slice 1 beat
+       700 is left out, and record 4's status is 01
+   * - ``readerror``
+     - a read error in frame *n* takes frame *n+1*'s reference away and leaves frame
+       *n+2*'s
+   * - ``readwrite``
+     - a read and a write error in one frame, and status 11 with the next packet
+   * - ``firstbeat``
+     - a read error on beat 0 of every slice, at the least read latency, so that the
+       frame's first beat at the pins carries one
+   * - ``readreset``
+     - a read error, then a reset before the next packet, and a read error in a frame
+       that a reset cuts
+   * - ``readbadpacket``
+     - a read error, then a packet with a wrong check word, then a good packet that is
+       applied without reference
+
+Two checks are added to the monitors. No read beat may be transferred from the edge that
+takes a packet's last word on stream 0 to the edge after its status, judged from the port
+signals alone. A throwaway fabric that offered a read beat at the edge after the second
+status failed ``test=readerror`` with ``read beat transferred after the packet check at
+cycle 66137 and before the edge after its status``. In ``test=firstbeat`` and
+``test=reads``, the first read beat of some frame must carry an error, and its bit must
+be high two edges later. The run prints the edges, for example ``first read address at s+1, first
+beat with an error at s+2, its bit high from s+4``.
+
+``make metal-unit`` runs the status register's unit test on release 1.5's sources with
+three seeds and then on the mutant ``tests/faults/status_clear_wins.patch``, whose clear
+beats the set, and fails unless the mutant fails the set-against-clear checks. ``make
+metal-bench-faults`` runs the configuration's three ``[[fault]]`` entries: release 1.5's
+RTL on ``errors.hex``, release 1.4's RTL on ``readerror.hex``, and a mutant without bit 1
+in the reference condition on the release 1.5 cases. Each must fail the bench.
