@@ -1,0 +1,64 @@
+# Release 1.5 bench: case files, unit test of the error status and planted faults
+
+METAL_CASES = referrors readerror readwrite firstbeat readreset readbadpacket
+
+# Write release 1.5's case files from its model into tests/cases
+.PHONY: metal-cases
+metal-cases: $(METAL_SRC)/applied
+	$(PYTHON) $(METAL_SRC)/model/gen_cases.py $(addprefix --run ,$(METAL_CASES)) --out $(ROOT)/tests/cases
+
+# Test the release 1.5 model in its copy
+.PHONY: test-model-metal
+test-model-metal: $(METAL_SRC)/applied
+	cd $(METAL_SRC) && $(PYTHON) -m pytest -q tests/test_model.py
+
+# Unit test of the error status on release 1.5's sources, then on a mutant in which the
+# clear after a status beats a flag of the same cycle, which the test must fail
+METAL_UNIT_DIR = $(METAL_DIR)/unit
+METAL_UNIT_SEEDS = 1 2 3
+METAL_UNIT_MUTANT = $(ROOT)/tests/faults/status_clear_wins.patch
+
+.PHONY: metal-unit
+metal-unit: $(METAL_SRC)/applied
+	@echo "== unit test of the release 1.5 error status"
+	rm -rf $(METAL_UNIT_DIR)
+	mkdir -p $(METAL_UNIT_DIR)/mutant/rtl
+	for seed in $(METAL_UNIT_SEEDS); do \
+	  echo "top_status +seed=$$seed"; \
+	  (cd $(METAL_SRC) && $(TOOLS_DIR)/simulate.sh --timeout 300 tb/unit/top_status.f tb \
+	    $(METAL_UNIT_DIR)/top_status.$$seed.log +seed=$$seed); \
+	  grep -m 20 "^FAIL\|%Error\|passed," $(METAL_UNIT_DIR)/top_status.$$seed.log; \
+	  grep -q "^1 passed, 0 failed" $(METAL_UNIT_DIR)/top_status.$$seed.log \
+	    && ! grep -q "^FAIL\|%Error" $(METAL_UNIT_DIR)/top_status.$$seed.log || exit 1; \
+	done
+	@echo "== unit test on the mutant whose clear beats the set"
+	cp $(METAL_SRC)/rtl/stripe_dist.sv $(METAL_UNIT_DIR)/mutant/rtl/
+	patch -d $(METAL_UNIT_DIR)/mutant -p1 --batch --no-backup-if-mismatch < $(METAL_UNIT_MUTANT)
+	sed 's#^rtl/stripe_dist.sv#$(METAL_UNIT_DIR)/mutant/rtl/stripe_dist.sv#' \
+	  $(METAL_SRC)/tb/unit/top_status.f > $(METAL_UNIT_DIR)/mutant/top_status.f
+	for seed in $(METAL_UNIT_SEEDS); do \
+	  (cd $(METAL_SRC) && $(TOOLS_DIR)/simulate.sh --timeout 300 $(METAL_UNIT_DIR)/mutant/top_status.f tb \
+	    $(METAL_UNIT_DIR)/mutant.$$seed.log +seed=$$seed); \
+	  if grep -q "^1 passed, 0 failed" $(METAL_UNIT_DIR)/mutant.$$seed.log \
+	    || ! grep -q "^FAIL .*set wins over the clear" $(METAL_UNIT_DIR)/mutant.$$seed.log; then \
+	    echo "FAIL: the unit test does not catch the mutant with +seed=$$seed"; exit 1; fi; \
+	  echo "mutant +seed=$$seed: $$(grep -c '^FAIL' $(METAL_UNIT_DIR)/mutant.$$seed.log) checks failed, as expected"; \
+	done
+
+# Planted faults, each of which the bench must catch (the [[fault]] entries of the
+# configuration): release 1.5's RTL on errors.hex, release 1.4's RTL on readerror.hex and
+# a mutant that drops bit 1 from the reference condition, on the release 1.5 cases
+.PHONY: metal-bench-faults
+metal-bench-faults: $(METAL_SRC)/applied $(LP_SRC)/applied
+	mkdir -p $(BUILD_DIR)/signoff
+	$(SIGNOFF) run signoff/billow_top_metal.toml -j $(CI_FUNCTION_JOBS) --only faults \
+	  --out $(BUILD_DIR)/signoff/metal_bench_faults > $(BUILD_DIR)/signoff/metal_bench_faults.log 2>&1; \
+	  status=$$?; cat $(BUILD_DIR)/signoff/metal_bench_faults.log; exit $$status
+
+# Function checks of release 1.5 for continuous integration
+.PHONY: ci-function-metal
+ci-function-metal: $(METAL_SRC)/applied
+	mkdir -p $(BUILD_DIR)/signoff
+	$(SIGNOFF) run signoff/billow_top_metal.toml -j $(CI_FUNCTION_JOBS) --only lock,design,bench \
+	  --out $(BUILD_DIR)/signoff/ci_metal_function > $(BUILD_DIR)/signoff/ci_metal_function.log 2>&1; \
+	  status=$$?; cat $(BUILD_DIR)/signoff/ci_metal_function.log; exit $$status
