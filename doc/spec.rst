@@ -520,21 +520,8 @@ the packet's start level. Frame *n+2* uses frame *n+1*'s image. The status regis
 clear are unchanged, so the status of packet *n+1* still carries both bits, and a reset
 clears them and the forced-off reference with them.
 
-.. list-table:: Error responses by release
-   :header-rows: 1
-
-   * - release
-     - write error in frame *n*
-     - read error in frame *n*
-   * - 1.0
-     - ignored
-     - ignored
-   * - 1.1, 1.3, 1.4 and the 1,200 MHz grade
-     - bit 0 with the status of packet *n+1*, and no reference in frame *n+1*
-     - bit 1 with the status of packet *n+1*
-   * - 1.5
-     - bit 0 with the status of packet *n+1*, and no reference in frame *n+1*
-     - bit 1 with the status of packet *n+1*, and no reference in frame *n+1*
+The interface document, section Read errors in release 1.5, gives which release does
+what with each error response and how the blender tells the cases apart.
 
 Bit 1 can gate ``cfg_ref`` as bit 0 does because it is settled, and not yet cleared, when
 packet *n+1* is checked. Take the status of packet *n* as sampled at edge *s*:

@@ -103,11 +103,17 @@ $(METAL_SYNTH): $(METAL_SRC)/applied FORCE
 endif
 metal_synth: $(METAL_SYNTH)
 
-# The changed netlist is proved equal to the changed RTL, and found different from release 1.4's RTL
+# The changed netlist is proved equal to the changed RTL
 METAL_EQUIV_SOURCES = $(addprefix $(METAL_SRC)/rtl/,$(notdir $(EQUIV_TOP_SOURCES)))
-metal_equiv: $(METAL_RESULTS)/6_final.gds $(METAL_SYNTH) $(LP_SRC)/applied
+metal_equiv: $(METAL_RESULTS)/6_final.gds $(METAL_SYNTH)
 	@echo "== equivalence of release 1.5's top with its RTL"
 	$(call equiv_top,$(METAL_DIR)/equiv,equivalent,$(METAL_RESULTS)/6_final.v,$(METAL_EQUIV_SOURCES),,$(METAL_SYNTH_DIR)/synth/stages,scan_out)
+
+# The same netlist against release 1.4's RTL must be found different. The proof gives no answer, because the two
+# differ only after a whole frame with a read error and the next packet, so this target is a listed miss and stays
+# out of make signoff; the bench's trace stands in (README, section Release 1.5).
+.PHONY: metal_equiv_before
+metal_equiv_before: $(METAL_RESULTS)/6_final.gds $(LP_SRC)/applied
 	@echo "== equivalence of release 1.5's top with release 1.4's RTL"
 	$(call equiv_top,$(METAL_DIR)/equiv_before,different,$(METAL_RESULTS)/6_final.v,,0,,scan_out)
 endif
@@ -143,8 +149,13 @@ metal_scan_check: $(METAL_SCAN_NETLIST)
 	$(MAKE) scan-check-top CHECKS_DIR=$(METAL_CHECKS_DIR) CHECK_TOP_NETLIST=$(METAL_SCAN_NETLIST) \
 	  CHECK_SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v
 
-metal_xcheck: $(METAL_SYNTH)
-	$(MAKE) xcheck-top-grade CHECKS_DIR=$(METAL_CHECKS_DIR) GRADE_SRC=$(METAL_SRC) SYNTH_TOP_NETLIST=$(METAL_SYNTH)
+metal_xcheck: $(METAL_SYNTH) $(SYNTH_SLICE_NETLIST)
+	@echo "== reset X check of release 1.5's top RTL"
+	$(reset_xcheck) --level billow_top --design $(FLOW_ROOT)/designs/billow_top_metal.json --sources $(METAL_SRC) \
+	  --work $(METAL_CHECKS_DIR)/xcheck/billow_top_rtl
+	@echo "== reset X check of release 1.5's synthesized top"
+	$(reset_xcheck) --level billow_top --sources $(METAL_SRC) --netlist $(METAL_SYNTH) $(SYNTH_SLICE_NETLIST) \
+	  --work $(METAL_CHECKS_DIR)/xcheck/billow_top_synth
 
 metal_own_checks: metal_changes metal_layers metal_layers_fault metal_level_checks metal_scan_check metal_xcheck \
   metal_equiv metal_spare_check metal_spare_check_fault
