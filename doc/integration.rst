@@ -863,13 +863,19 @@ with the spare tables. For every release, the hand-off checks that each level's 
 run read the DEF and GDS that it hands over, by digest, and passed.
 
 Release 1.5's views are collected in ``build/handoff/release-1.5/``. Release 1.5 is a
-drop-in replacement for release 1.4: its top has the same cells in the same places, only
-the metal and via layers differ, and the slice and the constraints are release 1.4's. A
-read error in frame n now forces ``bl_stat_ref`` to 0 for frame n+1, as a write error
-does. A blender that goes by ``bl_stat_ref``, as the interface requires, needs no change.
-The spare tables
-have a column ``used``, which marks the one spare in use (``spare_00_nand2_0`` of the
-top, which ORs both error bits into the parser's reference register).
+drop-in replacement for release 1.4 with the same base layers: its top has the same cells
+in the same places, fill and taps included, and the slice, the clock tree, the pins and
+the constraints are release 1.4's. A read error in frame *n* now forces ``bl_stat_ref``
+to 0 for frame *n+1*, as a write error does. A blender that goes by ``bl_stat_ref``, as
+the interface requires, needs no change.
+
+A chip built on release 1.4 takes release 1.5 with new masks for these layers of the
+block, and no other: V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7 (GDS layers 21,
+20, 25, 30, 35, 40, 45, 50, 55, 60, 65 and 70). M1 and every layer below it are release
+1.4's, polygon for polygon. The one spare in use is ``spare_00_nand2_0`` of the top
+(NAND2x1_ASAP7_75t_L), which ORs the two error bits into the parser's reference
+register. It has lost its dont_touch mark and its tie, and the spare tables mark it in
+their column ``used``. Every other spare of both levels is free.
 
 Estimates and open items
 ------------------------

@@ -127,7 +127,7 @@ Blender output streams (north edge)
    * - ``bl_stat_err``
      - out
      - 2
-     - release 1.1 only: sticky error status, a level that is also valid with
+     - release 1.1 and later: sticky error status, a level that is also valid with
        ``bl_stat_valid`` (see Errors). Bit 0: a write response was an error. Bit 1: a
        read response was an error.
 
@@ -179,7 +179,7 @@ Errors). ARESETn is ``rst_n``.
    * - ``fab_bresp``
      - in
      - 2
-     - release 1.1 only: write response (BRESP), with ``fab_bvalid``
+     - release 1.1 and later: write response (BRESP), with ``fab_bvalid``
    * - ``fab_arid``, ``fab_araddr``, ``fab_arlen``
      - out
      - 2, 40, 8
@@ -199,7 +199,7 @@ Errors). ARESETn is ``rst_n``.
    * - ``fab_rresp``
      - in
      - 2
-     - release 1.1 only: read response (RRESP), with ``fab_rvalid`` on every beat
+     - release 1.1 and later: read response (RRESP), with ``fab_rvalid`` on every beat
 
 Configuration packet
 --------------------

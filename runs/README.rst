@@ -609,3 +609,15 @@ error.
      - 0
      - die 17,636.0, cells 3,647.2
      - release-1.4-spare-trial
+   * - 40
+     - 91b1788, release 1.5 closure
+     - billow_top_metal
+     - metal-only change of run 37's final top (``7_eco``, which run 38 rebuilt byte for byte) through one spare, GDS, SIGNOFF
+       PASS with --record (frozen base layers and clock tree against release 1.4's top)
+     - top +26.6 (flat +19.74)
+     - 0
+     - top +9.7 FF (flat +9.93 FF)
+     - not run (one net added, four routed again)
+     - 0
+     - as run 38
+     - release-1.5-metal

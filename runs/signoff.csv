@@ -134,6 +134,21 @@ billow_top_lp,setup_slack_ns,0.028506
 billow_top_lp,synth_cells,13476
 billow_top_lp,timed_endpoints,17542
 billow_top_lp,wire_length_um,273392
+billow_top_metal,bench_cycles,396317
+billow_top_metal,bench_mpixel_s_in,4400.4
+billow_top_metal,bench_mpixel_s_out,4400.4
+billow_top_metal,cell_area_um2,3223.4
+billow_top_metal,core_area_um2,24786.6
+billow_top_metal,die_area_um2,99656.3
+billow_top_metal,excepted_endpoints,0
+billow_top_metal,exceptions,2
+billow_top_metal,hold_slack_ns,0.009671
+billow_top_metal,period_ns,0.909
+billow_top_metal,power_mw,103.762
+billow_top_metal,setup_slack_ns,0.026635
+billow_top_metal,synth_cells,13517
+billow_top_metal,timed_endpoints,17542
+billow_top_metal,wire_length_um,276391
 billow_top_spare,bench_cycles,396317
 billow_top_spare,bench_mpixel_s_in,4400.4
 billow_top_spare,bench_mpixel_s_out,4400.4
