@@ -29,7 +29,12 @@ foreach inst [$block getInsts] {
   incr marked
 }
 foreach name $used {
-  if {[$block findInst $name] eq "NULL"} { puts "no cell $name in the layout"; exit 1 }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { puts "no cell $name in the layout"; exit 1 }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal]} { select -type Net -name [$net getName] -highlight 0 }
+  }
 }
 puts "marked $marked spare cells"
 set die [$block getDieArea]
