@@ -39,9 +39,15 @@ changed and routes them again. From its log (``8_metal``)::
 The route from the gate to the OR5 is 22 um, so the gate's own output drives it and no
 spare buffer is needed as a repeater. The status registers take stubs of 9 and 16 um.
 
-Before detailed routing, on global-route wires, the new path had +514.3 ps of setup at
-SS (from ``bl_stat_err[1]`` to ``cfg_ref``) and +78.1 ps of hold at FF. The router then
-left 0 violations after its second pass (2 on M2 after the first).
+Before detailed routing, on global-route wires in the top's own session with the
+slice's timing views, the new path had +514.3 ps of setup at SS (from ``bl_stat_err[1]``
+to ``cfg_ref``) and +78.1 ps of hold at FF. The ``bl_*`` outputs, read before and after
+the change on the same wires, kept their least hold margin at FF (+47.0 ps on
+``bl_in_ready[3]``), and their least setup margin at SS went from +110.8 ps
+(``bl_stat_frame[9]``) to +93.3 ps (``bl_stat_err[1]``), the stub's cost that the flat
+timing below confirms. The path is in the top alone, so these readings were not repeated
+flat before routing. The router then left 0 violations after its second pass (2 on M2
+after the first).
 
 Checks
 ------
