@@ -621,3 +621,15 @@ error.
      - 0
      - as run 38
      - release-1.5-metal
+   * - 41
+     - 9a03d7e, release 1.5
+     - all ten configurations
+     - GDS, SIGNOFF PASS with --release on all ten; release 1.5's DEF and netlist identical
+       to run 40, release 1.4's final top to run 37
+     - top +26.6 (flat +19.74)
+     - 0 (flat 0)
+     - top +9.7 FF (flat +9.93 FF)
+     - not run
+     - 0
+     - as run 38
+     - release-1.5
