@@ -892,12 +892,14 @@ their column ``used``. Every other spare of both levels is free.
 Release 1.6
 -----------
 
-Release 1.6 is a drop-in replacement for releases 1.1 to 1.5, with release 1.5's
-function and three faults at the top's ports mended. Its slice is release 1.4's layout,
-unchanged, and its top is a new layout of the spine on release 1.1's outline, pins and
-bumps, so a chip takes release 1.6 with new masks for every layer of the block outside
-the four slices. Its views are collected in ``build/handoff/release-1.6/``, and release
-1.5's are written at release 1.5's commit (9a03d7e).
+Release 1.6 is a drop-in replacement at 1,100 MHz for releases 1.1, 1.3, 1.4 and 1.5,
+with release 1.5's function and three faults at the top's ports mended. It does not
+replace the 1,200 MHz grade, which keeps release 1.1's function. Its slice is release
+1.4's layout, unchanged, and its top is a new layout of the spine on release 1.1's
+outline, pins and bumps, so a chip takes release 1.6 with new masks for every layer of
+the block outside the four slices. Its views are collected in
+``build/handoff/release-1.6/``, and release 1.5's are written at release 1.5's commit
+(9a03d7e).
 
 What the chip sees differently:
 

@@ -167,7 +167,8 @@ RELEASES = {
             f"{BLOCK} Release 1.6 is release 1.5's function with three faults at the top's ports mended, its top "
             "implemented again around release 1.4's slice. This folder holds the views of release 1.6 that you "
             "need to integrate it, and the place of every spare cell.",
-            "Release 1.6 is a drop-in replacement for releases 1.1 to 1.5. Its slice is release 1.4's layout, "
+            "Release 1.6 is a drop-in replacement at 1,100 MHz for releases 1.1, 1.3, 1.4 and 1.5. It does not "
+            "replace the 1,200 MHz grade, which keeps release 1.1's function. Its slice is release 1.4's layout, "
             f"unchanged, and its top a new layout of the spine with new cells and spares. {DROP_IN}",
             "In release 1.6 the write master raises ``fab_wvalid`` without waiting for ``fab_awready``, streams 1 "
             "to 3 hold ``bl_in_ready`` low from a reset until a packet is applied, and the packet search for the "

@@ -173,7 +173,7 @@ load_ff = 5.0
 [frozen]
 start = "build/billow_slice/results/asap7/billow_slice/base/6_final.def"
 keep = ["outline", "pins", "pin_order"]
-reason = "release 1.6 takes release 1.4's slice, which keeps release 1.1's slice outline, pin shapes and pin order, so that release 1.6 is a drop-in replacement for releases 1.1 to 1.5"
+reason = "release 1.6 takes release 1.4's slice, which keeps release 1.1's slice outline, pin shapes and pin order, so that release 1.6 is a drop-in replacement at 1,100 MHz for releases 1.1, 1.3, 1.4 and 1.5"
 
 # Release 1.4's target, which its slice keeps: within 2% of release 1.3's 19.16 mW on the power run
 [[goal]]
